@@ -1,0 +1,87 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each fault below was shown by a concrete case. A second review of the plan added S1 to S4. The table keeps the case, its severity, the fix now in the specification, and the test or run that covers it. Status says whether that test or run has passed on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - A word holds two bins about 1,024 apart. A reload that writes a word once its first bin is read overwrites the other bin before the unload reads it.
+     - high
+     - The window holds the body until the unload's last read. Prefix and head are taken during the unload.
+     - ``model/check_addressing.py`` (ownership); RTL assertion in ``fft_buffer``; bench run ``workload`` at the 640-sample prefix
+     - open
+   * - R2
+     - Continue across an exclusion band keeps a phase that never advanced over the gap, and synthesis removes an unused bit 63.
+     - high
+     - The walk steps every bin from the first to the last segment. The ramp raises RSVD_SEEN from its own copy of bit 63. The reload select is a register set a cycle ahead.
+     - bench case ``split_eco`` in both revisions; netlist check that bit 63 reaches the ramp
+     - open
+   * - R3
+     - A ramp that stalls on registered state pops descriptors and ends unloads early, so ``desc_ready`` and ``s_axis_tready`` move.
+     - high
+     - Visible events are committed in the first version's cycle from a pending flop and the raw pin. The skid keeps bubbles in place.
+     - lockstep comparison of the first and restructured ramp at every port (``runs/ramp_lockstep.rst``)
+     - open
+   * - R4
+     - Regions shorter than their macros with halos. The engine region overlapped the notch.
+     - high
+     - Regions derived from LEF sizes and halos in the floorplan script. Sine table on the south edge.
+     - floorplan check in CI; first placement record
+     - open
+   * - R5
+     - A closed clock gate keeps its registers from seeing the synchronous reset, so ``m_axis_tvalid`` stays X.
+     - high
+     - Every clock gate's enable includes its domain's reset.
+     - four-state simulation (``tests/fourstate``); bench run ``resets``
+     - open
+   * - R6
+     - A 50 ps SRAM clock lead set at SS is 27 ps at FF and misses the macros' 50 ps hold.
+     - medium
+     - Size the lead at FF (at least 45 ps) and recheck macro input setup at SS.
+     - clock tree run record, hold at FF on macro pins
+     - open
+   * - R7
+     - Reading and writing a pair's four words over two cycles each makes 15 stages, and a second crossbar stage breaks 16.
+     - medium
+     - Count per pair with one crossbar stage each way: 13 of 16.
+     - RTL assertion in ``fft_engine``; placed timing of the crossbar
+     - open
+   * - R8
+     - With ``NUM_CMUL`` = 2 the six-channel workload fails the fixed 3,300-cycle limit.
+     - medium
+     - The throughput limit and the workload follow ``NUM_CMUL``.
+     - bench run ``workload``, figure ``bench_symbol_cycles``
+     - open
+   * - S1
+     - After symbol 1 the input pauses. A swap that needs both buffers done never happens, and symbol 1 is never output.
+     - high
+     - Each buffer has its own state (EMPTY, FULL, BUSY, DONE). A transformed symbol is unloaded when its transform ends.
+     - bench run ``pause``; every case ends without further input
+     - open
+   * - S2
+     - A symbol without grants has no descriptor, so the unload waits or takes the next symbol's descriptors.
+     - high
+     - Every symbol has at least one descriptor. An empty descriptor ends the symbol without output.
+     - bench case ``segments`` (empty symbol followed by a granted one)
+     - open
+   * - S3
+     - A descriptor or a transformed buffer that arrives during a stall is seen one step apart by the two ramp versions, so the output moves by a cycle.
+     - medium
+     - Every step reads the queue head and the unload turn through registers loaded the cycle before, held in a stall by the first version only.
+     - lockstep comparison with descriptors held back into stalls
+     - open
+   * - S4
+     - Resetting one domain alone leaves the toggles unequal, so an APB write is lost, repeated or invented, depending on the parity of earlier transfers.
+     - high
+     - Each end of the handshake is held in reset while either reset is asserted. Accesses during a core reset end with PSLVERR.
+     - APB unit test and bench run ``resets``, after odd and even transfer counts
+     - open
