@@ -75,6 +75,8 @@ Output order. After the six passes, bin k is at index n with n[10:9] = k[1:0], n
 
 Ramp. The phase accumulator P has 20 bits, modulo 2^20. At a segment that reloads, P = phi * 16. At each further bin of the walk, segment or gap, P = P + delta. The bin at phase P is rotated by ``cmul(X, e)`` with ``e = ((P + 256) >> 9) mod 2048``, saturated to 16 bits per part.
 
+In revision B, bit 63 of a descriptor is continue. For a descriptor that is not the first sent segment of its symbol, continue keeps the running phase at the segment's first bin (P = P + delta, with the delta of the segment before) instead of loading phi * 16, and the new delta applies from the next bin on. The first segment of a symbol always loads phi. In revision A the bit only sets STATUS.RSVD_SEEN.
+
 Buffers and addressing
 ----------------------
 
