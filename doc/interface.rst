@@ -145,7 +145,7 @@ address         name        access  function
 0xc00 - 0xffc   SINE        rw      sine table, entry (address - 0xc00) / 4
 ==============  ==========  ======  =================================================================
 
-All register bits reset to 0. Unused bits read 0 and ignore writes.
+All register bits reset to 0, except STATUS.IDLE, which always shows the state of the core. Unused bits read 0 and ignore writes.
 
 CHANNEL c
 
@@ -185,7 +185,7 @@ Core reset alone (``rst_n`` low, ``apb_presetn`` high):
 
 - Every register (CTRL, STATUS, CHANNEL) returns to 0 at the first rising edge of ``clk`` while ``rst_n`` is low. Symbols in the window, buffers, engine and ramp are dropped, and the descriptor queue is emptied. The tables keep their content.
 - ``s_axis_tready``, ``desc_ready`` and ``m_axis_tvalid`` are 0 from that edge until the reset has been released for two cycles of ``clk``, and no transfer is accepted or sent in that time.
-- Every APB access that starts while the core is in reset, or within four cycles of ``apb_pclk`` after the release, ends at once with PSLVERR and no effect. An access in progress when ``rst_n`` falls ends with PSLVERR, and may or may not have taken effect.
+- Every APB access that starts while the core is in reset, or within four cycles of ``apb_pclk`` after the release, ends after at most one wait state with PSLVERR and no effect. An access in progress when ``rst_n`` falls ends with PSLVERR, and may or may not have taken effect.
 
 APB reset alone (``apb_presetn`` low, ``rst_n`` high):
 

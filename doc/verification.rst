@@ -1,0 +1,144 @@
+rxfft verification
+==================
+
+The top-level testbench ``tb/rxfft_tb.sv`` drives ``rxfft`` at its ports only and checks it against the vectors that the reference model writes into ``tests/cases/``. It was written from ``doc/interface.rst`` and ``doc/spec.rst`` and knows nothing of the RTL's structure. Verilator builds it with ``--binary --timing``, and sign-off runs it once for each entry of ``design.json`` "bench" "plusargs", with ``+period_ns`` added last.
+
+Bench
+-----
+
+Each run resets both domains, loads one case and writes its ``config.txt`` over APB. Three drivers then feed the samples, descriptors and output ready, and a monitor compares every output beat (``tdata``, ``tuser``, ``tlast``) with ``expect.txt`` in order. The output order depends only on the order of beats, so the drivers may insert any gaps. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the reason at the first error.
+
+These checks hold in every run:
+
+- every output beat equals the next expected one, and no beat arrives after the last
+- ``m_axis_tvalid`` and the beat stay unchanged while ``m_axis_tready`` is low
+- ``s_axis_tready``, ``desc_ready`` and ``m_axis_tvalid`` are 0 from the first ``clk`` edge with ``rst_n`` low until two edges after the release, while the bench offers beats and descriptors
+- ``apb_pready`` and ``apb_pslverr`` stay low during the APB reset while an access is offered
+- an access in the first ``apb_pclk`` cycle after each reset ends with PSLVERR, and a later read shows that it had no effect
+- after the case, STATUS bits 3:1 equal ``status.txt`` once STATUS.IDLE is 1, and each sticky bit is then cleared on its own by writing 1 (a write of 0 first, which must change nothing)
+- a watchdog on simulated time, and a second one that fails after 30,000 cycles with no transfer while traffic is pending
+
+``apb_pclk`` runs at 10 ns and starts 3.7 ns in, so its edges never coincide with a ``clk`` edge. ``clk`` takes its period from ``+period_ns``. The bench uses its own random generator with a seed from ``+seed``, so a run is repeatable on any simulator.
+
+Runs
+----
+
+=============================================  ============================================================================  ==========
+plusargs                                       what it covers                                                                findings
+=============================================  ============================================================================  ==========
+``+test=workload``                             six channels round robin, P = 640, R = 224, full grants, input at full rate   R1, R7, R8
+                                               and output always ready. Prints ``FIGURE symbol_cycles``.
+``+test=stalls +seed=1``                       segments case with random gaps on samples and descriptors and random          R1, R3
+                                               backpressure. Stalls start near segment and symbol ends (some 50 cycles
+                                               long), and descriptors are held back until their symbol is unloading.
+``+test=stalls +case=split_eco +seed=2``       the same on the split grants with bit 63 set                                  R2, R3
+``+test=segments``                             single bins at both ends, twenty segments (number wraps), a grant split by    R2
+                                               an exclusion band, an empty descriptor, malformed segments, bit 63
+``+test=window``                               P and R over their range, window off, R = 0, two RC regions. Each of the
+                                               first three symbols has its CHANNEL register changed while it is in the
+                                               window, and must keep the settings it started with.
+``+test=bfp_full``                             full-scale, tone, impulse, constant and alternating inputs                    R7
+``+test=bfp_tiny``                             inputs of +-1, 0 and a single 1 (exponent 0)                                  R7
+``+test=errors``                               repeated symbol start, disabled channel, channels 6 and 7, beats between
+                                               symbols without symbol start
+``+test=split_eco``                            the split grants of the continue revision, revision A vectors                 R2
+``+test=apb +case=bfp_tiny``                   register access, tables, refusals, CTRL.RUN cleared inside a symbol, sticky
+                                               bits
+``+test=resets +case=split_eco``               each reset alone, idle and in mid-traffic                                     R5
+``+test=pause``                                segments case, one symbol at a time                                           R1
+=============================================  ============================================================================  ==========
+
+The ``+test`` values ``workload``, ``stalls``, ``window``, ``apb``, ``resets`` and ``pause`` select a procedure, and any other value runs the case of that name plainly. ``+case`` picks another case for a procedure, and ``+expect`` another expected file in the case folder (``expect_rev_b.txt`` for the continue revision).
+
+Findings R4 and R6 concern the floorplan and clock tree and are checked there. The read to write-back bound of R7 and the buffer ownership of R1 are left to assertions in the RTL, since the bench cannot see inside ``dut``.
+
+Throughput
+~~~~~~~~~~
+
+The workload records the cycle of the first beat of each symbol (the first beat, and every beat after one with ``tlast``). It leaves out the first interval, while the pipeline fills, and prints the mean of the other seven, rounded up, as ``FIGURE symbol_cycles``. The limit ``bench_symbol_cycles`` is judged by sign-off, not by the bench. The run also prints ``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, the span that those intervals cover, which can serve as the power window.
+
+Backpressure and hold-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stalls run drops ``m_axis_tready`` on about one cycle in eight, for up to 255 cycles now and then, and for 0 to 63 or exactly 50 cycles when the next beat to leave lies within a few beats of a segment end. Sample beats get gaps of one to four cycles, up to 255 cycles at random and up to 511 cycles before a symbol start. The bench derives from the descriptor fields which output beats each descriptor sends. It holds most descriptors that are not the first of their symbol until the output has reached a random beat of the segment before, so the walk waits for them during the unload, and half of the first descriptors until the previous symbol has left, plus up to 1,023 cycles.
+
+APB run
+~~~~~~~
+
+- Reset values of CTRL, STATUS (IDLE only) and CHANNEL 0 to 5.
+- PSLVERR with no effect for reads and writes of unmapped addresses (0x008 to 0x03c, 0x058 to 0x3fc).
+- Every register written with all ones, all zeros and a pattern of its own, with unused bits read as 0 and address bits 1:0 ignored. STATUS.IDLE ignores writes.
+- The case's tables, read back at indexes that set and clear every address bit, and one entry of each table rewritten twice. A TWIDDLE write reaches all three twiddle tables only if the transform that follows is bit-exact.
+- Table reads and writes refused with PSLVERR while CTRL.RUN is 1, and while a symbol is in the core after RUN was cleared, with the entries unchanged afterwards.
+- CTRL.RUN cleared inside the first symbol: that symbol completes and the next symbol start is not accepted until RUN is set again.
+- A stray beat between symbols sets SOS_ERROR (STATUS 0x9). Writing 1 to the other sticky bits leaves it, writing 1 to bit 3 clears it.
+
+Resets run
+~~~~~~~~~~
+
+The run counts the APB transfers completed since the last reset, so each reset below meets the request toggle in both states.
+
+1. Core reset alone with the units idle, while a sample beat, a descriptor and an APB access are offered. An access during the reset and one in the first cycle after it end at once with PSLVERR.
+2. APB reset alone in mid-traffic after an odd number of transfers, with a read in progress. While the APB side is in reset, a write of CTRL = 0 is offered and must not be answered.
+3. The same after an even number, with no access in progress. After 2 and 3 the registers must be unchanged and the traffic continues bit-exactly to the end of the case.
+4. Core reset alone in mid-traffic after an odd number, and then
+5. after an even number, with a write in progress (it must end with PSLVERR). The registers must read 0 and STATUS 0x1 after the release. The bench reconfigures the channels (the tables keep their content) and runs the case again from its first beat, bit-exactly.
+
+For the APB resets a channel that the case uses gets a scratch value just before the reset, and its next symbol start is held back until the value is restored. A lost, repeated or invented access then shows in the register reads after the release, and a replayed write of 0 to CTRL would stop the traffic.
+
+Interface rules
+---------------
+
+===================================================================  ===============================
+rule (``doc/interface.rst``, Requests that meet)                     run
+===================================================================  ===============================
+table access while the core runs                                     apb
+CHANNEL write while a symbol of that channel is in the window        window, resets
+CTRL.RUN cleared inside a symbol                                     apb
+reload and unload of one buffer                                      workload, stalls, pause
+descriptor before its symbol's unload                                every run
+descriptor during its symbol's unload                                stalls
+symbol start inside a symbol                                         errors
+symbol start for a disabled channel                                  errors
+beat between symbols without symbol start                            errors, apb
+transfer offered while the logic behind the port is in reset         resets, every run at power-up
+first access after a reset ends                                      resets, every run at power-up
+two events setting a sticky bit in one cycle with a clear            not checked
+===================================================================  ===============================
+
+The last rule needs an event and a clear in the same ``clk`` cycle, which the bench cannot place from the APB side, so it is left to review of the RTL.
+
+Results
+-------
+
+==================================  ========  ================  ======================
+run                                 result    simulated time    notes
+==================================  ========  ================  ======================
+test=workload                       pass      67 us             symbol_cycles 3,144
+test=stalls,seed=1                  pass      60 us
+test=stalls,case=split_eco,seed=2   pass      47 us
+test=segments                       pass      56 us
+test=window                         pass      61 us
+test=bfp_full                       pass      50 us
+test=bfp_tiny                       pass      46 us
+test=errors                         pass      43 us
+test=split_eco                      pass      46 us
+test=apb,case=bfp_tiny              pass      59 us
+test=resets,case=split_eco          pass      82 us
+test=pause                          pass      70 us
+==================================  ========  ================  ======================
+
+The twelve runs take 3.8 s of simulation together. The runs reach 99.0% of the RTL's lines and branches. The rotator's saturation in the ramp (``cmul``) is not reached, because no case drives a rotated bin past 16 bits, and neither is the ``test_mode`` arm of ``reset_sync``, which belongs to the scan simulation.
+
+The stalls run on the segments case starts 45 stalls near segment ends (23 of them 50 cycles long), holds 25 descriptors until their symbol is being unloaded, and leaves the output idle for about 1,500 cycles while the walk waits for them. The split case with the revision B vectors (``+expect=expect_rev_b.txt``) fails on revision A at beat 445, inside the continued segment, so the case tells the revisions apart.
+
+Running
+-------
+
+From the repository root::
+
+    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module rxfft_tb \
+        -Mdir build/bench/obj models/*.v rtl/lib/*.v rtl/*/*.v rtl/rxfft.v tb/rxfft_tb.sv
+    build/bench/obj/Vrxfft_tb +test=stalls +seed=1 +period_ns=0.8888
+
+Sign-off runs the same set with ``signoff run signoff/rxfft.toml --only bench``.

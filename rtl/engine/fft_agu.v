@@ -1,0 +1,205 @@
+// Pass sequencing, bank addressing and pipeline strobes of the transform.
+module fft_agu #(
+  parameter NUM_CMUL = 3
+) (
+  input  wire        clk,
+  input  wire        core_rst_n,
+  input  wire        start,
+  output reg  [3:0]  engine_enable,
+  output reg  [3:0]  engine_write,
+  output reg  [31:0] engine_address,
+  output reg  [2:0]  pass,
+  output wire        radix2,
+  output reg         pass_begin,      // first cycle of passes 1 to 5
+  output reg         finish,          // last write-back of the transform is on the port
+  output wire        read_load,
+  output wire [1:0]  read_rotate,
+  output wire        split_high,
+  output wire [1:0]  lane_step,
+  output wire        range_valid,
+  output wire        write_load,
+  output wire [1:0]  write_rotate,
+  output wire [7:0]  twiddle_slot,
+  output wire [2:0]  twiddle_lookup,
+  output wire [2:0]  twiddle_half,
+  output wire [5:0]  twiddle_leg
+);
+
+  // Cycles from a pair's read on the port to its write-back on the port. Reads
+  // come every second (radix 2, or three multipliers) or third cycle, so the
+  // latency is odd, or not a multiple of three, and a write-back never meets a read.
+  localparam RADIX4_LATENCY = 13;
+  localparam RADIX2_LATENCY = 9;
+
+  assign radix2 = pass == 3'd5;
+
+  // SLOT COUNTERS
+  reg        reading;
+  reg [1:0]  phase;
+  reg [7:0]  read_slot;
+  reg [7:0]  write_slot;
+  reg [15:0] read_pipe;  // bit k: the port carried a read k cycles ago
+
+  wire slow_slots = NUM_CMUL == 2 && !radix2;
+  wire period_end = slow_slots ? phase == 2'd2 : phase == 2'd1;
+  wire issue_read = reading && phase == 2'd0;
+  wire issue_write = radix2 ? read_pipe[RADIX2_LATENCY - 1] : read_pipe[RADIX4_LATENCY - 1];
+  wire last_write = issue_write && write_slot == 8'd255;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      pass <= 3'd0;
+      reading <= 1'b0;
+      phase <= 2'd0;
+      read_slot <= 8'd0;
+      write_slot <= 8'd0;
+      read_pipe <= 16'd0;
+      pass_begin <= 1'b0;
+      finish <= 1'b0;
+    end else begin
+      // The clock stops with the last reads still in read_pipe, so start clears it.
+      read_pipe <= start ? 16'd0 : {read_pipe[14:0], issue_read};
+      pass_begin <= last_write && !radix2;
+      finish <= last_write && radix2;
+      if (start) begin
+        pass <= 3'd0;
+        reading <= 1'b1;
+        phase <= 2'd0;
+        read_slot <= 8'd0;
+        write_slot <= 8'd0;
+      end else if (last_write && !radix2) begin
+        pass <= pass + 3'd1;
+        reading <= 1'b1;
+        phase <= 2'd0;
+        write_slot <= 8'd0;
+      end else begin
+        if (reading)
+          phase <= period_end ? 2'd0 : phase + 2'd1;
+        if (issue_read)
+          read_slot <= read_slot + 8'd1;
+        if (issue_read && read_slot == 8'd255)
+          reading <= 1'b0;
+        if (issue_write)
+          write_slot <= write_slot + 8'd1;
+      end
+    end
+  end
+
+  // BANK ADDRESSES
+  // The slot is the word index m with the pass digit taken out. Word q of the
+  // slot has q put back as that digit, and lies in bank (q + digit sum) mod 4.
+  wire [7:0] slot = issue_write ? write_slot : read_slot;
+  wire [1:0] rotation = slot[7:6] + slot[5:4] + slot[3:2] + slot[1:0];
+
+  reg [31:0] bank_address;
+  reg [1:0]  digit;
+  integer    bank;
+
+  always @* begin
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      digit = bank[1:0] - rotation;
+      case (pass)
+        3'd0: bank_address[bank * 8 +: 8] = {digit, slot[7:2]};
+        3'd1: bank_address[bank * 8 +: 8] = {slot[7:6], digit, slot[5:2]};
+        3'd2: bank_address[bank * 8 +: 8] = {slot[7:4], digit, slot[3:2]};
+        3'd3: bank_address[bank * 8 +: 8] = {slot[7:2], digit};
+        default: bank_address[bank * 8 +: 8] = slot;
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      engine_enable <= 4'd0;
+      engine_write <= 4'd0;
+      engine_address <= 32'd0;
+    end else begin
+      engine_enable <= {4{issue_read | issue_write}};
+      engine_write <= {4{issue_write}};
+      engine_address <= bank_address;
+    end
+  end
+
+  // READ ROTATION AND TWIDDLE SLOT
+  reg [1:0] rotation_pipe1;
+  reg [1:0] rotation_pipe2;
+  reg [1:0] rotation_pipe3;
+  reg [1:0] rotation_pipe4;
+  reg [7:0] slot_read;
+  reg [7:0] slot_twiddle;
+
+  always @(posedge clk) begin
+    rotation_pipe1 <= rotation;
+    rotation_pipe2 <= rotation_pipe1;
+    rotation_pipe3 <= rotation_pipe2;
+    rotation_pipe4 <= rotation_pipe3;
+    slot_twiddle <= slot_read;
+    if (issue_read)
+      slot_read <= read_slot;
+  end
+
+  // PIPELINE STROBES
+  // Named by the cycle after the read in which they act: read data is on the
+  // port in cycle 3, the first butterfly of the pair enters the multipliers in
+  // cycle 6 and its products leave them in cycle 10.
+  assign read_load = read_pipe[3];
+  assign read_rotate = rotation_pipe4;
+  assign write_load = issue_write;
+  assign write_rotate = rotation;
+  assign twiddle_slot = slot_twiddle;
+
+  generate
+    if (NUM_CMUL == 2) begin : g_two
+      assign split_high = radix2 ? read_pipe[5] : read_pipe[5] | read_pipe[6];
+      assign lane_step = read_pipe[6] ? 2'd1 : read_pipe[7] ? 2'd2 : 2'd0;
+      assign range_valid = !radix2 && (read_pipe[10] || read_pipe[11] || read_pipe[12]);
+      // Lane 0 takes legs A1, A3, B2 and lane 1 takes A2, B1, B3.
+      assign twiddle_lookup = {1'b0, {2{!radix2 && (read_pipe[1] || read_pipe[2] || read_pipe[3])}}};
+      assign twiddle_half = {1'b0, read_pipe[2] | read_pipe[3], read_pipe[3]};
+      assign twiddle_leg[1:0] = read_pipe[1] ? 2'd1 : read_pipe[2] ? 2'd3 : 2'd2;
+      assign twiddle_leg[3:2] = read_pipe[1] ? 2'd2 : read_pipe[2] ? 2'd1 : 2'd3;
+      assign twiddle_leg[5:4] = 2'd3;
+    end else begin : g_three
+      assign split_high = read_pipe[5];
+      assign lane_step = 2'd0;
+      assign range_valid = !radix2 && (read_pipe[10] || read_pipe[11]);
+      assign twiddle_lookup = {3{!radix2 && (read_pipe[1] || read_pipe[2])}};
+      assign twiddle_half = {3{read_pipe[2]}};
+      assign twiddle_leg = {2'd3, 2'd2, 2'd1};
+    end
+  endgenerate
+
+  // READ TO WRITE-BACK CHECK
+  // Pairs are written back in read order, so some pair has waited more than
+  // 16 cycles exactly when more pairs are open than reads left in the last 16 cycles.
+  reg [8:0] pairs_open;
+
+  wire [8:0] pairs_after = pairs_open + {8'd0, engine_enable[0] & ~engine_write[0]} - {8'd0, engine_write[0]};
+
+  function [4:0] recent_reads;
+    input [15:0] history;
+    integer age;
+    begin
+      recent_reads = 5'd0;
+      for (age = 0; age < 16; age = age + 1)
+        recent_reads = recent_reads + {4'd0, history[age]};
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      pairs_open <= 9'd0;
+    else
+      pairs_open <= pairs_after;
+  end
+
+  always @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (pairs_after <= {4'd0, recent_reads(read_pipe)})
+      else $error("fft_agu: pass %0d slot %0d written back more than 16 cycles after its read", pass, write_slot);
+      assert (!(issue_read && issue_write))
+      else $error("fft_agu: read and write-back meet in one cycle");
+    end
+  end
+
+endmodule
