@@ -117,7 +117,7 @@ bits     field     meaning
 
 The segments of a symbol must be in ascending order and must not overlap: a segment's start is above the end of the segment before it in the same symbol. A segment that breaks this rule, or whose end is below its start, sends nothing and sets STATUS.DESC_ERROR. Its last bit still ends the symbol.
 
-The ramp walks every bin from the start of the symbol's first segment to the end of its last, one bin a cycle at most. Inside a segment it sends each bin, rotated by ``exp(-j (phi + (k - start) * delta))``, and between segments it sends nothing. An empty descriptor ends the symbol and frees its buffer without output, and its other fields are ignored. The 16-entry descriptor queue accepts descriptors whatever the state of the symbols, so a descriptor can arrive before, during or after the unload of the symbol that it belongs to. The walk waits for a descriptor that has not arrived.
+The ramp walks every bin from the start of the symbol's first segment to the end of its last, one bin a cycle at most. Inside a segment it sends each bin, rotated by ``exp(-j (phi + (k - start) * delta))``, and between segments it sends nothing. An empty descriptor ends the symbol and frees its buffer without output, and its other fields are ignored. The descriptor queue accepts at least 16 descriptors ahead of the ramp (``desc_ready`` may stay high for a few more), whatever the state of the symbols, so a descriptor can arrive before, during or after the unload of the symbol that it belongs to. The walk waits for a descriptor that has not arrived.
 
 Output
 ------
@@ -193,7 +193,7 @@ APB reset alone (``apb_presetn`` low, ``rst_n`` high):
 - The core keeps running with its registers and state unchanged. An access in progress when the reset falls may or may not take effect.
 - After the release, accesses that start within four cycles of ``apb_pclk`` end with PSLVERR and no effect.
 
-In each case the handshake between the two sides is cleared at both ends while either reset is asserted, so no access is lost without an error, repeated or invented.
+In each case the handshake between the two sides is cleared at both ends while either reset is asserted, so no access is lost without an error, repeated or invented. Each reset must be held low for at least two cycles of ``apb_pclk`` for both ends to clear.
 
 Requests that meet
 ------------------
