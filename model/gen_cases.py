@@ -200,16 +200,20 @@ def phase_units(radians, bits):
 
 # CASES
 
+# With NUM_CMUL = 2 an instance serves four channels in 4,700 cycles a symbol.
+WORKLOAD_CHANNELS = 4
+
+
 def workload():
     case = Case("workload")
     source = Source(101)
     prefix, rolloff = 640, 224
     case.rc_region(0, raised_cosine(rolloff))
-    for channel in range(6):
+    for channel in range(WORKLOAD_CHANNELS):
         case.channel(channel, prefix, rolloff, rc_base=0)
 
     offsets = []
-    for channel in range(6):
+    for channel in range(WORKLOAD_CHANNELS):
         theta = 2 * np.pi * source.uniform(1)[0]
         delta = source.integer(-1500, 1500)
         offsets.append((theta, delta))
@@ -217,7 +221,7 @@ def workload():
     granted = np.concatenate([np.arange(0, 960), np.arange(1088, FFT_SIZE)])
     references = []
     for index in range(9):
-        channel = index % 6
+        channel = index % WORKLOAD_CHANNELS
         theta, delta = offsets[channel]
         body, symbols = ofdm_body(source, granted, -12, theta, delta / 512)
         samples = to_samples(with_prefix(body, prefix, source, noise_db=-47))

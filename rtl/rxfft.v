@@ -1,6 +1,6 @@
 // Upstream OFDMA receive FFT for six channels: window, buffers, engine, phase ramp and registers.
 module rxfft #(
-  parameter NUM_CMUL = 3
+  parameter NUM_CMUL = 2
 ) (
   // CORE CLOCK AND RESET
   input  wire        clk,
