@@ -127,7 +127,7 @@ Each beat carries one bin. The beats of a symbol are in ascending bin order, seg
 Throughput
 ----------
 
-In steady state, with input at the full rate and the output always ready, a symbol of 2048 walked bins takes at most 3,300 cycles of ``clk``. The number is measured from the first output beat of one symbol to the first output beat of the next.
+In steady state, with input at the full rate and the output always ready, a symbol of 2048 walked bins takes at most 4,700 cycles of ``clk`` with ``NUM_CMUL`` = 2, the built value (3,300 with 3). The number is measured from the first output beat of one symbol to the first output beat of the next.
 
 Registers
 ---------

@@ -1,7 +1,7 @@
 rxfft specification
 ===================
 
-``rxfft`` is one instance of the upstream OFDMA receive FFT of a cable headend receiver. It takes the time-domain samples of six 96 MHz channels (50 kHz spacing, 2048-point symbols) from the channelizer, one symbol at a time, windows each symbol, transforms it in place with block floating point and hands the granted bins, phase-corrected, to the equalizer. Eight instances serve 48 channels. The core runs at 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C, and the registers on APB3 at 100 MHz on a clock of their own. The ports, registers and the visible behaviour are in ``doc/interface.rst``.
+``rxfft`` is one instance of the upstream OFDMA receive FFT of a cable headend receiver. It takes the time-domain samples of six 96 MHz channels (50 kHz spacing, 2048-point symbols) from the channelizer, one symbol at a time, windows each symbol, transforms it in place with block floating point and hands the granted bins, phase-corrected, to the equalizer. With ``NUM_CMUL`` = 2, the value set from the first synthesis (``runs/sizing.rst``), an instance serves four channels in 4,700 cycles a symbol, and twelve instances serve 48 channels. The core runs at 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C, and the registers on APB3 at 100 MHz on a clock of their own. The ports, registers and the visible behaviour are in ``doc/interface.rst``.
 
 Data flow
 ---------
@@ -94,7 +94,7 @@ With ``NUM_CMUL`` = 3 the engine does one radix-4 butterfly a cycle. A slot take
 
 The other buffer, in the same time, unloads at most 2,048 bins at one a cycle and then takes 1,024 body beats, about 3,100 cycles with pipeline latency.
 
-With ``NUM_CMUL`` = 2 the engine shares two complex multipliers between the three legs, a radix-4 slot takes three cycles and a symbol about 4,700 cycles. The throughput limit then moves to 4,700 cycles with four channels.
+With ``NUM_CMUL`` = 2, the built value, the engine shares two complex multipliers between the three legs and a radix-4 slot takes three cycles, so a radix-4 pass is 768 cycles plus drain and a symbol about 4,450 cycles. The throughput limit is then 4,700 cycles with four channels (review R8).
 
 The pipeline of a butterfly pair, read to write-back, is at most 16 cycles:
 

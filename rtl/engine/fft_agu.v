@@ -9,7 +9,7 @@ module fft_agu #(
   output reg  [3:0]  engine_write,
   output reg  [31:0] engine_address,
   output reg  [2:0]  pass,
-  output wire        radix2,
+  output reg         radix2,
   output reg         pass_begin,      // first cycle of passes 1 to 5
   output reg         finish,          // last write-back of the transform is on the port
   output wire        read_load,
@@ -26,18 +26,21 @@ module fft_agu #(
 );
 
   // Cycles from a pair's read on the port to its write-back on the port. Reads
-  // come every second (radix 2, or three multipliers) or third cycle, so the
-  // latency is odd, or not a multiple of three, and a write-back never meets a read.
-  localparam RADIX4_LATENCY = 13;
+  // come every second cycle (radix 2, or three multipliers) or every third, so
+  // the latency is odd or not a multiple of three, and a write-back never meets a read.
+  localparam RADIX4_LATENCY = NUM_CMUL == 2 ? 14 : 13;
   localparam RADIX2_LATENCY = 9;
 
-  assign radix2 = pass == 3'd5;
-
   // SLOT COUNTERS
+  // The rotation of a slot is its digit sum mod 4. It is kept in a register
+  // beside each slot counter, so neither the bank addresses nor the write-back
+  // crossbar wait for the digit adders.
   reg        reading;
   reg [1:0]  phase;
   reg [7:0]  read_slot;
   reg [7:0]  write_slot;
+  reg [1:0]  read_rotation;
+  reg [1:0]  write_rotation;
   reg [15:0] read_pipe;  // bit k: the port carried a read k cycles ago
 
   wire slow_slots = NUM_CMUL == 2 && !radix2;
@@ -46,13 +49,21 @@ module fft_agu #(
   wire issue_write = radix2 ? read_pipe[RADIX2_LATENCY - 1] : read_pipe[RADIX4_LATENCY - 1];
   wire last_write = issue_write && write_slot == 8'd255;
 
+  wire [7:0] next_read_slot = read_slot + 8'd1;
+  wire [7:0] next_write_slot = write_slot + 8'd1;
+  wire [1:0] next_read_rotation = next_read_slot[7:6] + next_read_slot[5:4] + next_read_slot[3:2] + next_read_slot[1:0];
+  wire [1:0] next_write_rotation = next_write_slot[7:6] + next_write_slot[5:4] + next_write_slot[3:2] + next_write_slot[1:0];
+
   always @(posedge clk) begin
     if (!core_rst_n) begin
       pass <= 3'd0;
+      radix2 <= 1'b0;
       reading <= 1'b0;
       phase <= 2'd0;
       read_slot <= 8'd0;
       write_slot <= 8'd0;
+      read_rotation <= 2'd0;
+      write_rotation <= 2'd0;
       read_pipe <= 16'd0;
       pass_begin <= 1'b0;
       finish <= 1'b0;
@@ -63,33 +74,42 @@ module fft_agu #(
       finish <= last_write && radix2;
       if (start) begin
         pass <= 3'd0;
+        radix2 <= 1'b0;
         reading <= 1'b1;
         phase <= 2'd0;
         read_slot <= 8'd0;
         write_slot <= 8'd0;
+        read_rotation <= 2'd0;
+        write_rotation <= 2'd0;
       end else if (last_write && !radix2) begin
         pass <= pass + 3'd1;
+        radix2 <= pass == 3'd4;
         reading <= 1'b1;
         phase <= 2'd0;
         write_slot <= 8'd0;
+        write_rotation <= 2'd0;
       end else begin
         if (reading)
           phase <= period_end ? 2'd0 : phase + 2'd1;
-        if (issue_read)
-          read_slot <= read_slot + 8'd1;
+        if (issue_read) begin
+          read_slot <= next_read_slot;
+          read_rotation <= next_read_rotation;
+        end
         if (issue_read && read_slot == 8'd255)
           reading <= 1'b0;
-        if (issue_write)
-          write_slot <= write_slot + 8'd1;
+        if (issue_write) begin
+          write_slot <= next_write_slot;
+          write_rotation <= next_write_rotation;
+        end
       end
     end
   end
 
   // BANK ADDRESSES
   // The slot is the word index m with the pass digit taken out. Word q of the
-  // slot has q put back as that digit, and lies in bank (q + digit sum) mod 4.
+  // slot has q put back as that digit, and lies in bank (q + rotation) mod 4.
   wire [7:0] slot = issue_write ? write_slot : read_slot;
-  wire [1:0] rotation = slot[7:6] + slot[5:4] + slot[3:2] + slot[1:0];
+  wire [1:0] rotation = issue_write ? write_rotation : read_rotation;
 
   reg [31:0] bank_address;
   reg [1:0]  digit;
@@ -121,19 +141,15 @@ module fft_agu #(
   end
 
   // READ ROTATION AND TWIDDLE SLOT
-  reg [1:0] rotation_pipe1;
-  reg [1:0] rotation_pipe2;
-  reg [1:0] rotation_pipe3;
-  reg [1:0] rotation_pipe4;
+  reg [7:0] rotation_pipe;  // rotations of the last four reads, newest in bits 1:0
   reg [7:0] slot_read;
+  reg [7:0] slot_delayed;
   reg [7:0] slot_twiddle;
 
   always @(posedge clk) begin
-    rotation_pipe1 <= rotation;
-    rotation_pipe2 <= rotation_pipe1;
-    rotation_pipe3 <= rotation_pipe2;
-    rotation_pipe4 <= rotation_pipe3;
-    slot_twiddle <= slot_read;
+    rotation_pipe <= {rotation_pipe[5:0], rotation};
+    slot_delayed <= slot_read;
+    slot_twiddle <= slot_delayed;
     if (issue_read)
       slot_read <= read_slot;
   end
@@ -141,37 +157,37 @@ module fft_agu #(
   // PIPELINE STROBES
   // Named by the cycle after the read in which they act: read data is on the
   // port in cycle 3, the first butterfly of the pair enters the multipliers in
-  // cycle 6 and its products leave them in cycle 10.
+  // cycle 7 and its products leave them in cycle 11.
   assign read_load = read_pipe[3];
-  assign read_rotate = rotation_pipe4;
+  assign read_rotate = rotation_pipe[7:6];
   assign write_load = issue_write;
-  assign write_rotate = rotation;
+  assign write_rotate = write_rotation;
   assign twiddle_slot = slot_twiddle;
 
   generate
     if (NUM_CMUL == 2) begin : g_two
       assign split_high = radix2 ? read_pipe[5] : read_pipe[5] | read_pipe[6];
-      assign lane_step = read_pipe[6] ? 2'd1 : read_pipe[7] ? 2'd2 : 2'd0;
-      assign range_valid = !radix2 && (read_pipe[10] || read_pipe[11] || read_pipe[12]);
+      assign lane_step = read_pipe[7] ? 2'd1 : read_pipe[8] ? 2'd2 : 2'd0;
+      assign range_valid = !radix2 && (read_pipe[11] || read_pipe[12] || read_pipe[13]);
       // Lane 0 takes legs A1, A3, B2 and lane 1 takes A2, B1, B3.
-      assign twiddle_lookup = {1'b0, {2{!radix2 && (read_pipe[1] || read_pipe[2] || read_pipe[3])}}};
-      assign twiddle_half = {1'b0, read_pipe[2] | read_pipe[3], read_pipe[3]};
-      assign twiddle_leg[1:0] = read_pipe[1] ? 2'd1 : read_pipe[2] ? 2'd3 : 2'd2;
-      assign twiddle_leg[3:2] = read_pipe[1] ? 2'd2 : read_pipe[2] ? 2'd1 : 2'd3;
+      assign twiddle_lookup = {1'b0, {2{!radix2 && (read_pipe[2] || read_pipe[3] || read_pipe[4])}}};
+      assign twiddle_half = {1'b0, read_pipe[3] | read_pipe[4], read_pipe[4]};
+      assign twiddle_leg[1:0] = read_pipe[2] ? 2'd1 : read_pipe[3] ? 2'd3 : 2'd2;
+      assign twiddle_leg[3:2] = read_pipe[2] ? 2'd2 : read_pipe[3] ? 2'd1 : 2'd3;
       assign twiddle_leg[5:4] = 2'd3;
     end else begin : g_three
       assign split_high = read_pipe[5];
       assign lane_step = 2'd0;
-      assign range_valid = !radix2 && (read_pipe[10] || read_pipe[11]);
-      assign twiddle_lookup = {3{!radix2 && (read_pipe[1] || read_pipe[2])}};
-      assign twiddle_half = {3{read_pipe[2]}};
+      assign range_valid = !radix2 && (read_pipe[11] || read_pipe[12]);
+      assign twiddle_lookup = {3{!radix2 && (read_pipe[2] || read_pipe[3])}};
+      assign twiddle_half = {3{read_pipe[3]}};
       assign twiddle_leg = {2'd3, 2'd2, 2'd1};
     end
   endgenerate
 
   // READ TO WRITE-BACK CHECK
-  // Pairs are written back in read order, so some pair has waited more than
-  // 16 cycles exactly when more pairs are open than reads left in the last 16 cycles.
+  // Pairs are written back in read order, so a pair has waited more than 16
+  // cycles exactly when more pairs are open than reads were made in the last 16.
   reg [8:0] pairs_open;
 
   wire [8:0] pairs_after = pairs_open + {8'd0, engine_enable[0] & ~engine_write[0]} - {8'd0, engine_write[0]};
@@ -196,7 +212,7 @@ module fft_agu #(
   always @(posedge clk) begin
     if (core_rst_n) begin
       assert (pairs_after <= {4'd0, recent_reads(read_pipe)})
-      else $error("fft_agu: pass %0d slot %0d written back more than 16 cycles after its read", pass, write_slot);
+      else $error("fft_agu: pass %0d has a pair not written back 16 cycles after its read", pass);
       assert (!(issue_read && issue_write))
       else $error("fft_agu: read and write-back meet in one cycle");
     end

@@ -1,4 +1,4 @@
-// Butterfly datapath: pair split, adds and shift, twiddle multiplies and pair join.
+// Butterfly datapath: pair split, adds, shift, twiddle multiplies and pair join.
 module fft_bfly #(
   parameter NUM_CMUL = 3
 ) (
@@ -15,34 +15,13 @@ module fft_bfly #(
 );
 
   // PAIR SPLIT
-  // Radix 4 takes one half of all four words. Radix 2 takes both halves of words 0 and 1, then of 2 and 3.
-  wire [31:0] word0_low = read_words[31:0];
-  wire [31:0] word0_high = read_words[63:32];
-  wire [31:0] word1_low = read_words[95:64];
-  wire [31:0] word1_high = read_words[127:96];
-  wire [31:0] word2_low = read_words[159:128];
-  wire [31:0] word2_high = read_words[191:160];
-  wire [31:0] word3_low = read_words[223:192];
-  wire [31:0] word3_high = read_words[255:224];
-
-  reg [31:0] input0;
-  reg [31:0] input1;
-  reg [31:0] input2;
-  reg [31:0] input3;
-
-  always @* begin
-    if (radix2) begin
-      input0 = split_high ? word2_low : word0_low;
-      input2 = split_high ? word2_high : word0_high;
-      input1 = split_high ? word3_low : word1_low;
-      input3 = split_high ? word3_high : word1_high;
-    end else begin
-      input0 = split_high ? word0_high : word0_low;
-      input1 = split_high ? word1_high : word1_low;
-      input2 = split_high ? word2_high : word2_low;
-      input3 = split_high ? word3_high : word3_low;
-    end
-  end
+  // The first butterfly of the pair takes the low halves of the four words,
+  // the second the high halves. The crossbar has regrouped a radix-2 slot so
+  // that the same split holds.
+  wire [31:0] input0 = split_high ? read_words[63:32] : read_words[31:0];
+  wire [31:0] input1 = split_high ? read_words[127:96] : read_words[95:64];
+  wire [31:0] input2 = split_high ? read_words[191:160] : read_words[159:128];
+  wire [31:0] input3 = split_high ? read_words[255:224] : read_words[223:192];
 
   wire signed [15:0] a0_re = input0[15:0];
   wire signed [15:0] a0_im = input0[31:16];
@@ -53,51 +32,67 @@ module fft_bfly #(
   wire signed [15:0] a3_re = input3[15:0];
   wire signed [15:0] a3_im = input3[31:16];
 
-  reg signed [16:0] t0_re;
-  reg signed [16:0] t0_im;
-  reg signed [16:0] t1_re;
-  reg signed [16:0] t1_im;
-  reg signed [16:0] t2_re;
-  reg signed [16:0] t2_im;
-  reg signed [16:0] t3_re;
-  reg signed [16:0] t3_im;
+  // FIRST ADDS
+  // Half of the last place that the shift keeps is added to the first
+  // operand of each second add, which makes the shift below rnd(b, s).
+  // In radix 2, t2 and t3 are first operands too.
+  wire [2:0] round_value = shift == 2'd0 ? 3'd0 : shift == 2'd1 ? 3'd1 : shift == 2'd2 ? 3'd2 : 3'd4;
+  wire signed [17:0] round_first = {15'd0, round_value};
+  wire signed [17:0] round_second = radix2 ? round_first : 18'sd0;
+
+  reg signed [17:0] t0_re;
+  reg signed [17:0] t0_im;
+  reg signed [17:0] t1_re;
+  reg signed [17:0] t1_im;
+  reg signed [17:0] t2_re;
+  reg signed [17:0] t2_im;
+  reg signed [17:0] t3_re;
+  reg signed [17:0] t3_im;
 
   always @(posedge clk) begin
-    t0_re <= a0_re + a2_re;
-    t0_im <= a0_im + a2_im;
-    t1_re <= a0_re - a2_re;
-    t1_im <= a0_im - a2_im;
-    t2_re <= a1_re + a3_re;
-    t2_im <= a1_im + a3_im;
-    t3_re <= a1_re - a3_re;
-    t3_im <= a1_im - a3_im;
+    t0_re <= a0_re + a2_re + round_first;
+    t0_im <= a0_im + a2_im + round_first;
+    t1_re <= a0_re - a2_re + round_first;
+    t1_im <= a0_im - a2_im + round_first;
+    t2_re <= a1_re + a3_re + round_second;
+    t2_im <= a1_im + a3_im + round_second;
+    t3_re <= a1_re - a3_re + round_second;
+    t3_im <= a1_im - a3_im + round_second;
   end
 
-  // ADDS AND SHIFT
+  // SECOND ADDS
   // Radix 2 stops after the first adds, so the second operands are zero and
-  // legs 2 and 3 take t2 and t3. Half of the last kept place is added before
-  // the shift, which is rnd(b, s).
-  wire [2:0] round_value = shift == 2'd0 ? 3'd0 : shift == 2'd1 ? 3'd1 : shift == 2'd2 ? 3'd2 : 3'd4;
-  wire signed [18:0] round_term = {16'd0, round_value};
+  // legs 2 and 3 take t2 and t3.
+  wire signed [17:0] first2_re = radix2 ? t2_re : t0_re;
+  wire signed [17:0] first2_im = radix2 ? t2_im : t0_im;
+  wire signed [17:0] first3_re = radix2 ? t3_re : t1_re;
+  wire signed [17:0] first3_im = radix2 ? t3_im : t1_im;
+  wire signed [17:0] second2_re = radix2 ? 18'sd0 : t2_re;
+  wire signed [17:0] second2_im = radix2 ? 18'sd0 : t2_im;
+  wire signed [17:0] second3_re = radix2 ? 18'sd0 : t3_re;
+  wire signed [17:0] second3_im = radix2 ? 18'sd0 : t3_im;
 
-  wire signed [16:0] first2_re = radix2 ? t2_re : t0_re;
-  wire signed [16:0] first2_im = radix2 ? t2_im : t0_im;
-  wire signed [16:0] first3_re = radix2 ? t3_re : t1_re;
-  wire signed [16:0] first3_im = radix2 ? t3_im : t1_im;
-  wire signed [16:0] second2_re = radix2 ? 17'sd0 : t2_re;
-  wire signed [16:0] second2_im = radix2 ? 17'sd0 : t2_im;
-  wire signed [16:0] second3_re = radix2 ? 17'sd0 : t3_re;
-  wire signed [16:0] second3_im = radix2 ? 17'sd0 : t3_im;
+  reg signed [18:0] b0_re;
+  reg signed [18:0] b0_im;
+  reg signed [18:0] b1_re;
+  reg signed [18:0] b1_im;
+  reg signed [18:0] b2_re;
+  reg signed [18:0] b2_im;
+  reg signed [18:0] b3_re;
+  reg signed [18:0] b3_im;
 
-  wire signed [18:0] b0_re = t0_re + second2_re + round_term;
-  wire signed [18:0] b0_im = t0_im + second2_im + round_term;
-  wire signed [18:0] b1_re = t1_re + second3_im + round_term;
-  wire signed [18:0] b1_im = t1_im - second3_re + round_term;
-  wire signed [18:0] b2_re = first2_re - second2_re + round_term;
-  wire signed [18:0] b2_im = first2_im - second2_im + round_term;
-  wire signed [18:0] b3_re = first3_re - second3_im + round_term;
-  wire signed [18:0] b3_im = first3_im + second3_re + round_term;
+  always @(posedge clk) begin
+    b0_re <= t0_re + second2_re;
+    b0_im <= t0_im + second2_im;
+    b1_re <= t1_re + second3_im;
+    b1_im <= t1_im - second3_re;
+    b2_re <= first2_re - second2_re;
+    b2_im <= first2_im - second2_im;
+    b3_re <= first3_re - second3_im;
+    b3_im <= first3_im + second3_re;
+  end
 
+  // SHIFT
   function [15:0] scale;
     input signed [18:0] value;
     input [1:0] amount;
@@ -192,7 +187,9 @@ module fft_bfly #(
   assign result_range = range_bits;
 
   // PAIR JOIN
-  // joined holds four samples, the radix-2 results or leg 0 and the products.
+  // Four samples arrive each cycle: the radix-2 results, or leg 0 and the
+  // products. The write-back takes them with the ones of the cycle before
+  // (and, with two multipliers, of the cycle before that).
   wire [127:0] adds_out;
   wire [127:0] multiply_out;
 
@@ -206,11 +203,11 @@ module fft_bfly #(
     end
   endgenerate
 
-  reg [127:0] joined;
+  wire [127:0] joined = radix2 ? adds_out : multiply_out;
+
   reg [127:0] joined_before;
 
   always @(posedge clk) begin
-    joined <= radix2 ? adds_out : multiply_out;
     joined_before <= joined;
   end
 
@@ -229,8 +226,15 @@ module fft_bfly #(
 
   generate
     if (NUM_CMUL == 2) begin : g_words_two
-      // Steps arrive as (A0, A1, A2), (B0, A3, B1), (B2, B3).
-      assign radix4_words = {products[63:32], newer1, products[31:0], older2, newer2, older1, newer0, older0};
+      // Steps leave the multipliers as (A0, A1, A2), (B0, A3, B1), (B2, B3).
+      reg [95:0] joined_oldest;
+
+      always @(posedge clk) begin
+        joined_oldest <= joined_before[95:0];
+      end
+
+      assign radix4_words = {newer2, older1, newer1, joined_oldest[95:64],
+                             older2, joined_oldest[63:32], older0, joined_oldest[31:0]};
     end else begin : g_words_three
       assign radix4_words = {newer3, older3, newer2, older2, newer1, older1, newer0, older0};
     end

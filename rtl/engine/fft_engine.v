@@ -28,17 +28,16 @@ module fft_engine #(
   // TRANSFORM CONTROL
   // These registers stay on the free clock, since they must see engine_ready
   // and table requests while the datapath clock is stopped.
-  reg       busy;
   reg [3:0] load_range;
   reg [1:0] table_pending;
 
+  wire busy = ~engine_idle;
   wire finish;
   wire table_hit = table_request && table_select == 2'd1 && !busy;
   wire launch = engine_ready && !busy && !engine_done && !table_hit && table_pending == 2'b00;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
-      busy <= 1'b0;
       engine_start <= 1'b0;
       engine_done <= 1'b0;
       engine_idle <= 1'b1;
@@ -49,11 +48,9 @@ module fft_engine #(
       engine_done <= finish;
       table_pending <= {table_pending[0], table_hit};
       if (launch) begin
-        busy <= 1'b1;
         engine_idle <= 1'b0;
         load_range <= engine_range;
       end else if (finish) begin
-        busy <= 1'b0;
         engine_idle <= 1'b1;
       end
     end
@@ -119,9 +116,9 @@ module fft_engine #(
 
   fft_xbar u_xbar (
     .clk          (gated_clk),
-    .core_rst_n   (core_rst_n),
     .read_load    (read_load),
     .read_rotate  (read_rotate),
+    .read_pairs   (radix2),
     .engine_rdata (engine_rdata),
     .read_words   (read_words),
     .write_load   (write_load),
@@ -132,6 +129,7 @@ module fft_engine #(
 
   // TWIDDLE TABLES
   // One bus write fills all three tables, and a bus read returns table 1.
+  // With two multipliers the engine reads tables 1 and 2 only.
   reg        table_writing;
   reg [31:0] table_value;
 
