@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Unit tests of the FFT engine: the multiplier, the transform against the
-# reference model for both multiplier counts, and a four-state reset run.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)

@@ -100,7 +100,7 @@ module tb_fft_engine;
         bank_memory[bank][request_address[bank * 8 +: 8]] <= request_wdata[bank * 64 +: 64];
       if (request_enable[bank] && !request_write[bank])
         bank_output[bank] <= bank_memory[bank][request_address[bank * 8 +: 8]];
-      engine_rdata[bank * 64 +: 64] <= bank_read[bank] ? bank_output[bank] : 64'hdead_beef_0bad_f00d;
+      engine_rdata[bank * 64 +: 64] <= bank_read[bank] ? bank_output[bank] : 64'h5a5a_a5a5_5a5a_a5a5;
     end
     if (request_enable[0] && request_write[0])
       bank_writes <= bank_writes + 1;
