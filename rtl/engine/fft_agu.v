@@ -22,7 +22,8 @@ module fft_agu #(
   output wire [7:0]  twiddle_slot,
   output wire [2:0]  twiddle_lookup,
   output wire [2:0]  twiddle_half,
-  output wire [5:0]  twiddle_leg
+  output wire [5:0]  twiddle_leg,
+  output wire [1:0]  twiddle_route   // with two multipliers: which tables feed the lanes next cycle
 );
 
   // Cycles from a pair's read on the port to its write-back on the port. Reads
@@ -169,12 +170,13 @@ module fft_agu #(
       assign split_high = radix2 ? read_pipe[5] : read_pipe[5] | read_pipe[6];
       assign lane_step = read_pipe[7] ? 2'd1 : read_pipe[8] ? 2'd2 : 2'd0;
       assign range_valid = !radix2 && (read_pipe[11] || read_pipe[12] || read_pipe[13]);
-      // Lane 0 takes legs A1, A3, B2 and lane 1 takes A2, B1, B3.
-      assign twiddle_lookup = {1'b0, {2{!radix2 && (read_pipe[2] || read_pipe[3] || read_pipe[4])}}};
-      assign twiddle_half = {1'b0, read_pipe[3] | read_pipe[4], read_pipe[4]};
-      assign twiddle_leg[1:0] = read_pipe[2] ? 2'd1 : read_pipe[3] ? 2'd3 : 2'd2;
-      assign twiddle_leg[3:2] = read_pipe[2] ? 2'd2 : read_pipe[3] ? 2'd1 : 2'd3;
-      assign twiddle_leg[5:4] = 2'd3;
+      // Lane 0 takes legs A1, A3, B2 and lane 1 takes A2, B1, B3. Table m serves
+      // leg m of both butterflies, so each cycle reads two different tables:
+      // (1, 2) in cycle 2, (3, 1) in cycle 3 and (2, 3) in cycle 4.
+      assign twiddle_lookup = {3{!radix2}} & {read_pipe[3] | read_pipe[4], read_pipe[2] | read_pipe[4], read_pipe[2] | read_pipe[3]};
+      assign twiddle_half = {read_pipe[4], read_pipe[4], read_pipe[3]};
+      assign twiddle_leg = {2'd3, 2'd2, 2'd1};
+      assign twiddle_route = read_pipe[7] ? 2'd1 : read_pipe[8] ? 2'd2 : 2'd0;
     end else begin : g_three
       assign split_high = read_pipe[5];
       assign lane_step = 2'd0;
@@ -182,6 +184,7 @@ module fft_agu #(
       assign twiddle_lookup = {3{!radix2 && (read_pipe[2] || read_pipe[3])}};
       assign twiddle_half = {3{read_pipe[3]}};
       assign twiddle_leg = {2'd3, 2'd2, 2'd1};
+      assign twiddle_route = 2'd0;
     end
   endgenerate
 

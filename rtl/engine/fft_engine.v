@@ -83,6 +83,7 @@ module fft_engine #(
   wire [2:0] twiddle_lookup;
   wire [2:0] twiddle_half;
   wire [5:0] twiddle_leg;
+  wire [1:0] twiddle_route;
 
   fft_agu #(
     .NUM_CMUL (NUM_CMUL)
@@ -107,7 +108,8 @@ module fft_engine #(
     .twiddle_slot   (twiddle_slot),
     .twiddle_lookup (twiddle_lookup),
     .twiddle_half   (twiddle_half),
-    .twiddle_leg    (twiddle_leg)
+    .twiddle_leg    (twiddle_leg),
+    .twiddle_route  (twiddle_route)
   );
 
   // CROSSBAR
@@ -129,7 +131,8 @@ module fft_engine #(
 
   // TWIDDLE TABLES
   // One bus write fills all three tables, and a bus read returns table 1.
-  // With two multipliers the engine reads tables 1 and 2 only.
+  // Table m serves twiddle leg m. With three multipliers lane m-1 reads table m;
+  // with two, each lane takes its twiddle from the table of its leg (see fft_agu).
   reg        table_writing;
   reg [31:0] table_value;
 
@@ -150,6 +153,8 @@ module fft_engine #(
   wire [95:0] table_data;
   wire [47:0] lookup_cos;
   wire [47:0] lookup_sin;
+  wire [47:0] fold_cos;
+  wire [47:0] fold_sin;
 
   ram_256x32 u_twiddle1 (
     .clk     (gated_clk),
@@ -198,12 +203,50 @@ module fft_engine #(
         .table_rdata   (table_rdata[lane * 32 +: 32]),
         .table_data    (table_data[lane * 32 +: 32]),
         .cos_value     (lookup_cos[lane * 16 +: 16]),
-        .sin_value     (lookup_sin[lane * 16 +: 16])
+        .sin_value     (lookup_sin[lane * 16 +: 16]),
+        .fold_cos      (fold_cos[lane * 16 +: 16]),
+        .fold_sin      (fold_sin[lane * 16 +: 16])
       );
     end
   endgenerate
 
   assign twiddle_table_rdata = table_data[31:0];
+
+  // LANE ROUTE
+  // With two multipliers the lanes take (table 1, table 2), then (3, 1), then (2, 3),
+  // registered from the tables' folded values in the cycle before the multiply.
+  wire [NUM_CMUL*16-1:0] lane_cos;
+  wire [NUM_CMUL*16-1:0] lane_sin;
+
+  generate
+    if (NUM_CMUL == 2) begin : g_route
+      reg [31:0] route_cos;
+      reg [31:0] route_sin;
+
+      always @(posedge gated_clk) begin
+        case (twiddle_route)
+          2'd1: begin
+            route_cos <= {fold_cos[15:0], fold_cos[47:32]};
+            route_sin <= {fold_sin[15:0], fold_sin[47:32]};
+          end
+          2'd2: begin
+            route_cos <= {fold_cos[47:32], fold_cos[31:16]};
+            route_sin <= {fold_sin[47:32], fold_sin[31:16]};
+          end
+          default: begin
+            route_cos <= {fold_cos[31:16], fold_cos[15:0]};
+            route_sin <= {fold_sin[31:16], fold_sin[15:0]};
+          end
+        endcase
+      end
+
+      assign lane_cos = route_cos;
+      assign lane_sin = route_sin;
+    end else begin : g_direct
+      assign lane_cos = lookup_cos[NUM_CMUL * 16 - 1:0];
+      assign lane_sin = lookup_sin[NUM_CMUL * 16 - 1:0];
+    end
+  endgenerate
 
   // BUTTERFLY
   wire [1:0]  shift;
@@ -218,8 +261,8 @@ module fft_engine #(
     .split_high   (split_high),
     .lane_step    (lane_step),
     .read_words   (read_words),
-    .cos_value    (lookup_cos[NUM_CMUL * 16 - 1:0]),
-    .sin_value    (lookup_sin[NUM_CMUL * 16 - 1:0]),
+    .cos_value    (lane_cos),
+    .sin_value    (lane_sin),
     .write_words  (write_words),
     .result_range (result_range)
   );

@@ -15,7 +15,9 @@ module twiddle (
   input  wire [31:0] table_rdata,
   output reg  [31:0] table_data,
   output reg  [15:0] cos_value,
-  output reg  [15:0] sin_value
+  output reg  [15:0] sin_value,
+  output wire [15:0] fold_cos,       // cos_value one cycle early, for a lane route
+  output wire [15:0] fold_sin
 );
 
   // EXPONENT
@@ -101,9 +103,12 @@ module twiddle (
   wire [15:0] cos_pick = swap ? entry_sin : entry_cos;
   wire [15:0] sin_pick = swap ? entry_cos : entry_sin;
 
+  assign fold_cos = negate_cos ? 16'd0 - cos_pick : cos_pick;
+  assign fold_sin = negate_sin ? 16'd0 - sin_pick : sin_pick;
+
   always @(posedge clk) begin
-    cos_value <= negate_cos ? 16'd0 - cos_pick : cos_pick;
-    sin_value <= negate_sin ? 16'd0 - sin_pick : sin_pick;
+    cos_value <= fold_cos;
+    sin_value <= fold_sin;
   end
 
 endmodule
