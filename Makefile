@@ -1,0 +1,197 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/settings.mk
+
+DESIGN_JSON ?= design.json
+BUILD ?= build/flow
+THREADS ?= 8
+NUM_CMUL ?=
+PYTHON ?= python3
+
+TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])")
+RTL_FILES := $(shell $(PYTHON) -c "import glob, json; print(' '.join(f for p in json.load(open('$(DESIGN_JSON)'))['files'] for f in sorted(glob.glob(p))))")
+CROSSING_SDC ?= constraints/rxfft_crossings.sdc
+FUNC_SDC := constraints/rxfft_func.sdc $(CROSSING_SDC)
+SHIFT_SDC := constraints/rxfft_shift.sdc $(CROSSING_SDC)
+
+export PLATFORM_DIR SITE CLOCK_PERIOD VT_LIST DONT_USE SLVT_MAX_PERCENT
+export CORE_UTILIZATION ASPECT_RATIO NOTCH_WIDTH NOTCH_HEIGHT CORE_MARGIN MACRO_HALO PIN_LAYER_SIDES PIN_LAYER_SOUTH
+export GRID_PIN_LAYER PLACE_DENSITY PLACE_TIMING_OVERFLOW SCAN_CHAINS_CORE SCAN_CHAINS_APB SCAN_BAND
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+export BUILD THREADS NUM_CMUL TOP RTL_FILES FUNC_SDC SHIFT_SDC
+
+STAMP := flow/stamp.sh
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# Runs one stage into its log and records its time. The log's tail is shown on a failure.
+define run_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@start=$$(date +%s); \
+	if ! $(2) > $(BUILD)/logs/$(1).log 2>&1; then tail -n 30 $(BUILD)/logs/$(1).log; exit 1; fi; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.log
+endef
+
+.PHONY: all synth floorplan pdn global_place place image ci-flow check-flow check-targets signoff-early clean-flow FORCE
+.PHONY: ci model-check units lockstep lockstep-short fourstate loop-slack signoff-bench
+FORCE:
+
+all: place
+
+# SYNTHESIS
+$(BUILD)/1_synth.stamp: $(RTL_FILES) flow/synth.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP) "$(NUM_CMUL)" "$(VT_LIST)" "$(DONT_USE)" $(CLOCK_PERIOD)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
+
+synth: $(BUILD)/1_synth.v
+
+# FLOORPLAN
+$(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v $(FUNC_SDC) flow/floorplan.tcl flow/scan.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- "$(VT_LIST)" "$(DONT_USE)" $(CORE_UTILIZATION) $(ASPECT_RATIO) \
+	  $(NOTCH_WIDTH) $(NOTCH_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(PIN_LAYER_SIDES) $(PIN_LAYER_SOUTH)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# POWER GRID
+$(BUILD)/2_pdn.stamp: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(GRID_PIN_LAYER) $(MACRO_HALO)
+
+$(BUILD)/2_pdn.odb: $(BUILD)/2_pdn.stamp
+	$(call run_stage,2_pdn,$(OPENROAD) flow/pdn.tcl)
+
+pdn: $(BUILD)/2_pdn.odb
+
+# GLOBAL PLACEMENT AND SCAN CHAINS
+$(BUILD)/3_gpl.stamp: $(BUILD)/2_pdn.odb $(FUNC_SDC) flow/global_place.tcl flow/scan.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(PLACE_DENSITY) $(PLACE_TIMING_OVERFLOW) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_APB) $(SCAN_BAND) \
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+
+$(BUILD)/3_gpl.odb: $(BUILD)/3_gpl.stamp
+	$(call run_stage,3_gpl,$(OPENROAD) flow/global_place.tcl)
+
+global_place: $(BUILD)/3_gpl.odb
+
+# PLACEMENT
+$(BUILD)/3_place.stamp: $(BUILD)/3_gpl.odb $(FUNC_SDC) flow/place.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
+	$(call run_stage,3_place,$(OPENROAD) flow/place.tcl)
+
+place: $(BUILD)/3_place.odb
+
+# PICTURE
+IMAGE ?= doc/placement.png
+export IMAGE
+
+image: $(BUILD)/3_place.odb
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp $(OPENROAD) flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+
+# CHECKS
+# Each check prints its verdicts and keeps its full log. The CHECK_ variables can point at
+# other inputs without touching the flow's stamps.
+CHECK_DB ?= $(BUILD)/3_gpl.odb
+CHECK_FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
+CHECK_SETTINGS ?= flow/settings.mk
+CHECK_FUNC_SDC ?= $(FUNC_SDC)
+CHECK_SHIFT_SDC ?= $(SHIFT_SDC)
+VERDICTS := grep -E '^(PASS|FAIL|NOTE|  |[0-9]+ passed)'
+
+check-flow: $(CHECK_DB)
+	@mkdir -p $(BUILD)/logs
+	CHECK_DB=$(CHECK_DB) CHECK_MODE=func CHECK_SDC="$(CHECK_FUNC_SDC)" $(OPENROAD) scripts/check_flow.tcl 2>&1 \
+	  | tee $(BUILD)/logs/check_flow_func.log | $(VERDICTS)
+	CHECK_DB=$(CHECK_DB) CHECK_MODE=shift CHECK_SDC="$(CHECK_SHIFT_SDC)" $(OPENROAD) scripts/check_flow.tcl 2>&1 \
+	  | tee $(BUILD)/logs/check_flow_shift.log | $(VERDICTS)
+
+check-targets: $(CHECK_DB) $(CHECK_FLOORPLAN_DB)
+	@mkdir -p $(BUILD)/logs
+	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	  $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(BUILD)/logs/check_targets.log | $(VERDICTS)
+
+signoff-early: $(CHECK_DB)
+	signoff run signoff/rxfft.toml --early $(CHECK_DB) --out build/signoff/rxfft.early -j $(THREADS)
+
+ci-flow: $(BUILD)/3_gpl.odb
+	$(MAKE) check-flow
+	$(MAKE) signoff-early
+	$(MAKE) check-targets
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# MODEL AND UNIT TESTS
+model-check:
+	$(PYTHON) model/check_addressing.py
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/rxfft_model.py
+
+units:
+	$(MAKE) -C tests/unit/apb run BUILD=$(CURDIR)/build/unit/apb
+	$(MAKE) -C tests/unit/buffer run ownership BUILD=$(CURDIR)/build/unit/buffer
+	$(MAKE) -C tests/unit/window run BUILD=$(CURDIR)/build/unit/window
+	BUILD=$(CURDIR)/build/unit/ramp bash tests/unit/ramp/run.sh
+	@mkdir -p build/unit
+	ENGINE_BUILD=$(CURDIR)/build/unit/engine bash tests/unit/engine/run.sh | tee build/unit/engine.log
+	! grep -q ": FAIL" build/unit/engine.log
+
+# RAMP COMPARISON
+# The restructured ramp against the first version, cycle by cycle at every port.
+LOCKSTEP_SEEDS ?= $(shell seq 1 42)
+
+lockstep:
+	BUILD=$(CURDIR)/build/lockstep THREADS=$(THREADS) sh tests/lockstep/lockstep.sh -l all $(LOCKSTEP_SEEDS)
+
+lockstep-short:
+	BUILD=$(CURDIR)/build/lockstep THREADS=4 sh tests/lockstep/lockstep.sh -l all 1 2 3 4 5 6
+
+# FOUR-STATE RESET
+fourstate:
+	$(MAKE) -C tests/fourstate run BUILD=$(CURDIR)/build/fourstate
+
+# LOOP SLACK
+# Both versions of the ramp through the flow's synthesis, timed by the same script.
+LOOP_REFERENCE_RTL := $(filter-out rtl/ramp/phase_ramp.v,$(RTL_FILES)) tests/reference/phase_ramp.v
+
+loop-slack:
+	$(MAKE) synth BUILD=build/loop/reference RTL_FILES="$(LOOP_REFERENCE_RTL)"
+	$(MAKE) synth
+	for version in reference flow; do \
+	  netlist=$$( [ $$version = flow ] && echo $(BUILD)/1_synth.v || echo build/loop/reference/1_synth.v ); \
+	  echo "== $$version: $$netlist"; \
+	  NETLIST=$$netlist SDC_FILES="$(FUNC_SDC)" sta -exit scripts/loop_slack.tcl 2>&1 | tee build/loop/$$version.log | grep -E '^(LOOP|READY|worst|  )'; \
+	done
+
+# SIGN-OFF
+SIGNOFF_THREADS ?= 4
+
+signoff-bench:
+	signoff run signoff/rxfft.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_THREADS)
+
+# CI
+# Sign-off's bench checks run beside the flow. Every part runs, and the summary counts the failures.
+ci:
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory signoff-bench > build/ci/signoff-bench.log 2>&1 & bench=$$!; \
+	failed=0; passed=0; \
+	for step in model-check units lockstep-short ci-flow; do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 40 build/ci/$$step.log; \
+	  fi; \
+	done; \
+	echo "== signoff-bench"; \
+	if wait $$bench; then passed=$$((passed + 1)); echo "PASS signoff-bench"; \
+	else failed=$$((failed + 1)); echo "FAIL signoff-bench"; fi; \
+	tail -n 40 build/ci/signoff-bench.log; \
+	grep -E '^(PASS|FAIL|NOTE)' build/ci/ci-flow.log || true; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
