@@ -18,70 +18,70 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The window holds the body until the unload's last read. Prefix and head are taken during the unload.
      - ``model/check_addressing.py`` (ownership); RTL assertion in ``fft_buffer``; bench run ``workload`` at the 640-sample prefix
-     - open
+     - passed (model check, buffer assertion and workload run, commit d049c5c)
    * - R2
      - Continue across an exclusion band keeps a phase that never advanced over the gap, and synthesis removes an unused bit 63.
      - high
      - The walk steps every bin from the first to the last segment. The ramp raises RSVD_SEEN from its own copy of bit 63. The reload select is a register set a cycle ahead.
      - bench case ``split_eco`` in both revisions; netlist check that bit 63 reaches the ramp
-     - open
+     - partly passed. Revision A bench runs and the netlist check pass (``runs/ramp_loop.rst``); revision B is not built yet
    * - R3
      - A ramp that stalls on registered state pops descriptors and ends unloads early, so ``desc_ready`` and ``s_axis_tready`` move.
      - high
      - Visible events are committed in the first version's cycle from a pending flop and the raw pin. The skid keeps bubbles in place.
      - lockstep comparison of the first and restructured ramp at every port (``runs/ramp_lockstep.rst``)
-     - open
+     - passed (``runs/ramp_lockstep.rst``)
    * - R4
      - Regions shorter than their macros with halos. The engine region overlapped the notch.
      - high
      - Regions derived from LEF sizes and halos in the floorplan script. Sine table on the south edge.
      - floorplan check in CI; first placement record
-     - open
+     - passed (``runs/placement.rst``, ``runs/flow_checks.rst``)
    * - R5
      - A closed clock gate keeps its registers from seeing the synchronous reset, so ``m_axis_tvalid`` stays X.
      - high
      - Every clock gate's enable includes its domain's reset.
      - four-state simulation (``tests/fourstate``); bench run ``resets``
-     - open
+     - passed (``make fourstate``, bench run ``resets``)
    * - R6
      - A 50 ps SRAM clock lead set at SS is 27 ps at FF and misses the macros' 50 ps hold.
      - medium
      - Size the lead at FF (at least 45 ps) and recheck macro input setup at SS.
      - clock tree run record, hold at FF on macro pins
-     - open
+     - open. The clock tree has not been built
    * - R7
      - Reading and writing a pair's four words over two cycles each makes 15 stages, and a second crossbar stage breaks 16.
      - medium
      - Count per pair with one crossbar stage each way: 13 of 16.
      - RTL assertion in ``fft_engine``; placed timing of the crossbar
-     - open
+     - passed for the assertion in every bench run. Placed WNS +16.2 ps with ideal clocks (``runs/placement.rst``)
    * - R8
      - With ``NUM_CMUL`` = 2 the six-channel workload fails the fixed 3,300-cycle limit.
      - medium
      - The throughput limit and the workload follow ``NUM_CMUL``.
      - bench run ``workload``, figure ``bench_symbol_cycles``
-     - open
+     - passed with ``NUM_CMUL`` = 2 (4,424 cycles against 4,700). The locked goal still reads 3,300 and stays pending
    * - S1
      - After symbol 1 the input pauses. A swap that needs both buffers done never happens, and symbol 1 is never output.
      - high
      - Each buffer has its own state (EMPTY, FULL, BUSY, DONE). A transformed symbol is unloaded when its transform ends.
      - bench run ``pause``; every case ends without further input
-     - open
+     - passed (bench run ``pause``)
    * - S2
      - A symbol without grants has no descriptor, so the unload waits or takes the next symbol's descriptors.
      - high
      - Every symbol has at least one descriptor. An empty descriptor ends the symbol without output.
      - bench case ``segments`` (empty symbol followed by a granted one)
-     - open
+     - passed (bench case ``segments``)
    * - S3
      - A descriptor or a transformed buffer that arrives during a stall is seen one step apart by the two ramp versions, so the output moves by a cycle.
      - medium
      - Every step reads the queue head and the unload turn through registers loaded the cycle before, held in a stall by the first version only.
      - lockstep comparison with descriptors held back into stalls
-     - open
+     - passed (``runs/ramp_lockstep.rst``)
    * - S4
      - Resetting one domain alone leaves the toggles unequal, so an APB write is lost, repeated or invented, depending on the parity of earlier transfers.
      - high
      - Each end of the handshake is held in reset while either reset is asserted. Accesses during a core reset end with PSLVERR.
      - APB unit test and bench run ``resets``, after odd and even transfer counts
-     - open
+     - passed (APB unit test, bench run ``resets``)

@@ -114,7 +114,7 @@ Results
 ==================================  ========  ================  ======================
 run                                 result    simulated time    notes
 ==================================  ========  ================  ======================
-test=workload                       pass      67 us             symbol_cycles 3,144
+test=workload                       pass      67 us             symbol_cycles 4,424
 test=stalls,seed=1                  pass      60 us
 test=stalls,case=split_eco,seed=2   pass      47 us
 test=segments                       pass      56 us
@@ -131,6 +131,18 @@ test=pause                          pass      70 us
 The twelve runs take 3.8 s of simulation together. The runs reach 99.0% of the RTL's lines and branches. The rotator's saturation in the ramp (``cmul``) is not reached, because no case drives a rotated bin past 16 bits, and neither is the ``test_mode`` arm of ``reset_sync``, which belongs to the scan simulation.
 
 The stalls run on the segments case starts 45 stalls near segment ends (23 of them 50 cycles long), holds 25 descriptors until their symbol is being unloaded, and leaves the output idle for about 1,500 cycles while the walk waits for them. The split case with the revision B vectors (``+expect=expect_rev_b.txt``) fails on revision A at beat 445, inside the continued segment, so the case tells the revisions apart.
+
+The figures above are from ``make signoff-bench`` at commit d049c5c with ``NUM_CMUL`` = 2 (four-channel workload). With ``NUM_CMUL`` = 3 the same run printed 3,144.
+
+Mutants
+-------
+
+Sign-off's mutant check (``make signoff-bench`` at commit d049c5c) caught 27 of 30 mutants, and 19 of 20 in control logic. Four survive. Each is a weakness of the bench, and none is proved equivalent.
+
+- ``twiddle.v``: the reset of ``exponent_valid`` in one lookup lane removed. The register follows ``lookup`` every cycle, and ``lookup`` is 0 while the AGU is in reset, so after the second cycle of any reset the register is 0 again. The interface requires each reset to last at least two ``apb_pclk`` cycles, many more than two ``clk`` cycles, so no top-level test can tell the mutant apart. It is a reset that the RTL does not need.
+- ``reset_sync.v``: the first stage of ``u_apb.u_core_link_reset`` never reset. The link's core side then leaves reset one ``clk`` cycle early, which the bench cannot see across the asynchronous APB clock. A reset_sync unit test that counts the release cycles would catch it. It has not been written.
+- ``clock_gate.v``: ``test_enable`` inverted at the engine's clock gate. In functional mode the gate is then always open, which changes power and not function. The scan shift simulation, once written, holds ``test_enable`` at 1 and would not see it either. A check that the engine's gated clock stops while the engine is idle would catch it.
+- ``twiddle.v``: ``exponent_valid`` stuck at 1 in the enable of the third table. The table is then read every cycle at the bus index, and its data register is reloaded in cycles where nothing uses it, so only power changes. A bus write still writes the same word, because the address and the write strobe do not change. A bench check on the macros' enable pins would catch it.
 
 Running
 -------

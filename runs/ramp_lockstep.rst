@@ -5,9 +5,9 @@ The restructured phase ramp (``rtl/ramp/phase_ramp.v``) stalls its loop, sine re
 
 The comparison is run with::
 
-    tests/lockstep/lockstep.sh -l all $(seq 1 42)
+    make lockstep
 
-It builds four Verilator simulations under ``/var/cache/rxfft-build/ramp/lockstep``, runs each seed on the two builds of a level and stops at the first trace pair that differs, printing the cycle and the ports that differ. Each run must also pass its own checks, so a pair of runs that agree on a wrong answer still fails.
+It builds four Verilator simulations under ``build/lockstep``, runs each seed on the two builds of a level and stops at the first trace pair that differs, printing the cycle and the ports that differ. Each run must also pass its own checks, so a pair of runs that agree on a wrong answer still fails.
 
 Levels
 ------
@@ -42,19 +42,21 @@ The targeted pattern reads the ramp's plan registers, which differ between the t
 Results
 -------
 
+The results are from ``make lockstep`` at commit d049c5c (3 min 24 s with four threads). The first run, before the engine read its third twiddle table, compared 3,031,584 cycles at the top level with the same result. The unit level does not contain the engine and compared the same cycles both times.
+
 =====  =====  ==================  ===========================================
 level  runs   cycles compared     result
 =====  =====  ==================  ===========================================
 unit   42     2,037,265           equal, every run passes its own checks
-top    42     3,031,584           equal, every run passes its own checks
+top    42     3,324,806           equal, every run passes its own checks
 =====  =====  ==================  ===========================================
 
 ::
 
     unit seed_42: MATCH 59131 cycles
     ...
-    top seed_42_workload: MATCH 106053 cycles
-    LOCKSTEP PASS: 5068849 cycles compared
+    top seed_42_workload: MATCH 113711 cycles
+    LOCKSTEP PASS: 5362071 cycles compared
 
 The unit runs completed 1,752 symbols with 755,482 checked beats, and 117 runs were cut by a reset. The top runs include 14 core resets in mid-traffic, 5 of them inside a stall.
 

@@ -27,3 +27,24 @@ Consequences:
 - The locked limit ``bench_symbol_cycles`` still reads 3,300, so the goal stays open in ``signoff/pending`` until the limit is revised to 4,700.
 
 Not checked here: the counts are before placement, scan and timing repair, which add buffers and scan muxes.
+
+Third twiddle table
+-------------------
+
+With two multipliers the first engine read only tables 1 and 2, so synthesis removed ``u_twiddle3`` and the first placement had 13 macros. The engine now reads leg m of both butterflies from table m, which takes two different tables in each of the three cycles of a slot, and a registered lane route picks the two folded values for the multipliers. The engine unit test and the top-level bench pass unchanged (``engine_symbol_cycles`` 4,422, ``bench_symbol_cycles`` 4,424).
+
+========================  ===============
+unit                      NUM_CMUL = 2
+========================  ===============
+``u_engine``              28,603
+``u_ramp``                11,430
+``u_window``              11,126
+``u_desc_queue``          7,120
+``u_buffer``              5,755
+``u_apb``                 2,090
+top                       161
+total                     66,285
+flops                     8,253
+========================  ===============
+
+These counts come from ``make synth``, whose summary closes the log ``build/flow/logs/1_synth.log``. All of them are LVT cells apart from six RVT cells.

@@ -2,7 +2,7 @@
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-BUILD=${BUILD:-/var/cache/rxfft-build/ramp/lockstep}
+BUILD=${BUILD:-$ROOT/build/lockstep}
 THREADS=${THREADS:-4}
 REFERENCE=$ROOT/tests/reference/phase_ramp.v
 DESIGN=$ROOT/rtl/ramp/phase_ramp.v

@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/engine"
-build=${ENGINE_BUILD:-/var/cache/rxfft-build/engine/unit}
+build=${ENGINE_BUILD:-$root/build/unit/engine}
 mkdir -p "$build"
 
 rtl=(

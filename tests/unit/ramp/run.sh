@@ -2,7 +2,7 @@
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-/var/cache/rxfft-build/ramp/unit}
+BUILD=${BUILD:-$ROOT/build/unit/ramp}
 RAMP=${RAMP:-$ROOT/rtl/ramp/phase_ramp.v}
 THREADS=${THREADS:-4}
 SEEDS=${*:-1 2 3}
