@@ -33,7 +33,7 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.log
 endef
 
-.PHONY: all synth floorplan pdn global_place place image ci-flow check-flow check-targets signoff-early clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place cts global_route route image ci-flow check-flow check-targets signoff-early clean-flow FORCE
 .PHONY: ci model-check units lockstep lockstep-short fourstate loop-slack signoff-bench
 FORCE:
 
@@ -85,6 +85,33 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(call run_stage,3_place,$(OPENROAD) flow/place.tcl)
 
 place: $(BUILD)/3_place.odb
+
+# CLOCK TREE
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb $(FUNC_SDC) flow/cts.tcl flow/corners.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
+	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
+
+cts: $(BUILD)/4_cts.odb
+
+# GLOBAL ROUTE
+$(BUILD)/5_grt.stamp: $(BUILD)/4_cts.odb $(FUNC_SDC) flow/global_route.tcl flow/corners.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+
+$(BUILD)/5_grt.odb: $(BUILD)/5_grt.stamp
+	$(call run_stage,5_grt,$(OPENROAD) flow/global_route.tcl)
+
+global_route: $(BUILD)/5_grt.odb
+
+# DETAILED ROUTE AND FILL
+$(BUILD)/6_final.stamp: $(BUILD)/5_grt.odb flow/detail_route.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	$(call run_stage,6_final,$(OPENROAD) flow/detail_route.tcl)
+
+route: $(BUILD)/6_final.odb
 
 # PICTURE
 IMAGE ?= doc/placement.png

@@ -1,0 +1,43 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+read_corner_libraries
+read_db $build/3_place.odb
+read_constraints $::env(FUNC_SDC)
+set_flow_options
+
+# CLOCK WIRES
+# The platform's clock estimate is 51 ohm/um, while the tree is routed on M5 and above.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# CLOCK TREE
+set first_vt [lindex [vt_tags] 0]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$first_vt -buf_list "BUFx4_ASAP7_75t_$first_vt BUFx8_ASAP7_75t_$first_vt BUFx12f_ASAP7_75t_$first_vt" \
+  -sink_clustering_enable -balance_levels
+detailed_placement
+
+# PORT BUDGETS ON THE TREE
+# The SDC takes port delays from the mean register arrival once the tree is built.
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 4_cts_tree
+
+# REPAIR
+# Setup at SS first, then hold at FF with the 10 ps uncertainty from the SDC.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+detailed_placement
+check_placement
+estimate_parasitics -placement
+write_db $build/4_cts.odb
+report_stage 4_cts
+utl::redirectFileBegin $build/reports/4_cts_clock.rpt
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+utl::redirectFileEnd

@@ -1,0 +1,35 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+read_corner_libraries
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_flow_options
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# M2 and M3 carry the cells' pin access, so they keep more of their tracks in reserve.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
+global_route -congestion_report_file $build/reports/5_grt_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage 5_grt_first
+
+# REPAIR
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion.rpt
+estimate_parasitics -global_routing
+write_db $build/5_grt.odb
+report_stage 5_grt
+utl::redirectFileBegin $build/reports/5_grt_hold.rpt
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+utl::redirectFileEnd
