@@ -4,15 +4,17 @@
 
 ![Placement density of commit 7787022](doc/placement.png)
 
-The design is not signed off. It has been placed, and no clock tree, routing or full sign-off run exists yet.
+The design is not signed off. It has been placed, given a clock tree and routed globally. Detailed routing, GDS and a full sign-off run do not exist yet.
 
 ## Targets and results
 
-Figures are from commit 7787022 (flow, `runs/placement.rst`) and d049c5c (RTL runs). Timing is at SS with ideal clocks and the SRAMs' typical-only views, so it is an estimate.
+Figures are from commit 7787022 (placement, `runs/placement.rst`), 853f560 (clock tree and global route, `runs/clock_tree.rst`) and d049c5c (RTL runs). Timing uses the SRAMs' typical-only views, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 888.8 ps | placed WNS +16.2 ps, TNS 0 | `make place` |
+| core clock at SS | 888.8 ps | placed WNS +16.2 ps (ideal clocks); after global route +1.7 ps, TNS 0 | `make place`, `make global_route` |
+| hold at FF | 10 ps uncertainty | +5.0 ps after global route, 5,045 hold buffers | `make global_route` |
+| routing | M1 to M7, no overflow | global route: no overflow | `make global_route` |
 | symbol throughput | 4,700 cycles with `NUM_CMUL` = 2 (3,300 with 3) | 4,424 cycles | `make signoff-bench`, figure `bench_symbol_cycles` |
 | cells | about 50,000 | 66,285 after synthesis, 68,868 placed | `make synth`, `make place` |
 | SRAM macros | 14 | 14 | `make place` |
@@ -20,7 +22,7 @@ Figures are from commit 7787022 (flow, `runs/placement.rst`) and d049c5c (RTL ru
 | SLVT share | at most 25% | 0% | `make check-targets` |
 | ramp loop slack | recorded at trial netlist and sign-off | +373.4 ps at the trial netlist | `make loop-slack` |
 | ramp restructuring | cycle-exact at every port | 5,362,071 cycles equal | `make lockstep` |
-| hold at FF, IR drop, DRC, LVS | see the specification | not run | |
+| IR drop, DRC, LVS, extracted timing | see the specification | not run | |
 
 ## Status
 
@@ -29,7 +31,7 @@ Closed: specification, interface and review table (`doc/`), bit-exact reference 
 Open:
 
 - The locked goal `bench_symbol_cycles` still reads 3,300 cycles. With `NUM_CMUL` = 2 the specification's limit is 4,700, so the goal stands in `signoff/pending`.
-- Clock tree, routing, GDS and the full `signoff run` in both modes. Review item R6 (SRAM clock lead at FF) waits for the clock tree.
+- Detailed routing, GDS and the full `signoff run` in both modes. The SRAM clock pins are still on the tree builder's macro branches, so review item R6 (SRAM clock lead at FF) is not done, and skew at the registers is not measured by a script of our own.
 - The scan shift simulation, the revision B ECO and the hand-off views.
 - Four mutant survivors, listed with their reasons in `doc/verification.rst`.
 
@@ -42,6 +44,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 
 | command | what it does |
 |---|---|
 | `make place THREADS=8` | synthesis, floorplan, power grid, scan, placement into `build/flow` |
+| `make cts`, `make global_route`, `make route` | clock tree, global route, detailed route and fill |
 | `make ci-flow` | placed-design checks, early sign-off and target checks |
 | `make signoff-bench` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make units`, `make model-check` | unit tests and the reference model's own checks |
