@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/sram_clock.tcl
 
 read_corner_libraries
 read_db $build/3_place.odb
@@ -12,6 +13,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # CLOCK TREE
+set sram_clock_nets [disconnect_sram_clocks]
 set first_vt [lindex [vt_tags] 0]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$first_vt -buf_list "BUFx4_ASAP7_75t_$first_vt BUFx8_ASAP7_75t_$first_vt BUFx12f_ASAP7_75t_$first_vt" \
   -sink_clustering_enable -balance_levels
@@ -23,6 +25,14 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM CLOCKS
+# At least 45 ps of lead at FF covers the macros' 50 ps hold and the 10 ps uncertainty,
+# and the upper bound keeps the setup cost at SS under about 150 ps.
+connect_sram_clocks $sram_clock_nets BUFx4_ASAP7_75t_$first_vt BUFx2_ASAP7_75t_$first_vt ICGx5 50 80 \
+  $build/reports/4_cts_sram_clock.rpt
+detailed_placement
+estimate_parasitics -placement
 report_stage 4_cts_tree
 
 # REPAIR
@@ -32,6 +42,7 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement
 check_placement
+global_connect
 estimate_parasitics -placement
 write_db $build/4_cts.odb
 report_stage 4_cts

@@ -11,4 +11,6 @@ write_db $build/5_route.odb
 # FILL
 filler_placement {FILLER* DECAP*}
 check_placement
+global_connect
 write_db $build/6_final.odb
+write_verilog $build/6_final.v

@@ -27,6 +27,7 @@ check_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
+global_connect
 write_db $build/5_grt.odb
 report_stage 5_grt
 utl::redirectFileBegin $build/reports/5_grt_hold.rpt

@@ -1,0 +1,148 @@
+# SRAM CLOCK LEADS
+# The tree builder gives the SRAMs a macro tree of their own, clocked well away from the
+# registers around them. Their clock pins are taken off before the tree and joined to the
+# register tree afterwards, through a lead buffer for each macro. The lead against the
+# registers that launch the macro's inputs is measured at FF, where buffers are fastest.
+
+proc is_sram {inst} {
+  expr {[[$inst getMaster] getType] eq "BLOCK"}
+}
+
+proc disconnect_sram_clocks {} {
+  set clock_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_sram $inst]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    dict set clock_nets [$inst getName] [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+  return $clock_nets
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  return [list $x $y]
+}
+
+# Lead at FF in ps: the early clock arrival at the registers that launch the macro's inputs
+# minus that at the macro's clock pin, worst over its input pins.
+proc sram_lead {name} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_full_name $pin] ne "$name/clk"} {
+      lappend pins $pin
+    }
+  }
+  set launch_pins {}
+  foreach path_end [find_timing_paths -path_delay min -to $pins -corner FF \
+                      -group_path_count [llength $pins] -endpoint_path_count 1] {
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {[get_property $pin is_register_clock]} {
+        lappend launch_pins [get_full_name $pin]
+        break
+      }
+    }
+  }
+
+  # Arrivals are read only once the path ends are done with, since a timing update frees them.
+  set macro_arrival [get_property [get_pins $name/clk] arrival_min_rise]
+  set lead ""
+  foreach pin [lsort -unique $launch_pins] {
+    set pin_lead [expr {[get_property [get_pins $pin] arrival_min_rise] - $macro_arrival}]
+    if {$lead eq "" || $pin_lead < $lead} {
+      set lead $pin_lead
+    }
+  }
+  if {$lead eq ""} {
+    error "no register-launched hold path into $name"
+  }
+  return $lead
+}
+
+proc reconnect {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc place_at {inst xy} {
+  lassign $xy x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {name master input output xy} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  reconnect [$inst findITerm A] $input
+  reconnect [$inst findITerm Y] $output
+  place_at $inst $xy
+  return $inst
+}
+
+proc measure_lead {name} {
+  estimate_parasitics -placement
+  return [sram_lead $name]
+}
+
+# Each macro gets a lead buffer beside its clock pin, fed from its own clock gate's output.
+# Taps deeper in the gate's register branch gave less lead in every case, since the long
+# wire from the tap costs more than the levels it skips. The gate itself is upsized,
+# because an ICGx1 driving the wires to the macros gave 370 ps of slew at SS. Where the
+# gate output gives more than the maximum lead, delay buffers go in series.
+proc connect_sram_clocks {clock_nets buffer_master delay_master gate_size min_lead max_lead report} {
+  set block [ord::get_db_block]
+  foreach net_name [lsort -unique [dict values $clock_nets]] {
+    set gate [[[$block findNet $net_name] getFirstOutput] getInst]
+    set master [[$gate getMaster] getName]
+    if {[string match ICG* $master]} {
+      regsub {^ICGx[0-9p]+(DC)?} $master $gate_size sized
+      $gate swapMaster [[ord::get_db] findMaster $sized]
+    }
+  }
+  set out [open $report w]
+  puts $out [format "%-34s %-44s %5s %8s" macro tap delay lead_ff]
+  foreach {name net_name} $clock_nets {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm clk]
+    set xy [iterm_xy $clock_pin]
+
+    set lead_net [odb::dbNet_create $block ${name}_clk_lead]
+    $lead_net setSigType CLOCK
+    $clock_pin connect $lead_net
+    set tap_net [$block findNet $net_name]
+    set lead_buffer [new_buffer ${name}_clk_lead_buf $buffer_master $tap_net $lead_net $xy]
+
+    set lead [measure_lead $name]
+
+    set delays 0
+    set feed $tap_net
+    while {$lead > $max_lead && $delays < 8} {
+      set delay_net [odb::dbNet_create $block ${name}_clk_delay$delays]
+      $delay_net setSigType CLOCK
+      set delay_buffer [new_buffer ${name}_clk_delay_buf$delays $delay_master $feed $delay_net $xy]
+      reconnect [$lead_buffer findITerm A] $delay_net
+      set next_lead [measure_lead $name]
+      if {$next_lead < $min_lead} {
+        reconnect [$lead_buffer findITerm A] $feed
+        odb::dbInst_destroy $delay_buffer
+        odb::dbNet_destroy $delay_net
+        break
+      }
+      set feed $delay_net
+      set lead $next_lead
+      incr delays
+    }
+    puts $out [format "%-34s %-44s %5d %8.1f" $name [$tap_net getName] $delays $lead]
+    puts [format "SRAM clock %s: tap %s, %d delay buffers, lead %.1f ps at FF" $name [$tap_net getName] $delays $lead]
+  }
+  close $out
+}
