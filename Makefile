@@ -33,8 +33,8 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.log
 endef
 
-.PHONY: all synth floorplan pdn global_place place cts global_route route image ci-flow check-flow check-targets signoff-early clean-flow FORCE
-.PHONY: ci model-check units lockstep lockstep-short fourstate loop-slack signoff-bench
+.PHONY: all synth floorplan pdn global_place place cts global_route route gds views views-check image ci-flow check-flow check-targets signoff-early clean-flow FORCE
+.PHONY: ci model-check units lockstep lockstep-short fourstate fourstate-mutant loop-slack signoff-bench
 FORCE:
 
 all: place
@@ -87,7 +87,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
-$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb $(FUNC_SDC) flow/cts.tcl flow/corners.tcl flow/common.tcl FORCE
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb $(FUNC_SDC) flow/cts.tcl flow/sram_clock.tcl flow/corners.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
@@ -112,6 +112,31 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(call run_stage,6_final,$(OPENROAD) flow/detail_route.tcl)
 
 route: $(BUILD)/6_final.odb
+
+# GDS
+$(BUILD)/6_final.def: $(BUILD)/6_final.odb flow/gds_def.tcl
+	$(call run_stage,6_def,$(OPENROAD) flow/gds_def.tcl)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+	$(call run_stage,6_gds,$(PYTHON) flow/gds.py)
+
+gds: $(BUILD)/6_final.gds
+
+# HAND-OFF VIEWS
+# One session for each corner's timing model and for each mode's constraints.
+VIEWS_DIR ?= build/views
+export VIEWS_DIR
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(FUNC_SDC) flow/views.tcl flow/common.tcl
+	$(call run_stage,views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_SS.lib $(FUNC_SDC) $(SHIFT_SDC) flow/views_sdc.tcl
+	$(call run_stage,views_$*,VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl)
+
+views: $(foreach view,SS.lib FF.lib func.sdc shift.sdc,$(VIEWS_DIR)/$(TOP)_$(view))
+
+views-check: views
+	$(OPENROAD) flow/views_check.tcl 2>&1 | tee $(BUILD)/logs/views_check.log | grep -E '^(views load|\[WARNING|\[ERROR|Error)'
 
 # PICTURE
 IMAGE ?= doc/placement.png
@@ -182,6 +207,57 @@ lockstep-short:
 fourstate:
 	$(MAKE) -C tests/fourstate run BUILD=$(CURDIR)/build/fourstate
 
+# A gate enable without the core reset must fail the check.
+FOURSTATE_MUTANT := build/fourstate/mutant
+
+fourstate-mutant:
+	rm -rf $(FOURSTATE_MUTANT) && mkdir -p $(FOURSTATE_MUTANT)
+	cp -r rtl models $(FOURSTATE_MUTANT)/
+	sed -i 's/= ~core_rst_n | engine_owner\[0\]/= engine_owner[0]/' $(FOURSTATE_MUTANT)/rtl/buffer/fft_buffer.v
+	! cmp -s rtl/buffer/fft_buffer.v $(FOURSTATE_MUTANT)/rtl/buffer/fft_buffer.v
+	! $(MAKE) -C tests/fourstate run ROOT=$(CURDIR)/$(FOURSTATE_MUTANT) BUILD=$(CURDIR)/$(FOURSTATE_MUTANT)/build
+	grep -q "^FOURSTATE FAIL" $(FOURSTATE_MUTANT)/build/fourstate.log
+
+# SCAN SHIFT
+# A shift through every chain of a netlist from the flow, in Icarus on the kit's cell
+# models. The project's own ICG model is left out, since the kit's ICG has the same name.
+NETLIST ?= $(BUILD)/6_final.v
+CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_BUILD ?= build/scan
+SCAN_MUTATIONS ?= skip swap open
+
+.PHONY: scan-shift scan-shift-mutant
+
+# $(1) is the netlist and $(2) the build directory.
+define scan_shift_build
+	@mkdir -p $(2)
+	$(PYTHON) tests/scan/cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(2)/cells.v
+	$(PYTHON) tests/scan/chains.py --netlist $(1) --chains $(CHAINS) --out $(2)/chains.vh
+	iverilog -g2012 -s scan_shift_tb -I $(2) -o $(2)/scan_shift.vvp \
+	  tests/scan/scan_shift_tb.v $(1) $(wildcard models/fakeram*.v) $(2)/cells.v
+endef
+
+scan-shift:
+	$(call scan_shift_build,$(NETLIST),$(SCAN_BUILD))
+	vvp -n $(SCAN_BUILD)/scan_shift.vvp | tee $(SCAN_BUILD)/scan_shift.log
+	grep -q "^SCAN SHIFT PASS" $(SCAN_BUILD)/scan_shift.log
+
+SCAN_ODB ?= $(BUILD)/4_cts.odb
+
+scan-netlist:
+	@mkdir -p $(SCAN_BUILD)
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_BUILD)/$(basename $(notdir $(SCAN_ODB))).v $(OPENROAD) tests/scan/write_netlist.tcl
+
+# Each mutant must fail the shift with a verdict, not with a tool error.
+scan-shift-mutant: $(addprefix scan-shift-mutant-,$(SCAN_MUTATIONS))
+
+scan-shift-mutant-%:
+	@mkdir -p $(SCAN_BUILD)/mutant
+	$(PYTHON) tests/scan/mutate.py --mutation $* --netlist $(NETLIST) --chains $(CHAINS) --out $(SCAN_BUILD)/mutant/$*.v
+	$(call scan_shift_build,$(SCAN_BUILD)/mutant/$*.v,$(SCAN_BUILD)/mutant/$*)
+	! vvp -n $(SCAN_BUILD)/mutant/$*/scan_shift.vvp | tee $(SCAN_BUILD)/mutant/$*/scan_shift.log
+	grep -q "^SCAN SHIFT FAIL" $(SCAN_BUILD)/mutant/$*/scan_shift.log
+
 # LOOP SLACK
 # Both versions of the ramp through the flow's synthesis, timed by the same script.
 LOOP_REFERENCE_RTL := $(filter-out rtl/ramp/phase_ramp.v,$(RTL_FILES)) tests/reference/phase_ramp.v
@@ -195,11 +271,67 @@ loop-slack:
 	  NETLIST=$$netlist SDC_FILES="$(FUNC_SDC)" sta -exit scripts/loop_slack.tcl 2>&1 | tee build/loop/$$version.log | grep -E '^(LOOP|READY|worst|  )'; \
 	done
 
+# CLOCK TARGETS AND FINAL LOOP SLACK
+TARGETS_DB ?= $(BUILD)/6_final.odb
+CHECK_SPEF_SS ?=
+CHECK_SPEF_FF ?=
+
+.PHONY: clock-targets loop-slack-final scan-netlist check-final signoff
+
+clock-targets: $(TARGETS_DB)
+	@mkdir -p $(BUILD)/logs
+	CHECK_DB=$(TARGETS_DB) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF) \
+	  $(OPENROAD) scripts/clock_targets.tcl 2>&1 | tee $(BUILD)/logs/clock_targets.log | $(VERDICTS)
+
+loop-slack-final: $(TARGETS_DB)
+	@mkdir -p $(BUILD)/logs
+	CHECK_DB=$(TARGETS_DB) CHECK_SPEF_SS=$(CHECK_SPEF_SS) \
+	  $(OPENROAD) scripts/loop_slack_final.tcl 2>&1 | tee $(BUILD)/logs/loop_slack_final.log | grep -E '^(LOOP|READY|  )'
+
 # SIGN-OFF
 SIGNOFF_THREADS ?= 4
 
 signoff-bench:
 	signoff run signoff/rxfft.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_THREADS)
+
+# FULL SIGN-OFF
+# The layout is rebuilt to GDS and the hand-off views, then sign-off runs in both modes with
+# the project's own checks beside it. Every check runs, and the summary counts the failures.
+SIGNOFF_OUT ?= build/signoff/rxfft
+SIGNOFF_LOGS ?= build/signoff-logs
+SIGNOFF_CHECKS ?= scan-shift scan-shift-mutant fourstate fourstate-mutant clock-targets loop-slack-final check-final
+
+check-final:
+	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD)/6_final.odb
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; passed=0; \
+	for step in route gds views views-check; do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 20 $(SIGNOFF_LOGS)/$$step.log; \
+	  fi; \
+	done; \
+	echo "== signoff run"; \
+	if signoff run signoff/rxfft.toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; then \
+	  passed=$$((passed + 1)); echo "PASS signoff run"; \
+	else \
+	  failed=$$((failed + 1)); echo "FAIL signoff run"; \
+	fi; \
+	tail -n 5 $(SIGNOFF_LOGS)/signoff.log; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 20 $(SIGNOFF_LOGS)/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # CI
 # Sign-off's bench checks run beside the flow. Every part runs, and the summary counts the failures.

@@ -38,6 +38,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Plain flops become scan flops after the floorplan, and the chains are stitched to scan_in and scan_out after global placement."
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Registers are 32-bit words, so the byte address bits 1:0 are ignored (interface, APB port table)."
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[60]", "desc_data[61]", "desc_data[62]"]
+reason = "Descriptor bits 62:60 are reserved and ignored (interface, descriptor format). Bit 63 is read, for STATUS.RSVD_SEEN."
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request_toggle*", "u_apb.ack_toggle*"]

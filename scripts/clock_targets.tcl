@@ -1,0 +1,339 @@
+source flow/common.tcl
+source flow/corners.tcl
+source scripts/checks.tcl
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc note {text} {
+  puts "NOTE $text"
+}
+
+proc ps {value} {
+  return [format "%.1f ps" $value]
+}
+
+# INPUTS
+set db_file [setting CHECK_DB $build/6_final.odb]
+set spef_files [dict create]
+foreach corner {SS FF} {
+  set spef [setting CHECK_SPEF_$corner ""]
+  if {$spef ne ""} {
+    dict set spef_files $corner $spef
+  }
+}
+set problems {}
+if {![file readable $db_file]} {
+  lappend problems "$db_file cannot be read"
+}
+if {[dict size $spef_files] == 1} {
+  lappend problems "SPEF is given for [dict keys $spef_files] only, and both corners need one"
+}
+dict for {corner spef} $spef_files {
+  if {![file readable $spef]} {
+    lappend problems "$spef cannot be read"
+  }
+}
+if {[llength $problems]} {
+  result "inputs" $problems
+  finish
+}
+
+# DESIGN
+read_corner_libraries
+read_db $db_file
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_flow_options
+set block [ord::get_db_block]
+
+# Both corners share one session. That is sound only without generated clocks, whose
+# latency would then mix the corners.
+set generated {}
+foreach clock [all_clocks] {
+  if {[$clock is_generated]} {
+    lappend generated [get_name $clock]
+  }
+}
+if {[llength $generated]} {
+  result "corners SS and FF in one session" [list "generated clocks [join $generated {, }] mix the corners' latency"]
+  finish
+}
+note "database $db_file, corners SS and FF in one session (no generated clocks)"
+
+# PARASITICS
+if {[dict size $spef_files]} {
+  dict for {corner spef} $spef_files {
+    read_spef -corner $corner $spef
+  }
+  note "parasitics from SPEF, [dict get $spef_files SS] at SS and [dict get $spef_files FF] at FF"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  note "parasitics estimated from the global routes"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  note "parasitics estimated from placement, clock wires as M5"
+}
+sta::find_requireds
+
+# CLOCK ARRIVALS
+# A pin's arrival is taken midway between its early and late clock paths, which removes
+# the 5% derate, so leads and skews are plain tree delays. Corner and clock are read from
+# the path's tag, because a path has no accessor for either.
+proc clock_arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set sides [dict create]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+        dict set sides $clock $corner $side [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  set arrivals [dict create]
+  dict for {clock corners} $sides {
+    dict for {corner times} $corners {
+      if {[dict size $times] == 2} {
+        dict set arrivals $clock $corner [expr {([dict get $times min] + [dict get $times max]) / 2.0}]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc summary {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+# CLOCK GATE GROUPS
+# Walks back from a register's clock net through the tree's buffers and inverters to the
+# nearest clock gate, or to the port for an ungated register.
+proc clock_gate {net} {
+  global gate_of_net
+  set name [$net getName]
+  if {[info exists gate_of_net($name)]} {
+    return $gate_of_net($name)
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set gate ungated
+  } else {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$inst getName]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set gate [clock_gate [[$inst findITerm A] getNet]]
+    } else {
+      set gate "driven by [$inst getName]"
+    }
+  }
+  set gate_of_net($name) $gate
+  return $gate
+}
+
+# REGISTERS
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+set macro_pins {}
+set arrival [dict create]
+set gate_of_register [dict create]
+set unmeasured {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_pins [$inst getName] $pin
+    continue
+  }
+  set name [get_full_name $pin]
+  dict set gate_of_register $name [clock_gate [[sta::sta_to_db_pin $pin] getNet]]
+  set complete 0
+  dict for {clock corners} [clock_arrivals $pin] {
+    if {[dict exists $corners SS] && [dict exists $corners FF]} {
+      dict set arrival $clock $name $corners
+      set complete 1
+    }
+  }
+  if {!$complete} {
+    lappend unmeasured [get_full_name $pin]
+  }
+}
+set problems {}
+if {[llength $unmeasured]} {
+  lappend problems "[llength $unmeasured] register clock pins have no propagated rising arrival at SS and FF"
+  lappend problems {*}[lrange $unmeasured 0 9]
+}
+foreach clock $clock_names {
+  if {![dict exists $arrival $clock]} {
+    lappend problems "no register is clocked by $clock"
+  }
+}
+result "clock arrivals at [dict size $gate_of_register] registers" $problems
+
+# INSERTION DELAY AND SKEW
+note "arrivals are midway between the early and late clock paths, without the derate"
+dict for {clock pins} $arrival {
+  set values [dict create]
+  set groups [dict create]
+  dict for {name corners} $pins {
+    set gate [dict get $gate_of_register $name]
+    foreach corner {SS FF} {
+      dict lappend values $corner [dict get $corners $corner]
+      dict lappend groups [list $gate $corner] [dict get $corners $corner]
+    }
+  }
+  foreach corner {SS FF} {
+    lassign [summary [dict get $values $corner]] low mean high
+    note [format "%s insertion at %s: min %.1f, mean %.1f, max %.1f ps over %d registers" \
+      $clock $corner $low $mean $high [dict size $pins]]
+  }
+  foreach corner {SS FF} {
+    lassign [summary [dict get $values $corner]] low mean high
+    note "$clock skew at $corner: [ps [expr {$high - $low}]]"
+  }
+  foreach gate [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
+    set skews {}
+    foreach corner {SS FF} {
+      set times [dict get $groups [list $gate $corner]]
+      lassign [summary $times] low mean high
+      lappend skews "$corner [ps [expr {$high - $low}]]"
+    }
+    set label [expr {$gate eq "ungated" ? "ungated" : "behind $gate"}]
+    note "$clock skew $label, [llength $times] registers: [join $skews {, }]"
+  }
+}
+
+# SRAM CLOCK LEAD AND HOLD
+# The macros need 50 ps of hold at every corner, and their clock pins are tapped ahead of
+# the registers that launch their inputs. The lead is held at FF, where buffers are
+# fastest, so that SS has more.
+set lead_minimum 45.0                     ;# ps at FF
+set sram_masters {fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    lappend srams [$inst getName]
+  }
+}
+if {[llength $srams] != 14} {
+  result "SRAM macros" [list "found [llength $srams] instances of $sram_masters, not 14"]
+}
+
+foreach name [lsort $srams] {
+  set problems {}
+  if {![dict exists $macro_pins $name]} {
+    result "SRAM $name" [list "its clock pin is not a timed register clock"]
+    continue
+  }
+  set clock_pin [dict get $macro_pins $name]
+  set macro_arrival [clock_arrivals $clock_pin]
+  if {[dict size $macro_arrival] != 1} {
+    result "SRAM $name" [list "its clock pin is reached by [dict size $macro_arrival] clocks, not one"]
+    continue
+  }
+  set clock [lindex [dict keys $macro_arrival] 0]
+  set macro_arrival [dict get $macro_arrival $clock]
+  if {![dict exists $macro_arrival SS] || ![dict exists $macro_arrival FF]} {
+    result "SRAM $name" [list "its clock pin has no arrival at both corners"]
+    continue
+  }
+
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_full_name $pin] ne [get_full_name $clock_pin]} {
+      lappend inputs $pin
+    }
+  }
+
+  # Ports and registers on another clock share no tree with the macro, so only launch
+  # registers on its own clock count toward the lead.
+  set launch {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only -trace_arcs enabled] {
+    set start_name [get_full_name $start]
+    if {[dict exists $arrival $clock $start_name]} {
+      lappend launch [dict get $arrival $clock $start_name]
+    }
+  }
+  if {![llength $launch]} {
+    result "SRAM $name" [list "no register on $clock drives its inputs"]
+    continue
+  }
+  set lead [dict create]
+  foreach corner {SS FF} {
+    set earliest [tcl::mathfunc::min {*}[lmap corners $launch {dict get $corners $corner}]]
+    dict set lead $corner [expr {$earliest - [dict get $macro_arrival $corner]}]
+  }
+
+  set hold ""
+  foreach path [find_timing_paths -path_delay min -corner FF -to $inputs -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$hold eq "" || $slack < $hold} {
+      set hold $slack
+    }
+  }
+
+  if {[dict get $lead FF] < $lead_minimum} {
+    lappend problems "lead at FF [ps [dict get $lead FF]] is below [ps $lead_minimum]"
+  }
+  if {$hold eq ""} {
+    lappend problems "no hold path reaches its [llength $inputs] inputs"
+    set hold_text "hold not timed"
+  } else {
+    if {$hold < 0} {
+      lappend problems "hold at FF fails by [ps [expr {-$hold}]]"
+    }
+    set hold_text "worst hold at FF [ps $hold]"
+  }
+  result [format "SRAM %s: clock at FF %s, SS %s, lead at FF %s, SS %s over %d launch registers, %s" \
+    $name [ps [dict get $macro_arrival FF]] [ps [dict get $macro_arrival SS]] \
+    [ps [dict get $lead FF]] [ps [dict get $lead SS]] [llength $launch] $hold_text] $problems
+}
+
+# THRESHOLD VOLTAGES
+# Fillers, taps and decaps come in every threshold and carry no logic, so the share is
+# given with and without them, and both are held to the limit.
+set slvt_limit [setting SLVT_MAX_PERCENT 25]
+set counts [dict create logic 0 logic_slvt 0 all 0 all_slvt 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set physical [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]}]
+  set slvt [string match *_SL [$master getName]]
+  dict incr counts all
+  dict incr counts all_slvt $slvt
+  if {!$physical} {
+    dict incr counts logic
+    dict incr counts logic_slvt $slvt
+  }
+}
+set problems {}
+set logic_share 0.0
+set all_share 0.0
+if {[dict get $counts logic] == 0} {
+  lappend problems "no standard cells found"
+} else {
+  set logic_share [expr {100.0 * [dict get $counts logic_slvt] / [dict get $counts logic]}]
+  set all_share [expr {100.0 * [dict get $counts all_slvt] / [dict get $counts all]}]
+  foreach {share kind} [list $logic_share "without fillers, taps and decaps" $all_share "with them"] {
+    if {$share > $slvt_limit} {
+      lappend problems [format "SLVT is %.1f%% of the cells %s, above %s%%" $share $kind $slvt_limit]
+    }
+  }
+}
+result [format "SLVT share %d of %d cells (%.1f%%) without fillers, taps and decaps, %d of %d (%.1f%%) with them" \
+  [dict get $counts logic_slvt] [dict get $counts logic] $logic_share \
+  [dict get $counts all_slvt] [dict get $counts all] $all_share] $problems
+
+finish
