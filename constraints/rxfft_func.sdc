@@ -5,8 +5,14 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Functional mode holds scan shift and the reset bypass off.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds scan shift and the reset bypass off. The flow's stages set
+# ::flow_scan_en_free and time no path from scan_en instead, because repair_design leaves
+# a net held constant unbuffered (8,245 SE pins on one net).
+if {[info exists ::flow_scan_en_free]} {
+  set_false_path -from [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # test_mode stays 0 outside scan test.
 set_case_analysis 0 [get_ports test_mode]
 

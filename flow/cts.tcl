@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/sram_clock.tcl
+set ::flow_scan_en_free 1
 
 read_corner_libraries
 read_db $build/3_place.odb

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
+set ::flow_scan_en_free 1
 
 load_stage $build/2_pdn.odb
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+set ::flow_scan_en_free 1
 
 read_corner_libraries
 read_db $build/4_cts.odb

@@ -1,4 +1,5 @@
 source flow/common.tcl
+set ::flow_scan_en_free 1
 
 load_stage $build/3_gpl.odb
 estimate_parasitics -placement

@@ -45,4 +45,34 @@ The registers' insertion delay is about 440 to 500 ps at SS. The root's branch t
 
 After the tree the block holds 70,966 cells without taps, of them 1,228 clock buffers, 4,603 hold buffers and 123 SLVT cells. Global routing used 40% of M2 and 36% of M3, with no overflow on any layer (599,494 um of wire).
 
-Not done in these runs: the SRAM clock pins still hang on the tree builder's macro branches, so the lead of review item R6 is not sized, and no script of our own has measured skew at the registers or hold at the macro pins. The hold buffer count suggests that the macro and gate branches differ from the registers by much more than the uncertainty, which a tree with the SRAMs on the register branches should reduce.
+These runs left the SRAM clock pins on the tree builder's macro branches, so the lead of review item R6 was not sized there.
+
+SRAM clock pins on the register tree
+------------------------------------
+
+The stage now takes the 14 SRAM clock pins off before the tree and joins each one to the register tree afterwards through a lead buffer (``flow/sram_clock.tcl``). The lead is measured at FF as the early clock arrival at the registers that launch the macro's inputs minus that at the macro's clock pin, worst over its input pins. The runs below started from the placed database rebuilt at commit d61d6e4 and used the stage scripts on the way to commit 3606462, at four or eight threads (the trees were identical at both counts).
+
+First, every level of each macro's own gate branch was tried as the tap, at the net nearest the macro. The gate output gave the most lead for all 14 macros, since the wire from a deeper tap costs more than the levels it skips. The search was dropped and the gate output is the tap.
+
+==============================  ==============  ============  ============  ====  ===========  =============  =========
+variant                         banks A         banks B       twiddles      sine  window       hold buffers   route WNS
+==============================  ==============  ============  ============  ====  ===========  =============  =========
+macro branches (previous tree)  -28 to +0.6                                                    4,603 + 442    +1.7 ps
+BUFx4 at the macro, ICGx1       -2.6 to -0.4    25.2 to 37.5  40.5 to 44.9  51.7  21.9, 25.8   2,988 + 826    -71.4 ps
+BUFx12f beside the gate         -39.9 to -12.0  6.6 to 48.7   37.9 to 52.3  56.8  -14.6, -0.4  3,923 + 146    +0.4 ps
+BUFx4 at the macro, ICGx5       0.8 to 2.7      29.1 to 40.0  43.1 to 46.4  53.5  25.3, 29.1   2,569 + 1,445  +2.2 ps
+==============================  ==============  ============  ============  ====  ===========  =============  =========
+
+Leads are in ps at FF, and the plan asks for at least 45 ps. Hold buffers are those of the tree stage plus those of global route, and the route WNS is setup at SS after the global route stage's repair. The figure for the previous tree is from ``scripts/clock_targets.tcl``, which takes the earliest launch register at the mean of early and late arrival, so it reads a few ps apart from the stage's own figure.
+
+With a BUFx4 at the macro and the gate left at ICGx1, the window's gate drove the wires to both window macros. Its output then had 370.9 ps of slew and 177.8 ps of delay at SS:
+
+::
+
+     3   23.8  370.9  177.8  337.2 ^ u_window.u_clock_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+    ...
+                            -71.5   slack (VIOLATED)   m_axis_tready to u_desc_queue.receive_count[2]
+
+The stage therefore upsizes every gate that feeds a lead buffer to ICGx5. That variant is the one committed (3606462).
+
+The lead is still short of 45 ps for 10 of the 14 macros. The banks' inputs come from registers hung directly below the same gate, one or two levels down, so even the gate output reaches the bank later than those registers once the wire to the bank is counted. Bank A0 also reads a ramp register (``u_ramp.stall``) through logic, against the plan's rule that each macro input comes from one register. Hold at the macro inputs is met by hold buffers instead. A lead of 45 ps needs either a gate placed beside its banks or a gate of its own for each bank group, which changes the clock structure and is left for the next pass. R6 stays open.
