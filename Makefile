@@ -145,6 +145,12 @@ export IMAGE
 image: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp $(OPENROAD) flow/image.tcl > $(BUILD)/logs/image.log 2>&1
 
+LAYOUT_IMAGE ?= doc/layout.png
+
+image-final: $(BUILD)/6_final.odb
+	IMAGE=$(LAYOUT_IMAGE) IMAGE_DB=$(BUILD)/6_final.odb QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	  $(OPENROAD) flow/image.tcl > $(BUILD)/logs/image_final.log 2>&1
+
 # CHECKS
 # Each check prints its verdicts and keeps its full log. The CHECK_ variables can point at
 # other inputs without touching the flow's stamps.

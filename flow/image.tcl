@@ -1,8 +1,17 @@
 source flow/common.tcl
 
-read_db $build/3_place.odb
-
+# PLACEMENT DENSITY
 # Cells are too small to draw at this size, so the placement density map shows them.
 # Supply straps and wires would cover the map and stay hidden.
-save_image -width 1000 -display_option {Layers/* false} -display_option {Nets/* false} \
-  -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)
+if {![info exists ::env(IMAGE_DB)]} {
+  read_db $build/3_place.odb
+  save_image -width 1000 -display_option {Layers/* false} -display_option {Nets/* false} \
+    -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)
+  return
+}
+
+# ROUTED LAYOUT
+# Signal wires and macros, with the supply grid left out so that the routing shows.
+read_db $::env(IMAGE_DB)
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} $::env(IMAGE)
