@@ -305,6 +305,7 @@ signoff-bench:
 # the project's own checks beside it. Every check runs, and the summary counts the failures.
 SIGNOFF_OUT ?= build/signoff/rxfft
 SIGNOFF_LOGS ?= build/signoff-logs
+SIGNOFF_SPEF = CHECK_SPEF_SS=$(VIEWS_DIR)/$(TOP)_SS.spef CHECK_SPEF_FF=$(VIEWS_DIR)/$(TOP)_FF.spef
 SIGNOFF_CHECKS ?= scan-shift scan-shift-mutant fourstate fourstate-mutant clock-targets loop-slack-final check-final
 
 check-final:
@@ -330,7 +331,7 @@ signoff:
 	tail -n 5 $(SIGNOFF_LOGS)/signoff.log; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_SPEF) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$step"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 20 $(SIGNOFF_LOGS)/$$step.log; \

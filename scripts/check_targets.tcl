@@ -94,11 +94,15 @@ result "outline notched at the northeast" $problems
 
 # UTILIZATION
 # Cells, taps and macros over the notched core, as sign-off counts it. The floorplan must
-# start at the planned figure and placement may add buffers within a margin.
+# start at the planned figure and placement may add buffers within a margin. Fillers and
+# decaps of a finished layout are left out.
 proc utilization {block} {
   global core_area
   set used 0.0
   foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
     set used [expr {$used + [area [$inst getBBox]]}]
   }
   return [expr {100.0 * $used / $core_area}]
@@ -431,12 +435,16 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top} {
-        lappend problems "[$net getName] is routed on [[$shape getTechLayer] getName]"
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+      lappend problems "[$net getName] is routed on [$layer getName]"
+      break
     }
   }
 }
