@@ -141,8 +141,17 @@ Sign-off's mutant check (``make signoff-bench`` at commit d049c5c) caught 27 of 
 
 - ``twiddle.v``: the reset of ``exponent_valid`` in one lookup lane removed. The register follows ``lookup`` every cycle, and ``lookup`` is 0 while the AGU is in reset, so after the second cycle of any reset the register is 0 again. The interface requires each reset to last at least two ``apb_pclk`` cycles, many more than two ``clk`` cycles, so no top-level test can tell the mutant apart. It is a reset that the RTL does not need.
 - ``reset_sync.v``: the first stage of ``u_apb.u_core_link_reset`` never reset. The link's core side then leaves reset one ``clk`` cycle early, which the bench cannot see across the asynchronous APB clock. A reset_sync unit test that counts the release cycles would catch it. It has not been written.
-- ``clock_gate.v``: ``test_enable`` inverted at the engine's clock gate. In functional mode the gate is then always open, which changes power and not function. The scan shift simulation, once written, holds ``test_enable`` at 1 and would not see it either. A check that the engine's gated clock stops while the engine is idle would catch it.
+- ``clock_gate.v``: ``test_enable`` inverted at the engine's clock gate. In functional mode the gate is then always open, which changes power and not function. The scan shift simulation holds ``test_enable`` at 1 and does not see it either. A check that the engine's gated clock stops while the engine is idle would catch it.
 - ``twiddle.v``: ``exponent_valid`` stuck at 1 in the enable of the third table. The table is then read every cycle at the bus index, and its data register is reloaded in cycles where nothing uses it, so only power changes. A bus write still writes the same word, because the address and the write strobe do not change. A bench check on the macros' enable pins would catch it.
+
+Netlist and four-state simulations
+----------------------------------
+
+``make scan-shift`` simulates the final netlist in Icarus with the kit's cell models (the RVT models, renamed for the LVT and SLVT cells) and the SRAM models. With ``scan_en`` and ``test_mode`` at 1 it shifts 1,114 pseudo-random bits into all 16 chains at once and checks each scan output against its input delayed by the chain's length and inverted once for each SDFH flop, since those have only QN. It also traces every chain through the netlist and compares it with the flow's chain list. ``make scan-shift-mutant`` writes three broken netlists (a flop of chain 3 bypassed, two neighbours swapped, a scan input left open), and each must fail. Both clocks are pulsed on every shift, so a chain on the wrong clock would not be caught.
+
+``make fourstate`` runs the RTL in Icarus with every register starting unknown and checks that no control output is unknown after reset and that every clock gate is open while its domain is in reset (R5). ``make fourstate-mutant`` removes the core reset from buffer A's gate enable in a copy of the RTL, and the check must fail. It reported 75 cycles with a gate closed in reset.
+
+Both ran in ``make signoff`` at commit 6f2093d (``runs/signoff_pass.rst``): the final netlist passed with 16 chains and 8,245 flops, and each mutant failed.
 
 Running
 -------

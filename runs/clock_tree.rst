@@ -75,4 +75,4 @@ With a BUFx4 at the macro and the gate left at ICGx1, the window's gate drove th
 
 The stage therefore upsizes every gate that feeds a lead buffer to ICGx5. That variant is the one committed (3606462).
 
-The lead is still short of 45 ps for 10 of the 14 macros. The banks' inputs come from registers hung directly below the same gate, one or two levels down, so even the gate output reaches the bank later than those registers once the wire to the bank is counted. Bank A0 also reads a ramp register (``u_ramp.stall``) through logic, against the plan's rule that each macro input comes from one register. Hold at the macro inputs is met by hold buffers instead. A lead of 45 ps needs either a gate placed beside its banks or a gate of its own for each bank group, which changes the clock structure and is left for the next pass. R6 stays open.
+The lead is still short of 45 ps for 11 of the 14 macros. The banks' inputs come from registers hung directly below the same gate, one or two levels down, so even the gate output reaches the bank later than those registers once the wire to the bank is counted. Bank A0 also reads a ramp register (``u_ramp.stall``) through logic, against the plan's rule that each macro input comes from one register. Hold at the macro inputs is met by hold buffers instead. A lead of 45 ps needs either a gate placed beside its banks or a gate of its own for each bank group, which changes the clock structure and is left for the next pass. R6 stays open.

@@ -3,16 +3,23 @@ Runs
 
 One row for each run that decided something. Timing is setup at SS with ideal clocks until the clock tree is built. Hold, overflow and DRC are given once the stage that measures them has run.
 
-=======  ==========  ==================  =========  ============  =======  ========  ===  =========  ==================================
-commit   record      stage reached       WNS        TNS           hold     overflow  DRC  cell area  result
-=======  ==========  ==================  =========  ============  =======  ========  ===  =========  ==================================
-762c611  sizing      synthesis           n/a        n/a           n/a      n/a       n/a  n/a        63,865 cells with NUM_CMUL = 2
-89d2982  placement   detailed placement  +6.4 ps    0             n/a      n/a       n/a  8,891 um2  13 macros, third table removed
-7787022  placement   detailed placement  +16.2 ps   0             n/a      n/a       n/a  8,996 um2  14 macros, 52.5% over the notch
-7787022  ramp_loop   synthesis           +373.4 ps  n/a           n/a      n/a       n/a  n/a        loop only, first version +185.9
-853f560  clock_tree  clock tree          -259.1 ps  -14,431.6 ps  n/a      n/a       n/a  n/a        port budgets still on ideal clocks
-853f560  clock_tree  clock tree          +1.8 ps    0             +4.6 ps  n/a       n/a  n/a        4,603 hold buffers
-853f560  clock_tree  global route        +1.7 ps    0             +5.0 ps  0         n/a  n/a        442 more hold buffers
-=======  ==========  ==================  =========  ============  =======  ========  ===  =========  ==================================
+=======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
+commit   record        stage reached       WNS        TNS           hold       overflow  DRC  cell area  result
+=======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
+762c611  sizing        synthesis           n/a        n/a           n/a        n/a       n/a  n/a        63,865 cells with NUM_CMUL = 2
+89d2982  placement     detailed placement  +6.4 ps    0             n/a        n/a       n/a  8,891 um2  13 macros, third table removed
+7787022  placement     detailed placement  +16.2 ps   0             n/a        n/a       n/a  8,996 um2  14 macros, 52.5% over the notch
+7787022  ramp_loop     synthesis           +373.4 ps  n/a           n/a        n/a       n/a  n/a        loop only, first version +185.9
+853f560  clock_tree    clock tree          -259.1 ps  -14,431.6 ps  n/a        n/a       n/a  n/a        port budgets still on ideal clocks
+853f560  clock_tree    clock tree          +1.8 ps    0             +4.6 ps    n/a       n/a  n/a        4,603 hold buffers
+853f560  clock_tree    global route        +1.7 ps    0             +5.0 ps    0         n/a  n/a        442 more hold buffers
+variant  clock_tree    global route        -71.4 ps   -428.3 ps     +5.0 ps    0         n/a  n/a        SRAM leads from gates at ICGx1
+variant  clock_tree    global route        +0.4 ps    0             n/a        0         n/a  n/a        lead buffers beside the gates
+variant  clock_tree    global route        +2.2 ps    0             n/a        0         n/a  n/a        gates upsized to ICGx5, kept
+variant  signoff_pass  sign-off, trial     n/a        n/a           -250.1 ps  0         n/a  n/a        supply pins open, 8,673 slew misses
+6f2093d  signoff_pass  sign-off            -8.8 ps    -28.8 ps      -241.9 ps  0         0    9,594 um2  SIGNOFF FAIL, 24 checks passed
+=======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
-Records: ``sizing.rst``, ``clock_tree.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree.
+Records: ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts on the way to commit 3606462 that were not committed as they stood. The kept variant differs from that commit only by the supply connections it added. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured.
+
+``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.

@@ -21,25 +21,9 @@ foreach sdc $::env(SDC_FILES) {
   source $sdc
 }
 
-# LOOP REGISTERS
-# Bin counter, phase accumulator and segment state of the ramp walk.
-set loop_names {phase delta bin bin_plus bin_plus2 current_end current_last in_symbol walking in_segment at_end segment_count current_segment reload plan_start plan_step plan_drop plan_end plan_empty popped}
-set loop_cells {}
-foreach name $loop_names {
-  foreach cell [get_cells -quiet "u_ramp.${name}\[*\]*"] {
-    lappend loop_cells $cell
-  }
-  foreach cell [get_cells -quiet "u_ramp.${name}\$*"] {
-    lappend loop_cells $cell
-  }
-}
-if {[llength $loop_cells] == 0} {
-  puts "LOOP FAIL: no loop register found"
-  exit 1
-}
-set loop_pins [get_pins -of_objects $loop_cells -filter "direction == input"]
+source scripts/loop_registers.tcl
+set loop_pins [loop_register_pins]
 
-puts "loop registers: [llength $loop_cells]"
 report_checks -path_delay max -to $loop_pins -format full_clock_expanded -digits 1
 set path [lindex [find_timing_paths -path_delay max -to $loop_pins] 0]
 set loop_slack [get_property $path slack]

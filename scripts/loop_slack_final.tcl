@@ -30,32 +30,9 @@ if {[info exists ::env(CHECK_SPEF_SS)] && $::env(CHECK_SPEF_SS) ne ""} {
   puts "LOOP parasitics estimated from the placement of $db_file"
 }
 
-# LOOP REGISTERS
-# The names are read from loop_slack.tcl, so that the trial netlist and the routed
-# database are timed over the same registers.
-set handle [open scripts/loop_slack.tcl]
-set found [regexp -line {^set loop_names \{(.*)\}$} [read $handle] -> loop_names]
-close $handle
-if {!$found} {
-  puts "LOOP FAIL: no loop register names in scripts/loop_slack.tcl"
-  exit 1
-}
-set loop_cells {}
-foreach name $loop_names {
-  foreach cell [get_cells -quiet "u_ramp.${name}\[*\]*"] {
-    lappend loop_cells $cell
-  }
-  foreach cell [get_cells -quiet "u_ramp.${name}\$*"] {
-    lappend loop_cells $cell
-  }
-}
-if {[llength $loop_cells] == 0} {
-  puts "LOOP FAIL: no loop register found"
-  exit 1
-}
-set loop_pins [get_pins -of_objects $loop_cells -filter "direction == input"]
+source scripts/loop_registers.tcl
+set loop_pins [loop_register_pins]
 
-puts "loop registers: [llength $loop_cells]"
 report_checks -path_delay max -to $loop_pins -format full_clock_expanded -digits 1
 set paths [find_timing_paths -path_delay max -to $loop_pins]
 if {[llength $paths] == 0} {

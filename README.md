@@ -2,42 +2,51 @@
 
 `rxfft` is the upstream OFDMA receive FFT of a cable headend receiver. It takes two complex samples a cycle from the channelizer, drops each symbol's prefix, folds the windowed roll-off head onto the symbol tail, transforms 2048 points in place with block floating point, and rotates the granted subcarriers by a per-grant phase ramp before they leave one a cycle toward the equalizer. Settings and tables are written over APB3 on their own clock. The block is built in ASAP7 for 1.125 GHz at SS with 14 SRAM macros on a notched outline.
 
-![Placement density of commit 7787022](doc/placement.png)
+![Routed layout of commit 6f2093d from make image-final, signal wires and macros without the supply grid](doc/layout.png)
 
-The design is not signed off. It has been placed, given a clock tree and routed globally. Detailed routing, GDS and a full sign-off run do not exist yet.
+The design is not signed off. `make signoff` has rebuilt it from a clean checkout of commit 6f2093d to GDS and hand-off views, and `signoff run` ended in SIGNOFF FAIL: 24 checks passed, and setup, hold, slew, port skew and the sign-off record failed. Each miss stands in `signoff/pending` with its figure. The RTL is frozen at commit d049c5c.
 
 ## Targets and results
 
-Figures are from commit 7787022 (placement, `runs/placement.rst`), 853f560 (clock tree and global route, `runs/clock_tree.rst`) and d049c5c (RTL runs). Timing uses the SRAMs' typical-only views, so it is an estimate.
+Figures are from the `make signoff` run of commit 6f2093d (`runs/signoff_pass.rst`) unless a row says otherwise. Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 888.8 ps | placed WNS +16.2 ps (ideal clocks); after global route +1.7 ps, TNS 0 | `make place`, `make global_route` |
-| hold at FF | 10 ps uncertainty | +5.0 ps after global route, 5,045 hold buffers | `make global_route` |
-| routing | M1 to M7, no overflow | global route: no overflow | `make global_route` |
-| symbol throughput | 4,700 cycles with `NUM_CMUL` = 2 (3,300 with 3) | 4,424 cycles | `make signoff-bench`, figure `bench_symbol_cycles` |
-| cells | about 50,000 | 66,285 after synthesis, 68,868 placed | `make synth`, `make place` |
-| SRAM macros | 14 | 14 | `make place` |
-| starting utilization | 52% over the notched core | 52.5% | `make check-targets` |
-| SLVT share | at most 25% | 0% | `make check-targets` |
-| ramp loop slack | recorded at trial netlist and sign-off | +373.4 ps at the trial netlist | `make loop-slack` |
+| core clock at SS | 888.8 ps, 27 ps setup uncertainty | WNS -8.8 ps, TNS -28.8 ps on 6 endpoints (func, SS); +145.3 ps at TT | `make signoff` |
+| hold at FF | 10 ps uncertainty | func -2.1 ps on 16 scan inputs; shift -241.9 ps removal and -164.3 ps hold from `apb_presetn` | `make signoff` |
+| scan shift | 100 MHz | setup +325.9 ps at SS; 16 chains of 545, 544 and 83 flops shift clean | `make signoff`, `make scan-shift` |
+| slew | 320 ps | 48 pins over at SS, worst 377.8 ps | `make signoff` |
+| port skew | 44.4 ps at the port registers | 50.9 ps at SS, 20 of 292 registers over | `make signoff` |
+| routing | M1 to M7, no overflow, no violation | M2 to M7, no overflow, 0 router violations, 0 DRC violations | `make signoff` |
+| static IR drop | 2.5% per rail, with 2.5 mW per 256x64 or 128x64 macro and 1.5 mW per 256x32 | 0.93% (6.5 mV), both rails fed at their M7 pins | `make signoff` |
+| SLVT share | at most 25% | 0.2% (122 of 70,333 cells) | `make clock-targets` |
+| starting utilization | 52% over the notched core | 52.9% at the floorplan, 54.8% finished (without fillers) | `make check-final` |
+| SRAM clock lead | at least 45 ps at FF | 3 of 14 macros; banks -6.5 to 39.7 ps | `make clock-targets` |
+| clock insertion and skew | recorded | clk 328 to 430 ps at SS (mean 373), skew 102 ps at SS and 88 ps at FF | `make clock-targets` |
+| symbol throughput | 4,700 cycles with `NUM_CMUL` = 2 (3,300 with 3) | 4,424 cycles | figure `bench_symbol_cycles` |
+| cells | about 50,000 | 66,271 after synthesis, 70,333 placed and routed | `make signoff` |
+| ramp loop slack | recorded at trial netlist and sign-off | +373.4 ps at the trial netlist, +102.2 ps routed (SS, extracted) | `make loop-slack`, `make loop-slack-final` |
 | ramp restructuring | cycle-exact at every port | 5,362,071 cycles equal | `make lockstep` |
-| IR drop, DRC, LVS, extracted timing | see the specification | not run | |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `make signoff-bench` |
+| power | recorded | 74.8 mW, of it 51.8 mW in the SRAMs | `make signoff` |
 
 ## Status
 
-Closed: specification, interface and review table (`doc/`), bit-exact reference model and vectors, the full RTL at size, the top-level testbench and unit tests, constraints for `func` and `shift`, the flow through detailed placement, and the checks of the placed design.
+Closed: specification, interface and review table (`doc/`), bit-exact reference model and vectors, the full RTL at size, the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates and the SRAM clock leads, the hand-off views (netlist, LEF, Liberty and SPEF for SS and FF, constraints of both modes), the scan shift simulation, the four-state simulation and the target checks. Coverage runs in CI through `make signoff-bench`.
+
+RTL freeze: the RTL, the SRAM models and the testbench are frozen at commit d049c5c. A later change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- The locked goal `bench_symbol_cycles` still reads 3,300 cycles. With `NUM_CMUL` = 2 the specification's limit is 4,700, so the goal stands in `signoff/pending`.
-- Detailed routing, GDS and the full `signoff run` in both modes. The SRAM clock pins are still on the tree builder's macro branches, so review item R6 (SRAM clock lead at FF) is not done, and skew at the registers is not measured by a script of our own.
-- The scan shift simulation, the revision B ECO and the hand-off views.
+- The sign-off misses in `signoff/pending`: setup at SS and hold at FF after detailed routing (the flow's last repair is at global route), slew in the engine, port skew at the output stream registers, and removal and hold in shift mode from `apb_presetn` through the reset bypass. The sign-off record (`runs/signoff.csv`) was written after the run.
+- The locked goal `bench_symbol_cycles` still reads 3,300 cycles. With `NUM_CMUL` = 2 the specification's limit is 4,700.
+- Review item R6: 11 of the 14 SRAMs get less than 45 ps of clock lead at FF (`runs/clock_tree.rst`). Their hold is met by hold buffers.
+- The revision B ECO (continue bit) and its hand-off.
 - Four mutant survivors, listed with their reasons in `doc/verification.rst`.
 
 ## Tools
 
-The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 5, Icarus Verilog, Python 3 with numpy, GNU make, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/rxfft.toml` counts as signed off.
+The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3 with numpy, GNU make, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/rxfft.toml` counts as signed off.
 
 ## Use
 
@@ -45,10 +54,15 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 
 |---|---|
 | `make place THREADS=8` | synthesis, floorplan, power grid, scan, placement into `build/flow` |
 | `make cts`, `make global_route`, `make route` | clock tree, global route, detailed route and fill |
+| `make gds`, `make views`, `make views-check` | GDS, hand-off views into `build/views`, and a load test of the abstracts |
+| `make signoff THREADS=8` | the whole rebuild, `signoff run` in both modes and the checks below, with a summary |
+| `make scan-shift`, `make scan-shift-mutant` | shift through all 16 chains of the final netlist; three broken netlists must fail |
+| `make fourstate`, `make fourstate-mutant` | four-state reset simulation; a gate enable without its reset must fail |
+| `make clock-targets`, `make loop-slack-final`, `make check-final` | clock insertion, skew, SRAM lead and SLVT share; routed loop slack; floorplan and scan targets on the finished layout |
 | `make ci-flow` | placed-design checks, early sign-off and target checks |
 | `make signoff-bench` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make units`, `make model-check` | unit tests and the reference model's own checks |
-| `make lockstep`, `make loop-slack`, `make fourstate` | ramp comparison, loop slack, four-state reset simulation |
-| `make image` | the placement picture |
+| `make lockstep`, `make loop-slack` | ramp comparison, loop slack at the trial netlist |
+| `make image`, `make image-final` | the placement density and the routed layout pictures |
 
 Test command: `make ci`
