@@ -48,7 +48,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Size the lead at FF (at least 45 ps) and recheck macro input setup at SS.
      - clock tree run record, hold at FF on macro pins
-     - open. The SRAM clock pins hang on their gate outputs through lead buffers, and 3 of 14 macros reach 45 ps at FF. The banks reach 0.8 to 40.0 ps, and hold at their inputs is met by hold buffers (``runs/clock_tree.rst``)
+     - open. The SRAM clock pins hang on their gate outputs through lead buffers, and 3 of 14 macros reach 45 ps at FF. On the routed block the banks reach 4.1 to 40.4 ps (extracted), and hold at their inputs is met by hold buffers (``runs/clock_tree.rst``, ``runs/signoff_pass.rst``)
    * - R7
      - Reading and writing a pair's four words over two cycles each makes 15 stages, and a second crossbar stage breaks 16.
      - medium

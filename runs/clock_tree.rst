@@ -22,14 +22,14 @@ The constraints' port budgets follow the mean register arrival only once ``::clo
 Second tree
 -----------
 
-=====================  ============  ============  ===========  ============
-stage                  setup WNS     setup TNS     hold WNS     overflow
-=====================  ============  ============  ===========  ============
-tree, before repair    -189.8 ps     -1,115.9 ps   n/a          n/a
-tree, repaired         +1.8 ps       0             +4.6 ps      n/a
-global route, first    -101.0 ps     -3,464.9 ps   n/a          0
-global route, repaired +1.7 ps       0             +5.0 ps      0
-=====================  ============  ============  ===========  ============
+======================  =========  ===========  ========  ========
+stage                   setup WNS  setup TNS    hold WNS  overflow
+======================  =========  ===========  ========  ========
+tree, before repair     -189.8 ps  -1,115.9 ps  n/a       n/a
+tree, repaired          +1.8 ps    0            +4.6 ps   n/a
+global route, first     -101.0 ps  -3,464.9 ps  n/a       0
+global route, repaired  +1.7 ps    0            +5.0 ps   0
+======================  =========  ===========  ========  ========
 
 After the tree the worst paths end on clock gate enables. The tree puts the gates near the root, about 120 ps after the clock pin, and the registers behind them about 440 to 500 ps after it, so a gate's enable loses most of that difference. The worst before repair ran from ``u_buffer.state_b[1]`` to the ramp's gate. Repair met them by sizing and 37 Vt swaps.
 

@@ -18,6 +18,7 @@ variant  clock_tree    global route        +0.4 ps    0             n/a        0
 variant  clock_tree    global route        +2.2 ps    0             n/a        0         n/a  n/a        gates upsized to ICGx5, kept
 variant  signoff_pass  sign-off, trial     n/a        n/a           -250.1 ps  0         n/a  n/a        supply pins open, 8,673 slew misses
 6f2093d  signoff_pass  sign-off            -8.8 ps    -28.8 ps      -241.9 ps  0         0    9,594 um2  SIGNOFF FAIL, 24 checks passed
+8cadd6c  signoff_pass  sign-off            -8.8 ps    -28.8 ps      -241.9 ps  0         0    9,594 um2  SIGNOFF OPEN, same build, 25 passed
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 Records: ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts on the way to commit 3606462 that were not committed as they stood. The kept variant differs from that commit only by the supply connections it added. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured.

@@ -36,20 +36,20 @@ Full rebuild: make signoff at commit 6f2093d
 
 ``make signoff THREADS=8`` ran on a clean clone of commit 6f2093d, with ``build/`` pointing at an empty folder. It rebuilt the block from the RTL, streamed the GDS, wrote the views, ran ``signoff run signoff/rxfft.toml`` at eight jobs and then the project's own checks.
 
-==================  ===========  ==========================================================
-stage               time         result
-==================  ===========  ==========================================================
-synthesis           63 s         66,271 cells
-floorplan, grid     12 s
-global placement    413 s        scan chains of 545, 544 and 83 flops
-placement           41 s         WNS +9.7 ps
-clock tree          321 s        WNS +1.8 ps, 2,515 hold buffers, SRAM leads -1.6 to 57.9 ps
-global route        484 s        WNS +1.8 ps, no overflow, 1,157 hold buffers
-detailed route      2,209 s      0 violations, 478,260 um, 702,102 vias, 97,883 fillers
-GDS                 12 s         vias on V1 to V6, SRAMs as empty cells
-views               about 3 min  SS and FF Liberty and SPEF, LEF, netlists, SDC of each mode
-signoff run         about 15 min SIGNOFF FAIL, 24 checks passed
-==================  ===========  ==========================================================
+================  ============  ===========================================================
+stage             time          result
+================  ============  ===========================================================
+synthesis         63 s          66,271 cells
+floorplan, grid   12 s
+global placement  413 s         scan chains of 545, 544 and 83 flops
+placement         41 s          WNS +9.7 ps
+clock tree        321 s         WNS +1.8 ps, 2,515 hold buffers, SRAM leads -1.6 to 57.9 ps
+global route      484 s         WNS +1.8 ps, no overflow, 1,157 hold buffers
+detailed route    2,209 s       0 violations, 478,260 um, 702,102 vias, 97,883 fillers
+GDS               12 s          vias on V1 to V6, SRAMs as empty cells
+views             about 3 min   SS and FF Liberty and SPEF, LEF, netlists, SDC of each mode
+signoff run       about 15 min  SIGNOFF FAIL, 24 checks passed
+================  ============  ===========================================================
 
 Sign-off passed lock, placement, size, structure, grid, design, equivalence, crossings, parasitics, corners, LVS, rtl, exceptions, constrained, sdc, macros, bench, power, coverage, routing, gatesim, ir, drc and mutants. The DRC deck ran on 89 of the die's 442 windows, as the command chose them, and 33,261 markers in 17 rules that stock blocks break too were not judged. The SRAMs have no layout, so DRC and LVS take them as their LEF pins. Coverage is 99.4% of lines and 99.1% of branches, the mutants check caught 90% (95% in control logic), and the static IR drop is 0.93% (6.5 mV) on each rail, fed at the 12 M7 pin shapes of each.
 
@@ -93,3 +93,39 @@ check                       verdict  figures
 ``clock-targets`` and ``loop-slack-final`` read global route estimates in this run, because ``make signoff`` did not hand them the extracted parasitics. ``check-final`` counted fillers into the utilization (92.0%) and then stopped on a ``dbWire`` method that this OpenROAD does not have. Both scripts were fixed in commit 9b6eaee. On the same build the fixed target check passed all ten items, with 52.9% at the floorplan and 54.8% finished, and its routing layer check failed as it should on a copy of the limits with the top layer at M5.
 
 An ECO stage was also tried on a scratch copy of the routed database: extraction, then ``repair_design``, ``repair_timing`` for setup and hold, ``detailed_placement``, the wires of the 973 touched nets destroyed, incremental global route and ``detailed_route``. The extracted slack at its start equalled sign-off's (-8.8 ps, TNS -28.8 ps). The router's first iteration stood at 763,670 violations at half way, so the run was stopped, and no ECO stage is in the flow yet.
+
+Second make signoff at commit 8cadd6c
+-------------------------------------
+
+Commit 8cadd6c added the record, the pending list and the fixed target checks, and ``make signoff`` ran again in the same build. No stage's inputs had changed, so the flow, GDS and views were reused, and sign-off and the project's checks ran afresh. This time ``make signoff`` passed the clock targets and the loop slack the extracted parasitics of the views.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN rxfft (not signed off): 25 passed; open: slack, clocks, electrical, goals
+
+==========================  =======  ======================================================================
+check                       verdict  figures
+==========================  =======  ======================================================================
+``scan-shift``              PASS     16 chains, 8,245 flops
+``scan-shift-mutant``       PASS     each of the three broken netlists fails
+``fourstate``               PASS
+``fourstate-mutant``        PASS
+``clock-targets``           FAIL     SRAM lead below 45 ps at FF for 11 of 14 macros; SLVT 0.2%
+``loop-slack-final``        PASS     ramp loop +119.5 ps at SS
+``check-final``             PASS     10 of 10, utilization 52.9% at the floorplan and 54.8% finished
+==========================  =======  ======================================================================
+
+With extracted parasitics the registers of ``clk`` see 291.5 to 384.6 ps of insertion delay at SS (mean 331.8 ps) and 170.6 to 254.4 ps at FF, a skew of 93.1 ps at SS and 83.8 ps at FF. Within one gate's branch the skew is 7.8 to 42.4 ps, except behind the ramp's gate, with 87.3 ps at SS. ``apb_pclk`` reaches its 87 registers in 66.0 to 70.3 ps. Worst hold at FF on any SRAM input is +10.0 ps. The SRAM leads at FF are:
+
+=================  ==============
+macros             lead at FF
+=================  ==============
+banks A0 to A3     4.1 to 8.6 ps
+banks B0 to B3     33.1 to 40.4 ps
+twiddles 1 to 3    44.7 to 46.4 ps
+sine table         60.6 ps
+window RAMs        33.0, 34.7 ps
+=================  ==============
+
+Not run in either pass: an ECO stage after detailed routing, hold repair in shift mode, and the revision B build.

@@ -4,11 +4,11 @@
 
 ![Routed layout of commit 6f2093d from make image-final, signal wires and macros without the supply grid](doc/layout.png)
 
-The design is not signed off. `make signoff` has rebuilt it from a clean checkout of commit 6f2093d to GDS and hand-off views, and `signoff run` ended in SIGNOFF FAIL: 24 checks passed, and setup, hold, slew, port skew and the sign-off record failed. Each miss stands in `signoff/pending` with its figure. The RTL is frozen at commit d049c5c.
+The design is not signed off. `make signoff` has rebuilt it from a clean checkout of commit 6f2093d to GDS and hand-off views, and `signoff run` ended in SIGNOFF FAIL: 24 checks passed, and setup, hold, slew, port skew and the sign-off record failed. With the record and the pending list committed, `make signoff` at commit 8cadd6c reused that build and gave SIGNOFF OPEN: 25 checks passed, and every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit d049c5c.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit 6f2093d (`runs/signoff_pass.rst`) unless a row says otherwise. Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
+Figures are from the `make signoff` run of commit 6f2093d (`runs/signoff_pass.rst`) unless a row names commit 8cadd6c, whose `make signoff` reused that build. Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -19,13 +19,13 @@ Figures are from the `make signoff` run of commit 6f2093d (`runs/signoff_pass.rs
 | port skew | 44.4 ps at the port registers | 50.9 ps at SS, 20 of 292 registers over | `make signoff` |
 | routing | M1 to M7, no overflow, no violation | M2 to M7, no overflow, 0 router violations, 0 DRC violations | `make signoff` |
 | static IR drop | 2.5% per rail, with 2.5 mW per 256x64 or 128x64 macro and 1.5 mW per 256x32 | 0.93% (6.5 mV), both rails fed at their M7 pins | `make signoff` |
-| SLVT share | at most 25% | 0.2% (122 of 70,333 cells) | `make clock-targets` |
-| starting utilization | 52% over the notched core | 52.9% at the floorplan, 54.8% finished (without fillers) | `make check-final` |
-| SRAM clock lead | at least 45 ps at FF | 3 of 14 macros; banks -6.5 to 39.7 ps | `make clock-targets` |
-| clock insertion and skew | recorded | clk 328 to 430 ps at SS (mean 373), skew 102 ps at SS and 88 ps at FF | `make clock-targets` |
+| SLVT share | at most 25% | 0.2% (122 of 70,333 cells) | `make clock-targets` (8cadd6c) |
+| starting utilization | 52% over the notched core | 52.9% at the floorplan, 54.8% finished (without fillers) | `make check-final` (8cadd6c) |
+| SRAM clock lead | at least 45 ps at FF | 3 of 14 macros; banks A 4.1 to 8.6 ps, banks B 33.1 to 40.4 ps; hold at the macro inputs +10.0 ps or more | `make clock-targets` (8cadd6c, extracted) |
+| clock insertion and skew | recorded | clk 292 to 385 ps at SS (mean 332), skew 93 ps at SS and 84 ps at FF; apb_pclk 66 to 70 ps | `make clock-targets` (8cadd6c, extracted) |
 | symbol throughput | 4,700 cycles with `NUM_CMUL` = 2 (3,300 with 3) | 4,424 cycles | figure `bench_symbol_cycles` |
 | cells | about 50,000 | 66,271 after synthesis, 70,333 placed and routed | `make signoff` |
-| ramp loop slack | recorded at trial netlist and sign-off | +373.4 ps at the trial netlist, +102.2 ps routed (SS, extracted) | `make loop-slack`, `make loop-slack-final` |
+| ramp loop slack | recorded at trial netlist and sign-off | +373.4 ps at the trial netlist, +119.5 ps routed (SS, extracted) | `make loop-slack`, `make loop-slack-final` (8cadd6c) |
 | ramp restructuring | cycle-exact at every port | 5,362,071 cycles equal | `make lockstep` |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `make signoff-bench` |
 | power | recorded | 74.8 mW, of it 51.8 mW in the SRAMs | `make signoff` |
@@ -38,7 +38,7 @@ RTL freeze: the RTL, the SRAM models and the testbench are frozen at commit d049
 
 Open:
 
-- The sign-off misses in `signoff/pending`: setup at SS and hold at FF after detailed routing (the flow's last repair is at global route), slew in the engine, port skew at the output stream registers, and removal and hold in shift mode from `apb_presetn` through the reset bypass. The sign-off record (`runs/signoff.csv`) was written after the run.
+- The sign-off misses in `signoff/pending`: setup at SS and hold at FF after detailed routing (the flow's last repair is at global route, and an ECO stage on the routed database is not in the flow yet), slew in the engine, port skew at the output stream registers, and removal and hold in shift mode from `apb_presetn` through the reset bypass.
 - The locked goal `bench_symbol_cycles` still reads 3,300 cycles. With `NUM_CMUL` = 2 the specification's limit is 4,700.
 - Review item R6: 11 of the 14 SRAMs get less than 45 ps of clock lead at FF (`runs/clock_tree.rst`). Their hold is met by hold buffers.
 - The revision B ECO (continue bit) and its hand-off.
