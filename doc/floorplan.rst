@@ -91,17 +91,17 @@ Pins lie on the tracks of their layer, spread evenly over their stretch of edge,
 order from south to north or from west to east. A stretch ends 1 um short of a corner or
 of a macro halo, since a macro on the edge blocks M1 to M4 behind the pins.
 
-===========  ===================================================  ======  =====  =================================
-group        ports                                                edge    layer  stretch
-===========  ===================================================  ======  =====  =================================
-samples      ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``,  west    M4     core bottom to the rc table
+===========  ======================================================  =====  =====  ===================================
+group        ports                                                   edge   layer  stretch
+===========  ======================================================  =====  =====  ===================================
+samples      ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``,  west   M4     core bottom to the rc table
              ``s_axis_tready``
-descriptors  ``desc_data``, ``desc_valid``, ``desc_ready``           west    M4     head RAM to the core top
-output       ``m_axis_*``, ``m_axis_tready``                         east    M4     core bottom to buffer B
-registers    ``apb_*``                                               south   M5     west column, west part
-test         ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``   south   M5     west column, after the registers
-clock        ``clk``, ``rst_n``                                      south   M5     between the twiddle and sine tables
-===========  ===================================================  ======  =====  =================================
+descriptors  ``desc_data``, ``desc_valid``, ``desc_ready``           west   M4     head RAM to the core top
+output       ``m_axis_*``, ``m_axis_tready``                         east   M4     core bottom to buffer B
+registers    ``apb_*``                                               south  M5     west column, west part
+test         ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``   south  M5     west column, after the registers
+clock        ``clk``, ``rst_n``                                      south  M5     between the twiddle and sine tables
+===========  ======================================================  =====  =====  ===================================
 
 Power grid
 ----------
