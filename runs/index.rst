@@ -21,6 +21,8 @@ variant  signoff_pass  sign-off, trial     n/a        n/a           -250.1 ps  0
 8cadd6c  signoff_pass  sign-off            -8.8 ps    -28.8 ps      -241.9 ps  0         0    9,594 um2  SIGNOFF OPEN, same build, 25 passed
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
+RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
+
 Records: ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts on the way to commit 3606462 that were not committed as they stood. The kept variant differs from that commit only by the supply connections it added. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.
