@@ -128,4 +128,6 @@ sine table         60.6 ps
 window RAMs        33.0, 34.7 ps
 =================  ==============
 
+The clock target and loop slack scripts were each seen to fail on bad inputs made from the tree stage's database in a scratch folder. Six BUFx2 ahead of the head RAM's clock pin gave ``lead at FF -77.8 ps is below 45.0 ps`` and ``hold at FF fails by 71.9 ps``, a limit of 0.1% gave ``FAIL SLVT share``, SPEF for one corner only stopped the clock target script, and a missing database stopped both.
+
 Not run in either pass: an ECO stage after detailed routing, hold repair in shift mode, and the revision B build.
