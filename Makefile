@@ -361,3 +361,6 @@ ci:
 	grep -E '^(PASS|FAIL|NOTE)' build/ci/ci-flow.log || true; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# REVISION B
+include $(wildcard eco/*.mk)

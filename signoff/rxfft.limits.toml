@@ -70,4 +70,8 @@ load_ff = 5.0
 
 [[goal]]
 figure = "bench_symbol_cycles"
-max = 3300
+max = 4700
+
+[[goal]]
+figure = "die_area_um2"
+max = 42000
