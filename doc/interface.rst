@@ -112,12 +112,42 @@ bits     field     meaning
 58       last      last segment of the symbol
 59       empty     the symbol has no grant. No beat is sent and the symbol ends
 62:60    (zero)    reserved, ignored
-63       (rsvd)    reserved, must be 0. Loading a descriptor with it set sets STATUS.RSVD_SEEN
+63       continue  revision A: reserved, must be 0. Revision B: continue the running phase (below)
 =======  ========  ==============================================================================
 
 The segments of a symbol must be in ascending order and must not overlap: a segment's start is above the end of the segment before it in the same symbol. A segment that breaks this rule, or whose end is below its start, sends nothing and sets STATUS.DESC_ERROR. Its last bit still ends the symbol.
 
 The ramp walks every bin from the start of the symbol's first segment to the end of its last, one bin a cycle at most. Inside a segment it sends each bin, rotated by ``exp(-j (phi + (k - start) * delta))``, and between segments it sends nothing. An empty descriptor ends the symbol and frees its buffer without output, and its other fields are ignored. The descriptor queue accepts at least 16 descriptors ahead of the ramp (``desc_ready`` may stay high for a few more), whatever the state of the symbols, so a descriptor can arrive before, during or after the unload of the symbol that it belongs to. The walk waits for a descriptor that has not arrived.
+
+The format has no segment of zero bins. A descriptor whose end is below its start is malformed, and a symbol without a grant is sent as one descriptor with the empty bit.
+
+Bit 63 in each revision
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The block exists in two revisions, which differ only in bit 63. Revision A reserves the bit. Revision B uses it as continue, so that the scheduler need not compute phi for the part of a grant that follows an exclusion band.
+
+The ramp keeps one running phase P (20 bits, modulo 2^20, in units of 2 pi / 1048576), and a bin k is rotated by ``exp(-j 2 pi P(k) / 1048576)``, rounded to the sine table as the specification describes. The walk steps P by the current delta at every bin it passes, gap bins included. A segment from s to e with phi and delta starts in one of two ways:
+
+- It reloads: ``P(s) = 16 * phi``.
+- It continues (revision B, bit 63 set, and a segment of the same symbol has already been sent): ``P(s) = P(e') + (s - e') * delta'``, where e' is the end of the last segment sent in this symbol and delta' is its delta. The descriptor's phi is ignored.
+
+In both cases ``P(k) = P(s) + (k - s) * delta`` for the rest of the segment, so the descriptor's delta applies from its second bin on. A grant split by an exclusion band into two descriptors with the same phi and delta, the second with continue set, is therefore rotated exactly as one segment over the whole range would be: ``P(k) = 16 * phi + (k - s0) * delta`` with s0 the start of the first part. Apart from the phase and STATUS.RSVD_SEEN, the revisions behave the same at every port, cycle for cycle: the beats and their ``m_axis_tuser`` and ``m_axis_tlast``, every ready and the other status bits.
+
+===================================================  ====================================  =======================================================================
+descriptor with bit 63 set                           revision A                            revision B
+===================================================  ====================================  =======================================================================
+starts a segment after a sent segment of the symbol  reloads phi, RSVD_SEEN                continues, adjacent or across a gap of any width
+starts the first segment sent in its symbol          reloads phi, RSVD_SEEN                reloads phi. Continue is ignored and nothing is reported
+starts a segment after malformed descriptors only    reloads phi, RSVD_SEEN                reloads phi, since no segment of the symbol has been sent
+follows a malformed descriptor after a sent segment  reloads phi, RSVD_SEEN                continues from the last sent segment, as if the dropped one were absent
+is malformed (end below start, or overlap)           sends nothing, DESC_ERROR, RSVD_SEEN  sends nothing, DESC_ERROR. P is left as it was
+is empty                                             ends the symbol, RSVD_SEEN            ends the symbol. Nothing else happens
+meets an output stall at the boundary or in the gap  no effect                             no effect. The walk holds P during the stall
+===================================================  ====================================  =======================================================================
+
+The running phase never passes from one symbol to the next, since the first segment sent in every symbol reloads, and after a core reset the next segment sent reloads too. A continued segment must follow the ordering rules above like any other, or it is malformed.
+
+STATUS.RSVD_SEEN differs between the revisions. In revision A it is set when the ramp takes a descriptor with bit 63 set, whatever else the descriptor holds (a segment, a malformed descriptor or an empty one). The ramp takes a descriptor when its walk reaches it, which can be long after ``desc_ready`` accepted it, and a descriptor still queued when the core is reset sets nothing. In revision B bit 63 is an ordinary field, so it sets no status bit, and no other descriptor bit is watched (bits 62:60 are ignored in both revisions). RSVD_SEEN is therefore never set in revision B and reads 0, and writing 1 to it has no effect.
 
 Output
 ------
@@ -138,7 +168,7 @@ Addresses are byte addresses. Every access takes wait states, since every regist
 address         name        access  function
 ==============  ==========  ======  =================================================================
 0x000           CTRL        rw      bit 0 RUN: the window may start symbols
-0x004           STATUS      r/w1c   bit 0 IDLE (read only), bit 1 RSVD_SEEN, bit 2 DESC_ERROR, bit 3 SOS_ERROR
+0x004           STATUS      r/w1c   bit 0 IDLE (read only), bit 1 RSVD_SEEN (0 in revision B), bit 2 DESC_ERROR, bit 3 SOS_ERROR
 0x040 + 4 c     CHANNEL c   rw      channel c settings, c = 0 to 5
 0x400 - 0x7fc   RC          rw      raised-cosine table, entry (address - 0x400) / 4
 0x800 - 0xbfc   TWIDDLE     rw      twiddle tables, entry (address - 0x800) / 4
@@ -159,7 +189,7 @@ bits     field      meaning
 27       enable     1 accepts the channel's symbols
 =======  =========  ==================================================================
 
-STATUS.IDLE is 1 when no symbol is anywhere in the core: the window is between symbols and no buffer holds a symbol. The sticky bits are cleared by writing 1. RSVD_SEEN is set when the ramp loads a descriptor with bit 63 set. DESC_ERROR and SOS_ERROR are set as described above.
+STATUS.IDLE is 1 when no symbol is anywhere in the core: the window is between symbols and no buffer holds a symbol. The sticky bits are cleared by writing 1. RSVD_SEEN (revision A only), DESC_ERROR and SOS_ERROR are set as described above.
 
 Tables
 ------

@@ -75,7 +75,7 @@ Output order. After the six passes, bin k is at index n with n[10:9] = k[1:0], n
 
 Ramp. The phase accumulator P has 20 bits, modulo 2^20. At a segment that reloads, P = phi * 16. At each further bin of the walk, segment or gap, P = P + delta. The bin at phase P is rotated by ``cmul(X, e)`` with ``e = ((P + 256) >> 9) mod 2048``, saturated to 16 bits per part.
 
-In revision B, bit 63 of a descriptor is continue. For a descriptor that is not the first sent segment of its symbol, continue keeps the running phase at the segment's first bin (P = P + delta, with the delta of the segment before) instead of loading phi * 16, and the new delta applies from the next bin on. The first segment of a symbol always loads phi. In revision A the bit only sets STATUS.RSVD_SEEN.
+In revision B, bit 63 of a descriptor is continue. A segment with continue set that is not the first segment sent in its symbol does not reload: its first bin takes one more step of the previous delta, P = P + delta', and its own delta applies from the next bin on. Since the walk also steps over the gap bins, a split grant with one delta gets ``P(k) = 16 * phi + (k - s0) * delta`` throughout. The first segment sent in a symbol always reloads. In revision A the bit only sets STATUS.RSVD_SEEN, and in revision B it sets nothing. The cases are listed in the interface note (section Bit 63 in each revision).
 
 Buffers and addressing
 ----------------------
@@ -144,6 +144,31 @@ Ramp loop and output skid
 The ramp keeps the bin counter, the phase accumulator and the segment state, and updates them in one cycle at every step of the walk (review R3 and the iteration bound above). Its reload select, which says that the next bin starts a segment, is a register set a cycle ahead.
 
 The first version of the ramp (kept as ``tests/reference/phase_ramp.v``) stalls its whole pipeline with ``m_axis_tready`` from the pin, so the pin fans out to the loop, the sine read and the rotator. The restructured version stalls on a register at the east edge, one cycle late, and a one-entry skid beside the output register catches the step that it takes in the first cycle of a stall. The skid keeps bubbles in place. Events that other ports can see (a descriptor pop, and the end of the unload, which frees the buffer) are committed in the cycle in which the first version commits them, from a one-deep pending flop at the east edge and the raw pin. In both versions a step reads the queue head and the buffer's unload turn through registers loaded in the cycle before: the first version holds those registers while it stalls, the restructured one loads them in every cycle. Both versions therefore see the same inputs at each step and are cycle-exact at every port.
+
+Revision B
+----------
+
+Revision B differs from revision A in ``phase_ramp`` alone, and the change is small enough to be made as an ECO on the routed layout (at most 60 cells added and 200 moved, SRAM placement and clock tree kept). The revision A RTL stays as it is, so that make rebuilds the frozen database. The change is kept as ``eco/continue.patch``, which ``make revb-sources`` applies to a copy of the sources in ``build/revb/src``, and ``make revb-units`` runs the ramp unit test there.
+
+In revision A the reload select ``reload`` is loaded with the same value as ``plan_start``, so synthesis merges the two into one flop, which keeps the name ``reload``. Revision B gives the phase reload its own register, ``load_phi``::
+
+    load_phi <= plan_start_d & !(next_reserved_d & walking_d);
+
+It is loaded in the same step as ``plan_start``, with the same reset and stall hold. ``next_reserved_d`` is bit 63 of the descriptor that the next step starts, and ``walking_d`` says that a segment of the symbol has been sent by then. The phase accumulator loads phi only when ``load_phi`` is set, and otherwise steps by delta at every step of the walk, the first bin of a continued segment included. The loop keeps its structure: the select still comes straight from a flop, and the new logic lies ahead of that flop, outside the one-cycle recurrence. The old merged flop goes on serving every other ``plan_start`` load, the phase step enable among them, so only the phase's reload select moves to the new flop.
+
+The sticky RSVD_SEEN event (``rsvd_pending`` and ``rsvd_event``) is removed, and ``rsvd_seen`` is tied to 0, which also takes one term out of the ramp's clock gate enable. The ports of ``phase_ramp`` and ``rxfft`` do not change.
+
+=====================  ==============================================================
+item                   revision B change
+=====================  ==============================================================
+flops added            1 (``load_phi``, on the ramp's gated clock, one more scan bit)
+gates added            about 4 to 6: the and-not of bit 63 and walking, stall hold, reset
+loads moved            the reload select of the 20 phase bits
+flops removed          2 (``rsvd_pending``, ``rsvd_event``) and their few gates
+other                  the APB's RSVD_SEEN input tied low
+=====================  ==============================================================
+
+The reference model takes the revision as an option (``model/rxfft_model.py --revision B``), and ``model/gen_cases.py`` writes the revision B results of a case beside revision A's (``expect_rev_b.txt`` and ``status_rev_b.txt``) wherever the two differ.
 
 Clocks, resets and modes
 ------------------------
