@@ -57,7 +57,11 @@ chformal -remove
 delete {t:$print}
 
 # GENERIC SYNTHESIS
+# A register whose RTL is marked keep stays apart from its equal copies, which synthesis
+# would otherwise merge into one flop.
 # The hierarchy is kept through mapping so that every cell can be counted by unit.
+yosys proc
+setattr -set keep 1 a:keep {%ci1:+[Q]} c:* %i
 synth -top $top -run :fine
 opt -fast -full
 memory_map

@@ -9,7 +9,9 @@ module fft_agu #(
   output reg  [3:0]  engine_write,
   output reg  [31:0] engine_address,
   output reg  [2:0]  pass,
+  (* keep *)
   output reg         radix2,
+  output wire [3:0]  write_radix2,    // copies of radix2 for the write-back select, one for each word
   output reg         pass_begin,      // first cycle of passes 1 to 5
   output reg         finish,          // last write-back of the transform is on the port
   output wire        read_load,
@@ -105,6 +107,25 @@ module fft_agu #(
       end
     end
   end
+
+  // WRITE-BACK SELECT
+  // The copies and radix2 are marked keep, since synthesis would otherwise merge them.
+  genvar word;
+
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : g_write_radix2
+      (* keep *) reg copy;
+
+      always @(posedge clk) begin
+        if (!core_rst_n || start)
+          copy <= 1'b0;
+        else if (last_write && !radix2)
+          copy <= pass == 3'd4;
+      end
+
+      assign write_radix2[word] = copy;
+    end
+  endgenerate
 
   // BANK ADDRESSES
   // The slot is the word index m with the pass digit taken out. Word q of the

@@ -4,6 +4,7 @@ module fft_bfly #(
 ) (
   input  wire                   clk,
   input  wire                   radix2,
+  input  wire [3:0]             write_radix2,  // copies of radix2, one for each word written back
   input  wire [1:0]             shift,
   input  wire                   split_high,  // second butterfly of the pair
   input  wire [1:0]             lane_step,   // multiplier schedule step with two multipliers
@@ -240,6 +241,14 @@ module fft_bfly #(
     end
   endgenerate
 
-  assign write_words = radix2 ? radix2_words : radix4_words;
+  // Each word takes its select from a register of its own, since the 256-bit select on one
+  // register was the worst path of the block after placement.
+  genvar word;
+
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : g_write_word
+      assign write_words[word * 64 +: 64] = write_radix2[word] ? radix2_words[word * 64 +: 64] : radix4_words[word * 64 +: 64];
+    end
+  endgenerate
 
 endmodule

@@ -71,6 +71,7 @@ module fft_engine #(
   // ADDRESS GENERATION
   wire [2:0] pass;
   wire       radix2;
+  wire [3:0] write_radix2;
   wire       pass_begin;
   wire       read_load;
   wire [1:0] read_rotate;
@@ -96,6 +97,7 @@ module fft_engine #(
     .engine_address (engine_address),
     .pass           (pass),
     .radix2         (radix2),
+    .write_radix2   (write_radix2),
     .pass_begin     (pass_begin),
     .finish         (finish),
     .read_load      (read_load),
@@ -257,6 +259,7 @@ module fft_engine #(
   ) u_bfly (
     .clk          (gated_clk),
     .radix2       (radix2),
+    .write_radix2 (write_radix2),
     .shift        (shift),
     .split_high   (split_high),
     .lane_step    (lane_step),
