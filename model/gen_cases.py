@@ -157,7 +157,13 @@ def expect_lines(beats):
     return lines
 
 
-def write_case(case, folder, both_revisions=False):
+def status_lines(status):
+    return ["# STATUS bits 3:1 (SOS_ERROR, DESC_ERROR, RSVD_SEEN), bit 0 not compared", f"{status:08x}"]
+
+
+def write_case(case, folder, continued=False):
+    """Writes the case and revision A's results. Where revision B's beats or STATUS differ,
+    its results go beside them as expect_rev_b.txt and status_rev_b.txt."""
     os.makedirs(folder, exist_ok=True)
     write_lines(os.path.join(folder, "config.txt"), case.config_lines())
     write_lines(os.path.join(folder, "input.txt"), case.input_lines)
@@ -165,19 +171,16 @@ def write_case(case, folder, both_revisions=False):
 
     beats_a, status_a = run_case(folder, "A")
     beats_b, status_b = run_case(folder, "B")
-    if status_a != status_b:
-        raise AssertionError(f"{case.name}: STATUS differs between revisions")
-    if both_revisions and beats_a == beats_b:
+    if continued and beats_a == beats_b:
         raise AssertionError(f"{case.name}: revision B output equals revision A")
-    if not both_revisions and beats_a != beats_b:
+    if not continued and beats_a != beats_b:
         raise AssertionError(f"{case.name}: revision B output differs from revision A")
 
     write_lines(os.path.join(folder, "expect.txt"), expect_lines(beats_a))
-    if both_revisions:
+    write_lines(os.path.join(folder, "status.txt"), status_lines(status_a))
+    if beats_a != beats_b or status_a != status_b:
         write_lines(os.path.join(folder, "expect_rev_b.txt"), expect_lines(beats_b))
-    write_lines(os.path.join(folder, "status.txt"),
-                ["# STATUS bits 3:1 (SOS_ERROR, DESC_ERROR, RSVD_SEEN), bit 0 not compared",
-                 f"{status_a:08x}"])
+        write_lines(os.path.join(folder, "status_rev_b.txt"), status_lines(status_b))
     return beats_a
 
 
@@ -451,6 +454,23 @@ def split_eco():
         descriptor(100, 199, source.integer(0, 65536), delta),
         descriptor(300, 399, source.integer(0, 65536), delta + 4000, last=1, reserved=1),
     ], "continued segment with a new delta")
+
+    case.symbol(1, data(), [
+        descriptor(20, 40, source.integer(0, 65536), delta + 9000),
+        descriptor(41, 60, source.integer(0, 65536), delta, reserved=1),
+        descriptor(50, 70, source.integer(0, 65536), delta, reserved=1),
+        descriptor(90, 80, source.integer(0, 65536), delta),
+        descriptor(95, 130, source.integer(0, 65536), delta, last=1, reserved=1),
+    ], "adjacent continue, malformed descriptors, continue past them")
+
+    case.symbol(1, data(), [descriptor(0, 0, source.integer(0, 65536), delta, empty=1, reserved=1)],
+                "empty descriptor with bit 63")
+
+    case.symbol(1, data(), [
+        descriptor(400, 300, source.integer(0, 65536), delta, reserved=1),
+        descriptor(500, 520, phi, delta, reserved=1),
+        descriptor(530, 540, source.integer(0, 65536), delta, last=1, reserved=1),
+    ], "continue after an empty symbol and after a malformed first descriptor")
     return case
 
 
@@ -469,7 +489,7 @@ def generate(root):
         report.append((case, write_case(case, os.path.join(root, case.name)), ""))
 
     case = split_eco()
-    report.append((case, write_case(case, os.path.join(root, case.name), both_revisions=True), ""))
+    report.append((case, write_case(case, os.path.join(root, case.name), continued=True), ""))
     return report
 
 

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import sys
 
 import numpy as np
@@ -12,6 +13,7 @@ FOLD_CONSTANT = 23170
 STATUS_RSVD_SEEN = 0x2
 STATUS_DESC_ERROR = 0x4
 STATUS_SOS_ERROR = 0x8
+REVISIONS = ("A", "B")
 
 
 # FIXED-POINT HELPERS
@@ -266,6 +268,8 @@ def split_descriptors(words):
 
 def ramp(bins, exponent, channel, descriptors, sine_table, revision="A"):
     """Walk one symbol; returns (beats, status bits). A beat is (tlast, tuser, tdata)."""
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision}")
     bins = as_samples(bins)
     beats = []
     status = 0
@@ -274,9 +278,10 @@ def ramp(bins, exponent, channel, descriptors, sine_table, revision="A"):
     delta = 0
     phase = 0
 
-    for position, word in enumerate(descriptors):
+    for word in descriptors:
         item = Descriptor(word)
-        if item.reserved:
+        # Bit 63 is reserved in revision A only.
+        if item.reserved and revision == "A":
             status |= STATUS_RSVD_SEEN
         if item.empty:
             break
@@ -286,7 +291,7 @@ def ramp(bins, exponent, channel, descriptors, sine_table, revision="A"):
             status |= STATUS_DESC_ERROR
         else:
             # Continue steps the previous delta over the gap and onto the new start.
-            if revision == "B" and item.reserved and position > 0 and previous_end is not None:
+            if revision == "B" and item.reserved and previous_end is not None:
                 phase = (phase + (item.start - previous_end) * delta) & PHASE_MASK
             else:
                 phase = (item.phi << 4) & PHASE_MASK
@@ -471,8 +476,35 @@ def check_ramp(generator):
     return error < -55
 
 
-if __name__ == "__main__":
+def check_continue(generator, revision):
+    """A grant split by a band, continued in revision B, against one segment over both parts."""
+    bins = generator.integers(-23000, 23000, (FFT_SIZE, 2))
+    phi, delta = 40000, 1048000
+    table = octant_table()
+    whole, _ = ramp(bins, 0, 0, [descriptor(100, 1099, phi, delta, last=1)], table, revision)
+    split, status = ramp(bins, 0, 0, [descriptor(100, 499, phi, delta),
+                                      descriptor(600, 1099, 12345, delta, last=1, reserved=1)],
+                         table, revision)
+    kept = [beat[2] for beat in whole if not 500 <= beat[1] & 0x7FF < 600]
+    matches = [beat[2] for beat in split] == kept
+    expected = (True, 0) if revision == "B" else (False, STATUS_RSVD_SEEN)
+    print(f"continue across a band: revision {revision}, phases {'kept' if matches else 'reloaded'},"
+          f" STATUS {status:#x}")
+    return (matches, status) == expected
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--revision", choices=REVISIONS, default="A",
+                        help="descriptor bit 63 reserved (A) or continue (B)")
+    arguments = parser.parse_args()
+
     source = np.random.default_rng(1)
-    results = [check_transform(source), check_fold(), check_ramp(source)]
+    results = [check_transform(source), check_fold(), check_ramp(source),
+               check_continue(source, arguments.revision)]
     print("MODEL PASS" if all(results) else "MODEL FAIL")
-    sys.exit(0 if all(results) else 1)
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
