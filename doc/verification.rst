@@ -137,12 +137,34 @@ The figures above are from ``make signoff-bench`` at commit d049c5c with ``NUM_C
 Mutants
 -------
 
-Sign-off's mutant check (``make signoff-bench`` at commit d049c5c) caught 27 of 30 mutants, and 19 of 20 in control logic. Four survive. Each is a weakness of the bench, and none is proved equivalent.
+Sign-off's mutant check (``make signoff-bench`` at commit d049c5c) caught 27 of 30 mutants, and 19 of 20 in control logic. Four survived the bench, and none is proved equivalent. Three of them are now caught by unit checks, and the fourth changes nothing that a test can observe. The unit checks are not benches of ``rxfft``, so sign-off's count stays as it was.
 
-- ``twiddle.v``: the reset of ``exponent_valid`` in one lookup lane removed. The register follows ``lookup`` every cycle, and ``lookup`` is 0 while the AGU is in reset, so after the second cycle of any reset the register is 0 again. The interface requires each reset to last at least two ``apb_pclk`` cycles, many more than two ``clk`` cycles, so no top-level test can tell the mutant apart. It is a reset that the RTL does not need.
-- ``reset_sync.v``: the first stage of ``u_apb.u_core_link_reset`` never reset. The link's core side then leaves reset one ``clk`` cycle early, which the bench cannot see across the asynchronous APB clock. A reset_sync unit test that counts the release cycles would catch it. It has not been written.
-- ``clock_gate.v``: ``test_enable`` inverted at the engine's clock gate. In functional mode the gate is then always open, which changes power and not function. The scan shift simulation holds ``test_enable`` at 1 and does not see it either. A check that the engine's gated clock stops while the engine is idle would catch it.
-- ``twiddle.v``: ``exponent_valid`` stuck at 1 in the enable of the third table. The table is then read every cycle at the bus index, and its data register is reloaded in cycles where nothing uses it, so only power changes. A bus write still writes the same word, because the address and the write strobe do not change. A bench check on the macros' enable pins would catch it.
+=====================================================  ==============================  ================================================================
+survivor                                               target                          on the mutant
+=====================================================  ==============================  ================================================================
+``u_apb.u_core_link_reset.first`` never reset          ``make mutant-reset-sync``      TEST FAIL, 6 errors: the output is high after the first edge of
+                                                                                       every release
+``test_enable`` inverted at ``u_engine.u_clock_gate``  ``make mutant-engine-gate``     TEST FAIL, 8 errors: 100 gated edges in 100 idle cycles, none in
+                                                                                       20 cycles with ``scan_en``
+``exponent_valid`` stuck at 1 in table 3's enable      ``make mutant-twiddle-enable``  TEST FAIL, 2 errors: table 3 read 4,422 times in a transform
+                                                                                       against 2,560, and 27 times in 12 bus accesses against 4
+``exponent_valid`` reset removed in lane 1             none                            argued below
+=====================================================  ==============================  ================================================================
+
+Each target copies ``rtl/`` and ``models/`` to ``build/tests/mutants/``, applies the mutation with sed, checks with cmp that the file changed, and runs the check on the RTL, where it must pass, and on the copy, where it must end with TEST FAIL. ``make unit-mutants`` runs all three in about 15 s. The results above are from that run on the RTL of commit d00394a with ``NUM_CMUL`` = 2, and the engine check failed in the same way with 3. Every check passed on the RTL.
+
+- ``make unit-reset-sync`` (``tests/unit/lib/reset_sync_tb.v``) applies six resets to ``reset_sync`` in Icarus: the first after power-up, a long one, two pulses between clock edges and two over a single edge, released with the clock high and low. The output must fall at once, stay low at the first rising edge after the release and rise at the second. With ``test_mode`` set it must follow the pin with no edge. The mutation is made in the module, which the four instances share, so the test sees the first stage stay high after its first release.
+- ``make unit-engine-gates`` (``tests/unit/engine/tb_engine_gates.v``) runs the engine alone in Icarus with both ``NUM_CMUL`` values. It counts the edges of the engine's gated clock, and the reads and writes at the pins of the three twiddle macros at each gated edge. The clock must run at every edge in reset, at three edges for each table access, at every edge with ``scan_en`` and at every busy edge of a transform, and at no other edge. A bus write must write each table once and a bus read must read each once. A transform must read each table 2,560 times (once for every radix-4 butterfly, five passes of 512) and write none. The gate mutation is made at the instance in ``fft_engine.v`` (``.test_enable (~scan_en)``), which is the SE pin of ``u_engine.u_clock_gate.u_icg`` alone. The enable mutation adds ``leg == 2'd3`` to the term, which is true only in lane 2, so the other two tables keep their enables.
+
+Both unit checks take a few seconds and are part of ``make units``.
+
+The fourth survivor removes the reset of ``exponent_valid`` in lane 1, so that in reset the register takes ``lookup`` instead of 0. No test can tell it apart, for these reasons:
+
+- ``lookup`` is decoded from the AGU's ``read_pipe`` and ``radix2``, which are reset, so it is 0 from the first edge in reset and the register is 0 from the second.
+- Every core reset spans at least two rising ``clk`` edges, however short the pulse on ``rst_n``, because ``reset_sync`` releases ``core_rst_n`` only at the second edge after ``rst_n`` rises. The engine's gate is open during a reset, since its enable includes the reset, so those edges reach the lane.
+- The only other register that the value reaches in those two edges is ``table_address`` of lane 1, which is loaded at the second edge from the butterfly index instead of the bus index. It keeps that value only until the next gated edge, and until then ``table_enable`` is 0 from its own reset. The difference is therefore the address pin of ``u_twiddle2`` while the macro is disabled.
+
+That is the class that sign-off sets aside as a RAM's pins while idle, but its analysis does not finish on this design. Only a reset of a single edge would change the macro's enable, and only ``test_mode`` can give one, because the synchronizer then passes ``rst_n`` straight through. That belongs to scan capture, which no functional test covers.
 
 Netlist and four-state simulations
 ----------------------------------
