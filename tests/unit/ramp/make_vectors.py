@@ -102,8 +102,8 @@ def symbol_descriptors(source, pattern):
     return words
 
 
-def counts(group):
-    reserved = sum(model.Descriptor(word).reserved for word in group)
+def counts(group, revision):
+    reserved = sum(model.Descriptor(word).reserved for word in group) if revision == "A" else 0
     errors = 0
     previous_end = None
     for word in group:
@@ -138,6 +138,9 @@ def main():
     parser.add_argument("--symbols", type=int, default=6)
     parser.add_argument("--boundaries", action="store_true",
                         help="mostly short segments, gaps, empty and malformed descriptors")
+    parser.add_argument("--revision", choices=model.REVISIONS,
+                        default=os.environ.get("RXFFT_REVISION", "A"),
+                        help="bit 63 reserved (A) or continue (B); default from RXFFT_REVISION, else A")
     arguments = parser.parse_args()
 
     source = np.random.default_rng(arguments.seed)
@@ -155,8 +158,8 @@ def main():
             exponent = int(source.integers(0, 32))
             channel = int(source.integers(0, 8))
             group = symbol_descriptors(source, patterns[int(source.integers(0, len(patterns)))])
-            beats, _ = model.ramp(bins, exponent, channel, group, table)
-            reserved, errors = counts(group)
+            beats, _ = model.ramp(bins, exponent, channel, group, table, arguments.revision)
+            reserved, errors = counts(group, arguments.revision)
             run_reserved += reserved
             run_errors += errors
 
@@ -178,8 +181,8 @@ def main():
     for name, lines in files.items():
         with open(os.path.join(arguments.out, name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    print(f"{arguments.runs} runs, {len(symbol_lines)} symbols, {len(desc_lines)} descriptors, "
-          f"{len(expect_lines)} beats")
+    print(f"revision {arguments.revision}: {arguments.runs} runs, {len(symbol_lines)} symbols, "
+          f"{len(desc_lines)} descriptors, {len(expect_lines)} beats")
 
 
 if __name__ == "__main__":
