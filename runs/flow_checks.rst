@@ -35,6 +35,26 @@ routing layers within M7            settings     ``MAX_ROUTING_LAYER = M8 lies a
 SLVT share                          database 3   ``SLVT: 68780 of 68868 cells, 99.9%``
 ==================================  ===========  ==============================================================
 
-On database 2 the region check stopped with a Tcl error, because it derives the regions from the notch. The script then exits non-zero, so the run still fails, but the later checks did not run on that input.
+On database 2 the region check stopped with a Tcl error, because it derives the regions from the notch. The script then exited non-zero, so the run still failed, but the later checks did not run on that input.
 
 The endpoint check runs in functional mode only. In shift mode OpenSTA passes no clock through a clock gate whose SE is held at 1, so every gated register would be reported unclocked. Endpoints in shift mode are judged by the early sign-off run, which times gated registers.
+
+Rectangular die after the fix
+-----------------------------
+
+The region check and the pin check now report a die without a notch as a failure of their own, and the script goes on to the later checks. Database 2 was made again from ``3_gpl.odb`` of the ``make signoff`` build at commit 6f2093d: a short OpenROAD script set the die to its bounding box with ``setDieArea`` and wrote the database to a scratch folder. ``make check-targets`` then ran with ``CHECK_DB`` on that database and ``CHECK_FLOORPLAN_DB`` on the build's own ``2_floorplan.odb``. A copy of the script as it was stopped with::
+
+    Error: check_targets_head.tcl, 261 can't use empty string as operand of "-"
+
+=================================  ===================  =========================================================================
+verdict                            before the fix       after the fix
+=================================  ===================  =========================================================================
+outline notched at the northeast   FAIL                 FAIL, ``the die is not a rectangle with one notched corner (4 vertices)``
+utilization over the notched core  FAIL                 FAIL, ``the floorplan starts at 42.2%, not 52%``
+macros in their regions            Tcl error            FAIL, ``the die has no notch, so the regions beside it are undefined``
+pins on their edges and layers     not run              FAIL, ``the die has no notch for the output stream to lie below``
+scan chains, layers, SLVT share    not run              PASS
+summary                            exit 1, no summary   ``6 passed, 4 failed``, exit 1
+=================================  ===================  =========================================================================
+
+The utilization fails because the core of the rectangle is larger than that of the floorplan. On the build's unchanged ``3_gpl.odb`` the fixed script passes all ten checks.

@@ -222,40 +222,45 @@ if {$channels != $planned} {
 }
 result "pin channels blocked" $problems
 
-# Regions from the floorplan plan, by edge.
+# Regions from the floorplan plan, by edge. Without a notch they are undefined, which is a
+# failure of its own and must not stop the later checks.
 set problems {}
-lassign $notch_corner notch_x notch_y
-foreach inst $macros {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  switch -glob $name {
-    u_buffer.u_bank_a* {
-      if {[$box yMax] != [$core_box yMax] || [$box xMax] > $notch_x - $margin} {
-        lappend problems "$name is not on the north edge west of the notch"
+if {$notch_corner eq ""} {
+  lappend problems "the die has no notch, so the regions beside it are undefined"
+} else {
+  lassign $notch_corner notch_x notch_y
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    switch -glob $name {
+      u_buffer.u_bank_a* {
+        if {[$box yMax] != [$core_box yMax] || [$box xMax] > $notch_x - $margin} {
+          lappend problems "$name is not on the north edge west of the notch"
+        }
       }
-    }
-    u_buffer.u_bank_b* {
-      if {[$box yMax] > $notch_y - $margin || [$box yMax] < $notch_y - $margin - 100 || [$box xMin] < $notch_x - $margin} {
-        lappend problems "$name is not under the notch"
+      u_buffer.u_bank_b* {
+        if {[$box yMax] > $notch_y - $margin || [$box yMax] < $notch_y - $margin - 100 || [$box xMin] < $notch_x - $margin} {
+          lappend problems "$name is not under the notch"
+        }
       }
-    }
-    u_window.* {
-      if {[$box xMin] != [$core_box xMin] || [pin_side $inst] ne "east"} {
-        lappend problems "$name is not on the west edge facing east"
+      u_window.* {
+        if {[$box xMin] != [$core_box xMin] || [pin_side $inst] ne "east"} {
+          lappend problems "$name is not on the west edge facing east"
+        }
       }
-    }
-    u_engine.u_twiddle* {
-      if {[$box yMin] != [$core_box yMin] || [$box xMax] > $notch_x - $margin} {
-        lappend problems "$name is not on the south edge of the engine"
+      u_engine.u_twiddle* {
+        if {[$box yMin] != [$core_box yMin] || [$box xMax] > $notch_x - $margin} {
+          lappend problems "$name is not on the south edge of the engine"
+        }
       }
-    }
-    u_ramp.u_sine.* {
-      if {[$box yMin] != [$core_box yMin] || [pin_side $inst] ne "east" || [$box xMax] > $notch_x - $margin} {
-        lappend problems "$name is not on the south edge facing the ramp"
+      u_ramp.u_sine.* {
+        if {[$box yMin] != [$core_box yMin] || [pin_side $inst] ne "east" || [$box xMax] > $notch_x - $margin} {
+          lappend problems "$name is not on the south edge facing the ramp"
+        }
       }
-    }
-    default {
-      lappend problems "$name is not a planned macro"
+      default {
+        lappend problems "$name is not a planned macro"
+      }
     }
   }
 }
@@ -263,6 +268,9 @@ result "macros in their regions" $problems
 
 # PINS
 set problems {}
+if {$notch_corner eq ""} {
+  lappend problems "the die has no notch for the output stream to lie below"
+}
 set middle_x [expr {([$die_box xMin] + [$die_box xMax]) / 2}]
 set middle_y [expr {([$die_box yMin] + [$die_box yMax]) / 2}]
 foreach bterm [$block getBTerms] {
@@ -304,7 +312,7 @@ foreach bterm [$block getBTerms] {
   set fits [switch $want_place {
     lower {expr {$y < $middle_y}}
     upper {expr {$y > $middle_y}}
-    below_notch {expr {$y < $notch_y}}
+    below_notch {expr {$notch_corner eq "" || $y < $notch_y}}
     middle {expr {abs($x - $middle_x) < [$die_box dx] / 6}}
     west_part {expr {$x < [$die_box xMin] + [$die_box dx] / 4}}
   }]
