@@ -148,27 +148,36 @@ The first version of the ramp (kept as ``tests/reference/phase_ramp.v``) stalls 
 Revision B
 ----------
 
-Revision B differs from revision A in ``phase_ramp`` alone, and the change is small enough to be made as an ECO on the routed layout (at most 60 cells added and 200 moved, SRAM placement and clock tree kept). The revision A RTL stays as it is, so that make rebuilds the frozen database. The change is kept as ``eco/continue.patch``, which ``make revb-sources`` applies to a copy of the sources in ``build/revb/src``, and ``make revb-units`` runs the ramp unit test there.
+Revision B differs from revision A in ``phase_ramp`` alone, and the change is small enough to be made as an ECO on the routed layout (at most 60 cells added and 200 moved, SRAM placement and clock tree kept). The revision A RTL stays as it is, so that make rebuilds the frozen database. The change is kept as ``eco/continue.patch``. ``make revb-sources`` applies it to a copy of the sources in ``build/revb/src`` and fails on a reject, an offset or fuzz, and ``make revb-units`` runs the model's revision B check, the ramp unit test on revision B vectors and the ramp lockstep comparison in that copy. ``eco/make_patch.py`` rewrites the ``rtl/`` sections of the patch from an edited copy and keeps the sections of other folders.
 
-In revision A the reload select ``reload`` is loaded with the same value as ``plan_start``, so synthesis merges the two into one flop, which keeps the name ``reload``. Revision B gives the phase reload its own register, ``load_phi``::
+In revision A the reload select ``reload`` is loaded with the same value as ``plan_start``, so synthesis merges the two into one flop, which keeps the name ``reload``. Revision B gives the phase reload a register of its own, ``load_phi``::
 
     load_phi <= plan_start_d & !(next_reserved_d & walking_d);
 
-It is loaded in the same step as ``plan_start``, with the same reset and stall hold. ``next_reserved_d`` is bit 63 of the descriptor that the next step starts, and ``walking_d`` says that a segment of the symbol has been sent by then. The phase accumulator loads phi only when ``load_phi`` is set, and otherwise steps by delta at every step of the walk, the first bin of a continued segment included. The loop keeps its structure: the select still comes straight from a flop, and the new logic lies ahead of that flop, outside the one-cycle recurrence. The old merged flop goes on serving every other ``plan_start`` load, the phase step enable among them, so only the phase's reload select moves to the new flop.
+It is loaded in the same step as ``plan_start``, with the same reset and stall hold. ``next_reserved_d`` is bit 63 of the descriptor that the next step starts, and ``walking_d`` says that a segment of the symbol has been sent by then. The phase loads phi only when ``load_phi`` is set, and otherwise steps by delta at every step of the walk, the first bin of a continued segment included. The select still comes straight from a flop, and the new logic lies ahead of that flop, outside the one-cycle recurrence. ``reload`` itself is dropped in revision B, since it only duplicated ``plan_start``.
 
 The sticky RSVD_SEEN event (``rsvd_pending`` and ``rsvd_event``) is removed, and ``rsvd_seen`` is tied to 0, which also takes one term out of the ramp's clock gate enable. The ports of ``phase_ramp`` and ``rxfft`` do not change.
 
-=====================  ==============================================================
-item                   revision B change
-=====================  ==============================================================
-flops added            1 (``load_phi``, on the ramp's gated clock, one more scan bit)
-gates added            about 4 to 6: the and-not of bit 63 and walking, stall hold, reset
-loads moved            the reload select of the 20 phase bits
-flops removed          2 (``rsvd_pending``, ``rsvd_event``) and their few gates
-other                  the APB's RSVD_SEEN input tied low
-=====================  ==============================================================
+On the revision A netlist the change maps onto a few cells:
 
-The reference model takes the revision as an option (``model/rxfft_model.py --revision B``), and ``model/gen_cases.py`` writes the revision B results of a case beside revision A's (``expect_rev_b.txt`` and ``status_rev_b.txt``) wherever the two differ.
+- The next state of ``load_phi`` can be built from the D nets of three existing flops (the merged ``reload``, ``next_reserved`` and ``walking``), which already hold the reset and stall hold: ``run ? (D_reload & !(D_next_reserved & D_walking)) : (core_rst_n & load_phi)``.
+- Synthesis folds the phase's step enable and reload select into one function of the merged flop R, ``R ? phi : (plan_step ? phase + delta : phase)``. Revision B's phase is the same function with R replaced by ``load_phi`` and ``plan_step`` by ``plan_step | plan_start``. In the fan-in of ``phase[19:0]`` (up to the flops), every pin that R drives moves to ``load_phi``, and every pin that ``plan_step`` drives moves to one new OR gate of ``plan_step`` and R. Gates of that fan-in that also feed other registers are copied first.
+
+=========================  ====================================================================
+item                       revision B on the revision A netlist
+=========================  ====================================================================
+flops added                1 (``load_phi``, on the ramp's gated clock, one more scan bit)
+gates added                about 10: next state of ``load_phi`` (4), OR gate and buffers (3),
+                           copies of shared gates (4)
+pins moved                 about 40 of R and 17 of ``plan_step``, all in the phase fan-in
+flops removed              2 (``rsvd_pending``, ``rsvd_event``) and their gates
+tied low                   the ``rsvd_event`` term of the ramp's clock gate enable and the
+                           APB's RSVD_SEEN input
+=========================  ====================================================================
+
+The pin counts are those of the synthesis netlist at the time of writing (41 pins of R and 17 of ``plan_step`` in the phase fan-in, of which 4 and 2 sit on gates shared with other registers). A standalone synthesis of the ramp counts 1,292 flops in revision B against 1,293 in revision A.
+
+The reference model takes the revision as an option (``model/rxfft_model.py --revision B``), and ``model/gen_cases.py`` writes the revision B results of a case beside revision A's (``expect_rev_b.txt`` and ``status_rev_b.txt``) wherever the beats or STATUS differ. The ramp unit vectors of ``tests/unit/ramp/make_vectors.py`` follow its ``--revision`` option, or else the environment variable ``RXFFT_REVISION``.
 
 Clocks, resets and modes
 ------------------------
