@@ -179,6 +179,10 @@ The pin counts are those of the synthesis netlist at the time of writing (41 pin
 
 The reference model takes the revision as an option (``model/rxfft_model.py --revision B``), and ``model/gen_cases.py`` writes the revision B results of a case beside revision A's (``expect_rev_b.txt`` and ``status_rev_b.txt``) wherever the beats or STATUS differ. The ramp unit vectors of ``tests/unit/ramp/make_vectors.py`` follow its ``--revision`` option, or else the environment variable ``RXFFT_REVISION``.
 
+Each revision B check has been seen to fail on a bad input. ``make revb-sources`` stops on a copy whose ``phase_ramp.v`` has one extra line at the top (offset) and on a patch with one changed context line (reject). The revision B unit vectors fail on the revision A ramp at the first continued segment (seed 1, beat 6307), and revision A vectors fail on the revision B ramp at the same beat. The model's continue check fails when the model drops bit 63 before the walk.
+
+The lockstep comparison in ``make revb-units`` needs revision B in the first version of the ramp (``tests/reference/phase_ramp.v``) and revision B results in the top-level lockstep bench, both as ``tests/`` sections of the patch. Until they are there it fails at the first ``rsvd_seen`` pulse of the reference, and the target fails with it. With the same two-line change made by hand to a copy of the first version, the unit-level comparison matched on seeds 1 to 6 (277,173 cycles, 293 stalls starting just before a segment start).
+
 Clocks, resets and modes
 ------------------------
 
