@@ -169,11 +169,27 @@ That is the class that sign-off sets aside as a RAM's pins while idle, but its a
 Netlist and four-state simulations
 ----------------------------------
 
-``make scan-shift`` simulates the final netlist in Icarus with the kit's cell models (the RVT models, renamed for the LVT and SLVT cells) and the SRAM models. With ``scan_en`` and ``test_mode`` at 1 it shifts 1,114 pseudo-random bits into all 16 chains at once and checks each scan output against its input delayed by the chain's length and inverted once for each SDFH flop, since those have only QN. It also traces every chain through the netlist and compares it with the flow's chain list. ``make scan-shift-mutant`` writes three broken netlists (a flop of chain 3 bypassed, two neighbours swapped, a scan input left open), and each must fail. Both clocks are pulsed on every shift, so a chain on the wrong clock would not be caught.
+``make scan-shift`` simulates the final netlist in Icarus with the kit's cell models (the RVT models, renamed for the LVT and SLVT cells) and the SRAM models. With ``scan_en`` and ``test_mode`` at 1, each clock shifts its own chains while the other stays low. ``clk`` shifts pseudo-random bits into chains 0 to 14 (1,114 shifts, twice the longest chain and 24 more), and then ``apb_pclk`` shifts chain 15 (190 shifts). Each scan output is checked against its input delayed by the chain's length and inverted once for each SDFH flop, since those have only QN, and no scan output may change while its own clock is stopped. A flop on the wrong clock holds its value while its chain shifts, so its chain fails. The bench also traces every chain through the netlist and compares it with the flow's chain list.
+
+The bench takes chain 15 as the ``apb_pclk`` chain and the others as ``clk`` chains, as the flow stitches them. ``scripts/check_targets.tcl`` holds each placed chain to that clock, and on the final netlist of the build at commit 6f2093d every flop of chains 0 to 14 traces back to ``clk`` and every flop of chain 15 to ``apb_pclk`` through buffers and clock gates.
+
+``make scan-shift-mutant`` writes four broken netlists, and each must end with SCAN SHIFT FAIL:
+
+========  ==============================================  ==================================================================
+mutation  netlist                                         verdict
+========  ==============================================  ==================================================================
+skip      a flop of chain 3 bypassed                      chain 3 shows 543 flops, and the trace differs from the chain list
+swap      two neighbours in chain 3 swapped               the trace differs from the chain list
+open      a scan input in chain 3 left open               570 unknown values on ``scan_out[3]``, and the trace stops
+clock     a ``clk`` flop of chain 3 moved into chain 15,  108 unknown values on ``scan_out[15]``
+          with the chain list changed to match
+========  ==============================================  ==================================================================
+
+The clock mutant keeps the trace and the chain list in agreement, so only the shift on ``apb_pclk`` alone can find it. The moved flop takes the unknown start of chain 15 in the ``clk`` phase and holds it through the ``apb_pclk`` phase. Before this change the bench pulsed both clocks on every shift, and it passed this mutant with ``PASS chain 15 on apb_pclk length 84``.
 
 ``make fourstate`` runs the RTL in Icarus with every register starting unknown and checks that no control output is unknown after reset and that every clock gate is open while its domain is in reset (R5). ``make fourstate-mutant`` removes the core reset from buffer A's gate enable in a copy of the RTL, and the check must fail. It reported 75 cycles with a gate closed in reset.
 
-Both ran in ``make signoff`` at commit 6f2093d (``runs/signoff_pass.rst``): the final netlist passed with 16 chains and 8,245 flops, and each mutant failed.
+The scan runs above used the final netlist and chain list of the ``make signoff`` build at commit 6f2093d. The netlist passed with 16 chains and 8,245 flops, and each mutant failed with its verdict (``make scan-shift`` about 3 minutes, ``make -j 2 scan-shift-mutant`` about 5). The four-state checks ran in that ``make signoff`` (``runs/signoff_pass.rst``), where the four-state mutant failed.
 
 Running
 -------

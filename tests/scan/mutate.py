@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-from chains import read_chains
+from chains import PORT_CHAINS, read_chains
 
 
 def fail(message):
@@ -33,18 +33,29 @@ def connect_scan_input(text, name, net):
     return text[:start] + statement + text[end:]
 
 
+def write_chains(path, chains):
+    with open(path, "w") as out:
+        for index, chain in enumerate(chains):
+            out.write(f"chain {index} {len(chain['flops'])}\n")
+            out.writelines(f"  {name}\n" for name in chain["flops"])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--mutation", choices=["skip", "swap", "open"], required=True,
+    parser.add_argument("--chains-out", help="chain list to write beside the netlist")
+    parser.add_argument("--mutation", choices=["skip", "swap", "open", "clock"], required=True,
                         help="skip: a flop takes its scan input from two flops back; swap: two neighbours "
-                             "change places; open: a scan input is left unconnected")
+                             "change places; open: a scan input is left unconnected; clock: a flop of a clk "
+                             "chain moves into the apb_pclk chain, and the chain list follows")
     parser.add_argument("--chain", type=int, default=3)
     args = parser.parse_args()
 
-    flops = read_chains(args.chains)[args.chain]["flops"]
+    apb_chain = PORT_CHAINS - 1
+    chains = read_chains(args.chains)
+    flops = chains[args.chain]["flops"]
     position = len(flops) // 2
     if position < 2 or position + 2 > len(flops):
         fail(f"chain {args.chain} is too short to mutate")
@@ -57,6 +68,23 @@ def main():
     elif args.mutation == "open":
         text = connect_scan_input(text, second, "")
         print(f"mutate.py: chain {args.chain}, the scan input of {second} is open")
+    elif args.mutation == "clock":
+        # The chain list is changed with the netlist, so that the trace agrees with it and
+        # only the shift on apb_pclk alone can tell.
+        if not args.chains_out:
+            fail("the clock mutation changes the chain list, so it needs --chains-out")
+        if args.chain == apb_chain:
+            fail(f"chain {args.chain} is the apb_pclk chain, pick one on clk")
+        apb_flops = chains[apb_chain]["flops"]
+        middle = len(apb_flops) // 2
+        later = apb_flops[middle]
+        from_first = scan_input(text, second)
+        text = connect_scan_input(text, second, scan_input(text, first))
+        text = connect_scan_input(text, first, scan_input(text, later))
+        text = connect_scan_input(text, later, from_first)
+        flops.remove(first)
+        apb_flops.insert(middle, first)
+        print(f"mutate.py: {first} leaves chain {args.chain} for chain {apb_chain}, ahead of {later}")
     else:
         from_before = scan_input(text, first)
         from_first = scan_input(text, second)
@@ -68,6 +96,8 @@ def main():
 
     with open(args.out, "w") as out:
         out.write(text)
+    if args.chains_out:
+        write_chains(args.chains_out, chains)
 
 
 if __name__ == "__main__":

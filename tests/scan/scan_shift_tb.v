@@ -3,6 +3,7 @@
 module scan_shift_tb;
 
   localparam PORT_CHAINS = 16;
+  localparam APB_CHAIN = 15;                      // the one chain on apb_pclk
   localparam MAX_SHIFTS = 65536;
   localparam HALF_PERIOD = 5.0;                   // 100 MHz on both clocks in shift
 
@@ -67,15 +68,27 @@ module scan_shift_tb;
 
   // STIMULUS AND RESPONSE
   // Pseudo-random bits, different on each chain, flush the unknown start and then run
-  // for longer than the longest chain, so that every chain shifts a whole pattern out.
+  // for longer than the longest chain of the clock, so that every chain shifts a whole
+  // pattern out.
   localparam SEARCH = 16;                         // lengths tried on each side of the listed one
 
   reg [PORT_CHAINS-1:0] sent [0:MAX_SHIFTS-1];
   reg [PORT_CHAINS-1:0] received [0:MAX_SHIFTS-1];
   reg [31:0]            random = 32'h2545_f491;
-  integer               longest;
-  integer               shifts;
+  integer               core_longest;
+  integer               core_shifts;
+  integer               apb_shifts;
   integer               shift;
+  integer               held_changes [0:PORT_CHAINS-1];
+  reg [PORT_CHAINS-1:0] previous_out;
+
+  function integer shifts_of(input integer chain);
+    shifts_of = chain == APB_CHAIN ? apb_shifts : core_shifts;
+  endfunction
+
+  function [8*8-1:0] clock_of(input integer chain);
+    clock_of = chain == APB_CHAIN ? "apb_pclk" : "clk";
+  endfunction
 
   function [31:0] xorshift(input [31:0] value);
     reg [31:0] next;
@@ -92,7 +105,7 @@ module scan_shift_tb;
     integer index;
     begin
       differences = 0;
-      for (index = length; index < shifts; index = index + 1)
+      for (index = length; index < shifts_of(chain); index = index + 1)
         if (received[index][chain] !== (sent[index - length][chain] ^ parity[0]))
           differences = differences + 1;
     end
@@ -119,29 +132,52 @@ module scan_shift_tb;
       $display("SCAN SHIFT FAIL: the chain file gives %0d chains, the ports carry %0d", chain_count, PORT_CHAINS);
       $fatal(1);
     end
-    longest = 0;
-    for (chain = 0; chain < PORT_CHAINS; chain = chain + 1)
-      if (chain_length[chain] > longest)
-        longest = chain_length[chain];
-    shifts = 2 * longest + SEARCH + 8;
-    if (longest < 1 || shifts > MAX_SHIFTS) begin
-      $display("SCAN SHIFT FAIL: longest chain %0d is out of range", longest);
+    core_longest = 0;
+    for (chain = 0; chain < APB_CHAIN; chain = chain + 1)
+      if (chain_length[chain] > core_longest)
+        core_longest = chain_length[chain];
+    core_shifts = 2 * core_longest + SEARCH + 8;
+    apb_shifts = 2 * chain_length[APB_CHAIN] + SEARCH + 8;
+    if (core_longest < 1 || chain_length[APB_CHAIN] < 1 || core_shifts > MAX_SHIFTS || apb_shifts > MAX_SHIFTS) begin
+      $display("SCAN SHIFT FAIL: chain lengths out of range, longest on clk %0d, on apb_pclk %0d",
+               core_longest, chain_length[APB_CHAIN]);
       $fatal(1);
     end
+    for (chain = 0; chain < PORT_CHAINS; chain = chain + 1)
+      held_changes[chain] = 0;
 
     // SHIFT
-    // Inputs change and outputs are sampled halfway between rising edges.
-    for (shift = 0; shift < shifts; shift = shift + 1) begin
+    // Each clock shifts its own chains while the other stays low: first clk for chains
+    // 0 to 14, then apb_pclk for chain 15. A flop on the wrong clock then holds its value
+    // and breaks its chain, and a chain whose output moves while its clock is stopped is
+    // counted. Inputs change and outputs are sampled halfway between rising edges.
+    for (shift = 0; shift < core_shifts; shift = shift + 1) begin
       received[shift] = scan_out;
       random = xorshift(random);
       sent[shift] = random[PORT_CHAINS-1:0];
-      scan_in = sent[shift];
+      scan_in[APB_CHAIN-1:0] = sent[shift][APB_CHAIN-1:0];
       #(HALF_PERIOD);
       clk = 1'b1;
-      apb_pclk = 1'b1;
       #(HALF_PERIOD);
       clk = 1'b0;
+      if (shift > 0 && scan_out[APB_CHAIN] !== previous_out[APB_CHAIN])
+        held_changes[APB_CHAIN] = held_changes[APB_CHAIN] + 1;
+      previous_out = scan_out;
+    end
+
+    for (shift = 0; shift < apb_shifts; shift = shift + 1) begin
+      received[shift][APB_CHAIN] = scan_out[APB_CHAIN];
+      random = xorshift(random);
+      sent[shift][APB_CHAIN] = random[APB_CHAIN];
+      scan_in[APB_CHAIN] = sent[shift][APB_CHAIN];
+      #(HALF_PERIOD);
+      apb_pclk = 1'b1;
+      #(HALF_PERIOD);
       apb_pclk = 1'b0;
+      for (chain = 0; chain < APB_CHAIN; chain = chain + 1)
+        if (scan_out[chain] !== previous_out[chain])
+          held_changes[chain] = held_changes[chain] + 1;
+      previous_out = scan_out;
     end
 
     // COMPARE
@@ -153,7 +189,7 @@ module scan_shift_tb;
       unknown = 0;
       mismatches = 0;
       first_mismatch = -1;
-      for (shift = length; shift < shifts; shift = shift + 1) begin
+      for (shift = length; shift < shifts_of(chain); shift = shift + 1) begin
         actual = received[shift][chain];
         if (actual !== 1'b0 && actual !== 1'b1)
           unknown = unknown + 1;
@@ -165,23 +201,26 @@ module scan_shift_tb;
       end
       flops = flops + length;
 
-      if (unknown == 0 && mismatches == 0 && chain_note[chain] == "")
-        $display("PASS chain %2d on %-8s length %0d, %0d inversions", chain,
-                 chain == PORT_CHAINS - 1 ? "apb_pclk" : "clk", length, chain_inversions[chain]);
+      if (unknown == 0 && mismatches == 0 && held_changes[chain] == 0 && chain_note[chain] == "")
+        $display("PASS chain %2d on %-8s length %0d, %0d inversions", chain, clock_of(chain), length,
+                 chain_inversions[chain]);
       else begin
         failed = failed + 1;
         $display("FAIL chain %2d on %-8s length %0d in the chain file, %0d inversions in the netlist", chain,
-                 chain == PORT_CHAINS - 1 ? "apb_pclk" : "clk", length, chain_inversions[chain]);
+                 clock_of(chain), length, chain_inversions[chain]);
         if (unknown > 0)
           $display("  %0d unknown values on scan_out[%0d] after the flush", unknown, chain);
         if (mismatches > 0)
-          $display("  %0d of %0d shifts differ, the first at shift %0d", mismatches, shifts - length, first_mismatch);
+          $display("  %0d of %0d shifts on %0s differ, the first at shift %0d", mismatches, shifts_of(chain) - length,
+                   clock_of(chain), first_mismatch);
+        if (held_changes[chain] > 0)
+          $display("  scan_out[%0d] changed %0d times while %0s was stopped", chain, held_changes[chain], clock_of(chain));
 
         // Which length and parity does scan_out show instead?
         measured = -1;
         measured_parity = 0;
         for (trial = length - SEARCH; trial <= length + SEARCH && measured < 0; trial = trial + 1)
-          if (trial > 0 && trial < shifts - SEARCH)
+          if (trial > 0 && trial < shifts_of(chain) - SEARCH)
             for (trial_parity = 0; trial_parity < 2 && measured < 0; trial_parity = trial_parity + 1)
               if (differences(chain, trial, trial_parity) == 0) begin
                 measured = trial;
@@ -199,7 +238,8 @@ module scan_shift_tb;
     end
 
     if (failed == 0)
-      $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d shifts", PORT_CHAINS, flops, shifts);
+      $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d shifts on clk and %0d on apb_pclk", PORT_CHAINS, flops,
+               core_shifts, apb_shifts);
     else begin
       $display("SCAN SHIFT FAIL: %0d of %0d chains", failed, PORT_CHAINS);
       $fatal(1);
