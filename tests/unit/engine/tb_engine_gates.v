@@ -66,7 +66,6 @@ module tb_engine_gates;
   integer writes [0:2];
   integer number;
   integer access;
-  integer cycles;
 
   initial
     for (number = 0; number < 3; number = number + 1) begin
