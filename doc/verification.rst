@@ -26,7 +26,7 @@ Runs
 =============================================  ============================================================================  ==========
 plusargs                                       what it covers                                                                findings
 =============================================  ============================================================================  ==========
-``+test=workload``                             six channels round robin, P = 640, R = 224, full grants, input at full rate   R1, R7, R8
+``+test=workload``                             four channels round robin, P = 640, R = 224, full grants, input at full rate  R1, R7, R8
                                                and output always ready. Prints ``FIGURE symbol_cycles``.
 ``+test=stalls +seed=1``                       segments case with random gaps on samples and descriptors and random          R1, R3
                                                backpressure. Stalls start near segment and symbol ends (some 50 cycles
@@ -55,7 +55,7 @@ Findings R4 and R6 concern the floorplan and clock tree and are checked there. T
 Throughput
 ~~~~~~~~~~
 
-The workload records the cycle of the first beat of each symbol (the first beat, and every beat after one with ``tlast``). It leaves out the first interval, while the pipeline fills, and prints the mean of the other seven, rounded up, as ``FIGURE symbol_cycles``. The limit ``bench_symbol_cycles`` is judged by sign-off, not by the bench. The run also prints ``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, the span that those intervals cover, which can serve as the power window.
+The workload case holds nine symbols on channels 0 to 3 in turn, since one instance serves four channels with ``NUM_CMUL`` = 2 (``model/gen_cases.py`` writes it with ``WORKLOAD_CHANNELS``). The bench takes its channels from the case and sets nothing of its own. On the RTL of commit d00394a, ``signoff run signoff/rxfft.toml --only lock,design,bench`` passed the bench's 16 items and gave ``bench_symbol_cycles`` 4,424, with every interval of the run exactly 4,424 cycles. The workload records the cycle of the first beat of each symbol (the first beat, and every beat after one with ``tlast``). It leaves out the first interval, while the pipeline fills, and prints the mean of the other seven, rounded up, as ``FIGURE symbol_cycles``. The limit ``bench_symbol_cycles`` is judged by sign-off, not by the bench. The run also prints ``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, the span that those intervals cover, which can serve as the power window.
 
 Backpressure and hold-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
