@@ -163,19 +163,27 @@ On the revision A netlist the change maps onto a few cells:
 - The next state of ``load_phi`` can be built from the D nets of three existing flops (the merged ``reload``, ``next_reserved`` and ``walking``), which already hold the reset and stall hold: ``run ? (D_reload & !(D_next_reserved & D_walking)) : (core_rst_n & load_phi)``.
 - Synthesis folds the phase's step enable and reload select into one function of the merged flop R, ``R ? phi : (plan_step ? phase + delta : phase)``. Revision B's phase is the same function with R replaced by ``load_phi`` and ``plan_step`` by ``plan_step | plan_start``. In the fan-in of ``phase[19:0]`` (up to the flops), every pin that R drives moves to ``load_phi``, and every pin that ``plan_step`` drives moves to one new OR gate of ``plan_step`` and R. Gates of that fan-in that also feed other registers are copied first.
 
+``eco/continue.tcl`` makes this change on the routed revision A database. Its procedure ``continue_patch`` takes the report to write, the revision A chain list and the revision B chain list to write, and edits the netlist in memory only. The caller locks every old cell, legalizes the new ones and routes the nets they touch with the procedures of ``flow/eco.tcl``. The script finds the registers by name and traces everything else from them, since the names of gates and buffers change with every rebuild. R and ``plan_step`` reach the phase fan-in through buffers that also feed other logic, so their phase side is copied, buffers included, and ``load_phi`` and the new gate drive the copies. The new gates are LVT, like the flops.
+
+The sticky flops ``rsvd_pending`` and ``rsvd_event`` are kept in their chains. One tie cell holds the two pins that read ``rsvd_event`` (the ramp's clock gate enable and the APB's RSVD_SEEN input) at the value of an idle event. This leaves every other chain as it is and removes no placed cell, and equivalence matches every revision B register, listing the two flops as only in the layout. Their own gates stay in place and toggle with no effect.
+
+On the database of the last full run the script gives:
+
 =========================  ====================================================================
-item                       revision B on the revision A netlist
+item                       revision B on the revision A database
 =========================  ====================================================================
-flops added                1 (``load_phi``, on the ramp's gated clock, one more scan bit)
-gates added                about 10: next state of ``load_phi`` (4), OR gate and buffers (3),
-                           copies of shared gates (4)
-pins moved                 about 40 of R and 17 of ``plan_step``, all in the phase fan-in
-flops removed              2 (``rsvd_pending``, ``rsvd_event``) and their gates
-tied low                   the ``rsvd_event`` term of the ramp's clock gate enable and the
-                           APB's RSVD_SEEN input
+flop added                 1 (``u_ramp.load_phi$_SDFFE_PN0N_``, SDFHx1 on the clock leaf and
+                           scan enable of ``reload``)
+gates added                19: next state of ``load_phi`` (4), the gate for
+                           ``plan_step | plan_start`` (1), copies of shared cells of the phase
+                           fan-in (13, of which 7 are buffers and 2 inverters), tie cell (1)
+pins moved                 85 in the phase fan-in, 1 scan input, 2 tied off
+cells moved or removed     none (the new cells moved at most 0.9 um in legalization)
+nets to route again        42
+scan                       chain 6 grows to 545 flops, ``load_phi`` just ahead of ``reload``
 =========================  ====================================================================
 
-The pin counts are those of the synthesis netlist at the time of writing (41 pins of R and 17 of ``plan_step`` in the phase fan-in, of which 4 and 2 sit on gates shared with other registers). A standalone synthesis of the ramp counts 1,292 flops in revision B against 1,293 in revision A.
+The patched netlist passed sign-off's equivalence check against revision B synthesized from the same sources (6 of 6 items, with ``scan_en`` at 0), and the unpatched one failed it on 1,139 register next states. The same script also passed on the database before the routed repair and on a placed database of the current sources. The scan shift simulation passed on the patched netlist before routing, with the revision B chain list. With placement parasitics the ``load_phi`` input keeps 118 ps of setup slack at SS, and the phase inputs 188 ps (111 ps before the change). Slack after routing is not yet measured. A standalone synthesis of the ramp counts 1,292 flops in revision B against 1,293 in revision A.
 
 The reference model takes the revision as an option (``model/rxfft_model.py --revision B``), and ``model/gen_cases.py`` writes the revision B results of a case beside revision A's (``expect_rev_b.txt`` and ``status_rev_b.txt``) wherever the beats or STATUS differ. The ramp unit vectors of ``tests/unit/ramp/make_vectors.py`` follow its ``--revision`` option, or else the environment variable ``RXFFT_REVISION``.
 
