@@ -33,7 +33,7 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.log
 endef
 
-.PHONY: all synth floorplan pdn global_place place cts global_route route gds views views-check image ci-flow check-flow check-targets signoff-early clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place cts reset_bypass global_route route gds views views-check image ci-flow check-flow check-targets signoff-early clean-flow FORCE
 .PHONY: ci model-check units lockstep lockstep-short fourstate fourstate-mutant loop-slack signoff-bench
 FORCE:
 
@@ -87,7 +87,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
-$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb $(FUNC_SDC) flow/cts.tcl flow/sram_clock.tcl flow/corners.tcl flow/common.tcl FORCE
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb $(FUNC_SDC) flow/cts.tcl flow/sram_clock.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
@@ -95,8 +95,17 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 
 cts: $(BUILD)/4_cts.odb
 
+# RESET BYPASS DELAY
+$(BUILD)/4_bypass.stamp: $(BUILD)/4_cts.odb $(SHIFT_SDC) flow/reset_bypass.tcl flow/corners.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+
+$(BUILD)/4_bypass.odb: $(BUILD)/4_bypass.stamp
+	$(call run_stage,4_bypass,$(OPENROAD) flow/reset_bypass.tcl)
+
+reset_bypass: $(BUILD)/4_bypass.odb
+
 # GLOBAL ROUTE
-$(BUILD)/5_grt.stamp: $(BUILD)/4_cts.odb $(FUNC_SDC) flow/global_route.tcl flow/corners.tcl flow/common.tcl FORCE
+$(BUILD)/5_grt.stamp: $(BUILD)/4_bypass.odb $(FUNC_SDC) flow/global_route.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
 
 $(BUILD)/5_grt.odb: $(BUILD)/5_grt.stamp
@@ -104,12 +113,19 @@ $(BUILD)/5_grt.odb: $(BUILD)/5_grt.stamp
 
 global_route: $(BUILD)/5_grt.odb
 
-# DETAILED ROUTE AND FILL
-$(BUILD)/6_final.stamp: $(BUILD)/5_grt.odb flow/detail_route.tcl flow/common.tcl FORCE
+# DETAILED ROUTE
+$(BUILD)/5_route.stamp: $(BUILD)/5_grt.odb flow/detail_route.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
+	$(call run_stage,5_route,$(OPENROAD) flow/detail_route.tcl)
+
+# REPAIR ON THE ROUTED WIRES AND FILL
+$(BUILD)/6_final.stamp: $(BUILD)/5_route.odb $(FUNC_SDC) flow/route_repair.tcl flow/eco.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
-	$(call run_stage,6_final,$(OPENROAD) flow/detail_route.tcl)
+	$(call run_stage,6_final,$(OPENROAD) flow/route_repair.tcl)
 
 route: $(BUILD)/6_final.odb
 
@@ -123,20 +139,102 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
 gds: $(BUILD)/6_final.gds
 
 # HAND-OFF VIEWS
-# One session for each corner's timing model and for each mode's constraints.
-VIEWS_DIR ?= build/views
-export VIEWS_DIR
+# A revision's views are written from its finished database in BUILD into VIEWS_DIR, one session
+# for each corner's timing model and for each mode's constraints. The database is read and never
+# rebuilt here, since revision B's comes from the ECO: run route and gds, or the ECO, first.
+VIEWS_A_BUILD ?= build/flow
+VIEWS_B_BUILD ?= build/eco
+VIEWS_ROOT ?= build/views
+VIEWS_DIR ?= $(VIEWS_ROOT)/$(if $(filter $(VIEWS_B_BUILD),$(BUILD)),B,A)
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_CHECK_SDC ?= constraints/rxfft_func.sdc
+VIEWS = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v _power.v .lef _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc)
+export VIEWS_DIR VIEWS_CHECK_SDC
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(FUNC_SDC) flow/views.tcl flow/common.tcl
-	$(call run_stage,views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+.PHONY: views-all views-load views-check-mutant
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_SS.lib $(FUNC_SDC) $(SHIFT_SDC) flow/views_sdc.tcl
-	$(call run_stage,views_$*,VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl)
+# Logs stay beside the views, since the database's folder may belong to another run.
+define run_view
+	@mkdir -p $(VIEWS_LOGS)
+	@start=$$(date +%s); \
+	if ! $(2) > $(VIEWS_LOGS)/$(1).log 2>&1; then tail -n 30 $(VIEWS_LOGS)/$(1).log; exit 1; fi; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_LOGS)/times.log
+endef
 
-views: $(foreach view,SS.lib FF.lib func.sdc shift.sdc,$(VIEWS_DIR)/$(TOP)_$(view))
+$(VIEWS_DIR)/database.stamp: FORCE
+	@for file in $(BUILD)/6_final.odb $(BUILD)/6_final.gds; do \
+	  [ -f $$file ] || { echo "$$file not found: build the revision's database first"; exit 1; }; \
+	done
+	@$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/database.stamp
+	cp $(BUILD)/6_final.gds $@
+
+$(VIEWS_DIR)/model.stamp: $(VIEWS_DIR)/database.stamp $(FUNC_SDC) flow/views.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP) "$(VT_LIST)" $(MAX_ROUTING_LAYER)
+
+# Netlists and abstract come from the slow corner's session.
+$(addprefix $(VIEWS_DIR)/$(TOP),_SS.lib _SS.spef .v _power.v .lef) &: $(VIEWS_DIR)/model.stamp
+	$(call run_view,views_SS,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
+
+$(addprefix $(VIEWS_DIR)/$(TOP),_FF.lib _FF.spef) &: $(VIEWS_DIR)/model.stamp
+	$(call run_view,views_FF,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/constraints.stamp: $(VIEWS_DIR)/database.stamp $(FUNC_SDC) $(SHIFT_SDC) flow/views_sdc.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/constraints.stamp $(VIEWS_DIR)/$(TOP)_SS.spef
+	$(call run_view,views_$*,VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl)
+
+views: $(VIEWS)
+
+# LOAD CHECK
+# Each corner's LEF and Liberty go into a fresh session under a top that holds only the block.
+# Any line of the session that speaks of a warning or an error fails the check, whatever its
+# form, and so does a session that ends without its count.
 views-check: views
-	$(OPENROAD) flow/views_check.tcl 2>&1 | tee $(BUILD)/logs/views_check.log | grep -E '^(views load|\[WARNING|\[ERROR|Error)'
+	@$(MAKE) --no-print-directory views-load
+
+views-load:
+	@mkdir -p $(VIEWS_LOGS)
+	@failed=0; \
+	for corner in SS FF; do \
+	  log=$(VIEWS_LOGS)/views_check_$$corner.log; \
+	  if VIEW_CORNER=$$corner $(OPENROAD) flow/views_check.tcl > $$log 2>&1; then status=0; else status=$$?; fi; \
+	  awk '/^FAIL/ {detail = 1; print; next} /^  / && detail {print; next} {detail = 0} /^(PASS|NOTE)/' $$log; \
+	  warnings=$$(grep -inE 'warn|error' $$log || true); \
+	  if [ $$status -eq 0 ] && [ -z "$$warnings" ] && grep -qE '^[0-9]+ passed, 0 failed$$' $$log; then \
+	    echo "VIEWS LOAD PASS $$corner"; \
+	  else \
+	    failed=1; echo "VIEWS LOAD FAIL $$corner, exit $$status, log $$log"; \
+	    [ -z "$$warnings" ] || echo "$$warnings" | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Each broken copy must fail the load check with a verdict: the SS Liberty without desc_valid,
+# and the LEF with m_axis_tready renamed.
+VIEWS_MUTANTS = $(VIEWS_DIR)/mutant
+
+views-check-mutant: views-check-mutant-lib views-check-mutant-lef
+
+views-check-mutant-%: views
+	rm -rf $(VIEWS_MUTANTS)/$* && mkdir -p $(VIEWS_MUTANTS)/$*
+	cp $(addprefix $(VIEWS_DIR)/$(TOP),.lef _SS.lib _FF.lib) $(VIEWS_MUTANTS)/$*/
+	if [ $* = lib ]; then \
+	  awk 'index($$0, "pin(\"desc_valid\")") {skip = 1} skip {depth += gsub(/{/, "{") - gsub(/}/, "}"); if (!depth) skip = 0; next} 1' \
+	    $(VIEWS_DIR)/$(TOP)_SS.lib > $(VIEWS_MUTANTS)/$*/$(TOP)_SS.lib; \
+	else \
+	  sed 's/\<m_axis_tready\>/m_axis_ready/' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_MUTANTS)/$*/$(TOP).lef; \
+	fi
+	! cmp -s $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_MUTANTS)/$*/$(TOP)_SS.lib || ! cmp -s $(VIEWS_DIR)/$(TOP).lef $(VIEWS_MUTANTS)/$*/$(TOP).lef
+	! $(MAKE) --no-print-directory views-load VIEWS_DIR=$(VIEWS_MUTANTS)/$*
+	grep -q '^FAIL' $(VIEWS_MUTANTS)/$*/logs/views_check_SS.log
+
+# Both revisions, each from its own database into its own folder.
+views-all:
+	$(MAKE) --no-print-directory views-check BUILD=$(VIEWS_A_BUILD) VIEWS_DIR=$(VIEWS_ROOT)/A
+	$(MAKE) --no-print-directory views-check BUILD=$(VIEWS_B_BUILD) VIEWS_DIR=$(VIEWS_ROOT)/B
 
 # PICTURE
 IMAGE ?= doc/placement.png
@@ -230,21 +328,21 @@ fourstate-mutant:
 NETLIST ?= $(BUILD)/6_final.v
 CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_BUILD ?= build/scan
-SCAN_MUTATIONS ?= skip swap open
+SCAN_MUTATIONS ?= skip swap open clock
 
 .PHONY: scan-shift scan-shift-mutant
 
-# $(1) is the netlist and $(2) the build directory.
+# $(1) is the netlist, $(2) the build directory and $(3) the chain list.
 define scan_shift_build
 	@mkdir -p $(2)
 	$(PYTHON) tests/scan/cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(2)/cells.v
-	$(PYTHON) tests/scan/chains.py --netlist $(1) --chains $(CHAINS) --out $(2)/chains.vh
+	$(PYTHON) tests/scan/chains.py --netlist $(1) --chains $(3) --out $(2)/chains.vh
 	iverilog -g2012 -s scan_shift_tb -I $(2) -o $(2)/scan_shift.vvp \
 	  tests/scan/scan_shift_tb.v $(1) $(wildcard models/fakeram*.v) $(2)/cells.v
 endef
 
 scan-shift:
-	$(call scan_shift_build,$(NETLIST),$(SCAN_BUILD))
+	$(call scan_shift_build,$(NETLIST),$(SCAN_BUILD),$(CHAINS))
 	vvp -n $(SCAN_BUILD)/scan_shift.vvp | tee $(SCAN_BUILD)/scan_shift.log
 	grep -q "^SCAN SHIFT PASS" $(SCAN_BUILD)/scan_shift.log
 
@@ -254,13 +352,15 @@ scan-netlist:
 	@mkdir -p $(SCAN_BUILD)
 	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_BUILD)/$(basename $(notdir $(SCAN_ODB))).v $(OPENROAD) tests/scan/write_netlist.tcl
 
-# Each mutant must fail the shift with a verdict, not with a tool error.
+# Each mutant must fail the shift with a verdict, not with a tool error. The clock mutant
+# changes the chain list with the netlist.
 scan-shift-mutant: $(addprefix scan-shift-mutant-,$(SCAN_MUTATIONS))
 
 scan-shift-mutant-%:
 	@mkdir -p $(SCAN_BUILD)/mutant
-	$(PYTHON) tests/scan/mutate.py --mutation $* --netlist $(NETLIST) --chains $(CHAINS) --out $(SCAN_BUILD)/mutant/$*.v
-	$(call scan_shift_build,$(SCAN_BUILD)/mutant/$*.v,$(SCAN_BUILD)/mutant/$*)
+	$(PYTHON) tests/scan/mutate.py --mutation $* --netlist $(NETLIST) --chains $(CHAINS) \
+	  --out $(SCAN_BUILD)/mutant/$*.v --chains-out $(SCAN_BUILD)/mutant/$*_chains.txt
+	$(call scan_shift_build,$(SCAN_BUILD)/mutant/$*.v,$(SCAN_BUILD)/mutant/$*,$(SCAN_BUILD)/mutant/$*_chains.txt)
 	! vvp -n $(SCAN_BUILD)/mutant/$*/scan_shift.vvp | tee $(SCAN_BUILD)/mutant/$*/scan_shift.log
 	grep -q "^SCAN SHIFT FAIL" $(SCAN_BUILD)/mutant/$*/scan_shift.log
 
@@ -301,20 +401,34 @@ signoff-bench:
 	signoff run signoff/rxfft.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_THREADS)
 
 # FULL SIGN-OFF
-# The layout is rebuilt to GDS and the hand-off views, then sign-off runs in both modes with
-# the project's own checks beside it. Every check runs, and the summary counts the failures.
+# Revision A is rebuilt to GDS, revision B is made from it by the ECO, the hand-off views of
+# both are written and loaded, and sign-off runs on each with the project's own checks beside
+# it. Every step runs, and the summary counts the failures.
 SIGNOFF_OUT ?= build/signoff/rxfft
+SIGNOFF_ECO_OUT ?= build/signoff/rxfft_eco
 SIGNOFF_LOGS ?= build/signoff-logs
-SIGNOFF_SPEF = CHECK_SPEF_SS=$(VIEWS_DIR)/$(TOP)_SS.spef CHECK_SPEF_FF=$(VIEWS_DIR)/$(TOP)_FF.spef
-SIGNOFF_CHECKS ?= scan-shift scan-shift-mutant fourstate fourstate-mutant clock-targets loop-slack-final check-final
+SIGNOFF_SPEF = CHECK_SPEF_SS=$(VIEWS_ROOT)/A/$(TOP)_SS.spef CHECK_SPEF_FF=$(VIEWS_ROOT)/A/$(TOP)_FF.spef
+SIGNOFF_BUILDS ?= route gds eco revb-design views-all
+SIGNOFF_CHECKS ?= scan-shift scan-shift-mutant scan-shift-eco fourstate fourstate-mutant clock-targets \
+  loop-slack-final loop-slack-eco check-final macros-frozen macros-frozen-mutant views-check-mutant
 
 check-final:
 	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD)/6_final.odb
 
+.PHONY: scan-shift-eco loop-slack-eco
+
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_BUILD)/6_final.v CHAINS=$(ECO_BUILD)/scan_chains.txt \
+	  SCAN_BUILD=build/scan-eco
+
+loop-slack-eco:
+	$(MAKE) --no-print-directory loop-slack-final TARGETS_DB=$(ECO_BUILD)/6_final.odb \
+	  CHECK_SPEF_SS=$(VIEWS_ROOT)/B/$(TOP)_SS.spef
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; passed=0; \
-	for step in route gds views views-check; do \
+	for step in $(SIGNOFF_BUILDS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$step"; \
@@ -322,13 +436,16 @@ signoff:
 	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 20 $(SIGNOFF_LOGS)/$$step.log; \
 	  fi; \
 	done; \
-	echo "== signoff run"; \
-	if signoff run signoff/rxfft.toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; then \
-	  passed=$$((passed + 1)); echo "PASS signoff run"; \
-	else \
-	  failed=$$((failed + 1)); echo "FAIL signoff run"; \
-	fi; \
-	tail -n 5 $(SIGNOFF_LOGS)/signoff.log; \
+	for config in rxfft:$(SIGNOFF_OUT) rxfft_eco:$(SIGNOFF_ECO_OUT); do \
+	  name=$${config%%:*}; out=$${config#*:}; \
+	  echo "== signoff run $$name"; \
+	  if signoff run signoff/$$name.toml --out $$out -j $(THREADS) > $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS signoff run $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL signoff run $$name"; \
+	  fi; \
+	  tail -n 5 $(SIGNOFF_LOGS)/signoff_$$name.log; \
+	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_SPEF) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
@@ -364,3 +481,4 @@ ci:
 
 # REVISION B
 include $(wildcard eco/*.mk)
+include tests/tests.mk

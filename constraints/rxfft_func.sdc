@@ -6,15 +6,16 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
 # Functional mode holds scan shift and the reset bypass off. The flow's stages set
-# ::flow_scan_en_free and time no path from scan_en instead, because repair_design leaves
-# a net held constant unbuffered (8,245 SE pins on one net).
+# ::flow_scan_en_free and time no path from either pin instead, because repair_design leaves
+# a net held constant unbuffered (8,245 SE pins on one net), and the bypass paths are then
+# timed for setup and buffered in the flow. A reset reaches an output port only through the
+# bypass, which functional mode never takes.
 if {[info exists ::flow_scan_en_free]} {
-  set_false_path -from [get_ports scan_en]
+  set_false_path -from [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {rst_n apb_presetn}] -to [all_outputs]
 } else {
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
-# test_mode stays 0 outside scan test.
-set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/sram_clock.tcl
+source flow/repair.tcl
 set ::flow_scan_en_free 1
 
 read_corner_libraries
@@ -33,14 +34,15 @@ estimate_parasitics -placement
 connect_sram_clocks $sram_clock_nets BUFx4_ASAP7_75t_$first_vt BUFx2_ASAP7_75t_$first_vt ICGx5 50 80 \
   $build/reports/4_cts_sram_clock.rpt
 detailed_placement
+delay_sram_launch [dict keys $sram_clock_nets] 50 BUFx4_ASAP7_75t_$first_vt 4 $build/reports/4_cts_sram_launch.rpt
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
 # REPAIR
 # Setup at SS first, then hold at FF with the 10 ps uncertainty from the SDC.
-repair_design
+repair_electrical
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_hold 4_cts 5 20
 detailed_placement
 check_placement
 global_connect

@@ -7,10 +7,3 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
 write_db $build/5_route.odb
-
-# FILL
-filler_placement {FILLER* DECAP*}
-check_placement
-global_connect
-write_db $build/6_final.odb
-write_verilog $build/6_final.v

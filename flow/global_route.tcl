@@ -1,9 +1,10 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/repair.tcl
 set ::flow_scan_en_free 1
 
 read_corner_libraries
-read_db $build/4_cts.odb
+read_db $build/4_bypass.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -20,9 +21,9 @@ estimate_parasitics -global_routing
 report_stage 5_grt_first
 
 # REPAIR
-repair_design
+repair_electrical
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_hold 5_grt 5 10
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -146,3 +146,70 @@ proc connect_sram_clocks {clock_nets buffer_master delay_master gate_size min_le
   }
   close $out
 }
+
+# LAUNCH REGISTER DELAY
+# Where the gate output still reaches a macro too late, the registers that launch its
+# inputs are moved behind a delay buffer on their own leaf, one level a round, until the
+# macro has its minimum lead at FF. Those registers then capture later too, so their own
+# inputs take the hold repair that the macro's pins would otherwise need.
+proc launch_clock_pins {name min_lead} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_full_name $pin] ne "$name/clk"} {
+      lappend pins $pin
+    }
+  }
+  set launch_pins {}
+  foreach path_end [find_timing_paths -path_delay min -to $pins -corner FF \
+                      -group_path_count [expr {4 * [llength $pins]}] -endpoint_path_count 4 \
+                      -unique_paths_to_endpoint] {
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {[get_property $pin is_register_clock]} {
+        lappend launch_pins [get_full_name $pin]
+        break
+      }
+    }
+  }
+  set macro_arrival [get_property [get_pins $name/clk] arrival_min_rise]
+  set late {}
+  foreach pin [lsort -unique $launch_pins] {
+    if {[get_property [get_pins $pin] arrival_min_rise] - $macro_arrival < $min_lead} {
+      lappend late $pin
+    }
+  }
+  return $late
+}
+
+proc delay_sram_launch {macros min_lead delay_master rounds report} {
+  set out [open $report w]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set late {}
+    foreach name $macros {
+      lappend late {*}[launch_clock_pins $name $min_lead]
+    }
+    set late [lsort -unique $late]
+    if {![llength $late]} {
+      break
+    }
+    set by_net {}
+    foreach pin $late {
+      dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+    set count 0
+    dict for {net pins} $by_net {
+      incr count
+      insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pins] \
+        -buffer_name sram_launch_delay_${round}_$count -net_name sram_launch_clk_${round}_$count
+    }
+    detailed_placement
+    puts $out [format "round %d: %d launch registers on %d leaf nets delayed" $round [llength $late] $count]
+  }
+  estimate_parasitics -placement
+  foreach name $macros {
+    set line [format "%-34s lead %.1f ps at FF" $name [sram_lead $name]]
+    puts $out $line
+    puts "SRAM launch delay: $line"
+  }
+  close $out
+}

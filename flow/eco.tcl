@@ -1,0 +1,127 @@
+# CHANGES ON A ROUTED DATABASE
+# Shared by the post-route repair and by revision B. Cells that were placed before the
+# change are locked while the new and resized ones are legalized, so that only they move,
+# and only nets whose pins, cells or cell masters changed lose their wires and are routed
+# again.
+
+proc eco_signal_net {net} {
+  expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Extraction from the routed wires, one rule set for both corners.
+proc eco_extract {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner SS $spef
+  read_spef -corner FF $spef
+}
+
+proc eco_begin {} {
+  global eco_cells eco_connections
+  set block [ord::get_db_block]
+  remove_fillers
+  set eco_cells {}
+  foreach inst [$block getInsts] {
+    dict set eco_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set eco_connections {}
+  foreach net [$block getNets] {
+    if {[eco_signal_net $net]} {
+      dict set eco_connections [$net getName] [eco_net_pins $net]
+    }
+  }
+  global_route -start_incremental
+}
+
+proc eco_legalize {} {
+  global eco_cells
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $eco_cells $name] && [dict get $eco_cells $name] eq
+        [list [$inst getLocation] [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Returns the names of the cells added, moved (or resized) and removed, and of the nets
+# that lost their wires.
+proc eco_touched {} {
+  global eco_cells eco_connections
+  set block [ord::get_db_block]
+  set added {}
+  set moved {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $eco_cells $name]} {
+      lappend added $name
+    } elseif {[dict get $eco_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend moved $name
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[eco_signal_net [$iterm getNet]]} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set removed {}
+  foreach name [dict keys $eco_cells] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend removed $name
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[eco_signal_net $net] && (![dict exists $eco_connections $name] ||
+                                   [dict get $eco_connections $name] ne [eco_net_pins $net])} {
+      dict set nets $name 1
+    }
+  }
+  return [list $added $moved $removed [dict keys $nets]]
+}
+
+proc eco_destroy_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Nets that the router reports without pin access (DRT-1231) lose their wires too, and the
+# route is run once more.
+proc eco_route {stage} {
+  global build
+  detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1
+}
+
+proc eco_finish {} {
+  filler_placement {FILLER* DECAP*}
+  check_placement
+  global_connect
+}

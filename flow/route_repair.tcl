@@ -1,0 +1,48 @@
+source flow/common.tcl
+source flow/corners.tcl
+source flow/repair.tcl
+source flow/eco.tcl
+set ::flow_scan_en_free 1
+
+read_corner_libraries
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_flow_options
+
+# ROUTED PARASITICS
+# The last repair ran on global route estimates, and detailed routing changes every net.
+eco_extract $build/5_route.spef
+report_stage 6_routed
+utl::redirectFileBegin $build/reports/6_routed_hold.rpt
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+utl::redirectFileEnd
+
+# REPAIR
+eco_begin
+repair_electrical
+repair_timing -setup -repair_tns 100
+repair_hold 6_repair 5 2
+eco_legalize
+lassign [eco_touched] added moved removed nets
+eco_destroy_wires $nets
+set summary [format "6_repair: %d cells added, %d moved or resized, %d removed, %d nets routed again" \
+               [llength $added] [llength $moved] [llength $removed] [llength $nets]]
+puts $summary
+global_route -end_incremental -congestion_report_file $build/reports/6_repair_congestion.rpt
+eco_route 6_repair
+eco_finish
+write_db $build/6_final.odb
+write_verilog $build/6_final.v
+
+# RESULT
+eco_extract $build/6_final.spef
+report_stage 6_final
+utl::redirectFileBegin $build/reports/6_final_hold.rpt
+puts $summary
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -violators
+utl::redirectFileEnd
