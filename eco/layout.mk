@@ -1,0 +1,54 @@
+# REVISION B LAYOUT
+# Revision B is an ECO on revision A's routed database in BUILD, written to ECO_BUILD with the
+# same file names. Its synthesized netlist, from the patched sources, is what sign-off proves
+# the patched layout equivalent to.
+ECO_BUILD ?= build/eco
+ECO_RTL = $(addprefix $(REVB_SRC)/,$(RTL_FILES))
+
+.PHONY: eco eco-synth eco-gds
+
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+
+eco-synth: revb-sources
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL)"
+
+$(ECO_BUILD)/7_eco.stamp: $(BUILD)/6_final.odb $(FUNC_SDC) eco/continue.patch eco/continue.tcl eco/revision_b.tcl \
+    flow/eco.tcl flow/corners.tcl flow/common.tcl FORCE
+	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_eco.stamp
+	@start=$$(date +%s); \
+	if ! ECO_BUILD=$(ECO_BUILD) $(OPENROAD) eco/revision_b.tcl > $(ECO_BUILD)/logs/7_eco.log 2>&1; then \
+	  tail -n 30 $(ECO_BUILD)/logs/7_eco.log; exit 1; fi; \
+	echo "7_eco: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/logs/times.log
+
+$(ECO_BUILD)/6_final.def: $(ECO_BUILD)/6_final.odb flow/gds_def.tcl
+	BUILD=$(ECO_BUILD) $(OPENROAD) flow/gds_def.tcl > $(ECO_BUILD)/logs/7_def.log 2>&1
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/gds.py
+	BUILD=$(ECO_BUILD) $(PYTHON) flow/gds.py > $(ECO_BUILD)/logs/7_gds.log 2>&1
+
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+eco: eco-synth $(ECO_BUILD)/6_final.gds
+
+endif
+
+# MACRO PLACEMENT
+# The ECO's own check that the 14 SRAMs stayed where revision A placed them. A copy with one
+# macro moved by 1 um must fail it.
+.PHONY: macros-frozen macros-frozen-mutant
+
+macros-frozen:
+	@mkdir -p $(ECO_BUILD)/logs
+	CHECK_START_DB=$(BUILD)/6_final.odb CHECK_DB=$(ECO_BUILD)/6_final.odb \
+	  $(OPENROAD) scripts/check_macros_frozen.tcl 2>&1 | tee $(ECO_BUILD)/logs/macros_frozen.log | $(VERDICTS)
+
+macros-frozen-mutant:
+	@mkdir -p $(ECO_BUILD)/mutant
+	MOVE_DB=$(ECO_BUILD)/6_final.odb MOVE_OUT=$(ECO_BUILD)/mutant/moved.odb $(OPENROAD) tests/eco/move_macro.tcl \
+	  > $(ECO_BUILD)/mutant/move.log 2>&1
+	! CHECK_START_DB=$(BUILD)/6_final.odb CHECK_DB=$(ECO_BUILD)/mutant/moved.odb \
+	  $(OPENROAD) scripts/check_macros_frozen.tcl > $(ECO_BUILD)/mutant/macros_frozen.log 2>&1
+	grep -q "^FAIL macros frozen" $(ECO_BUILD)/mutant/macros_frozen.log
