@@ -415,7 +415,16 @@ SIGNOFF_CHECKS ?= scan-shift scan-shift-mutant scan-shift-eco fourstate fourstat
 check-final:
 	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD)/6_final.odb
 
-.PHONY: scan-shift-eco loop-slack-eco
+# Worst setup at SS, worst hold at FF and the path from u_ramp.stall into bank A0, for the records.
+report-paths:
+	@mkdir -p $(BUILD)/reports
+	for corner in SS FF; do \
+	  CHECK_DB=$(TARGETS_DB) CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef REPORT_CORNER=$$corner \
+	    $(OPENROAD) scripts/report_paths.tcl > $(BUILD)/reports/paths_$$corner.rpt 2>&1 || exit 1; \
+	  grep '^PATHS' $(BUILD)/reports/paths_$$corner.rpt; \
+	done
+
+.PHONY: scan-shift-eco loop-slack-eco report-paths
 
 scan-shift-eco:
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_BUILD)/6_final.v CHAINS=$(ECO_BUILD)/scan_chains.txt \

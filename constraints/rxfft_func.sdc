@@ -8,11 +8,13 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Functional mode holds scan shift and the reset bypass off. The flow's stages set
 # ::flow_scan_en_free and time no path from either pin instead, because repair_design leaves
 # a net held constant unbuffered (8,245 SE pins on one net), and the bypass paths are then
-# timed for setup and buffered in the flow. A reset reaches an output port only through the
-# bypass, which functional mode never takes.
+# buffered in the flow. A reset reaches an output port or a data pin only through the
+# bypass, which functional mode never takes, and whose delay for shift mode comes from the
+# reset bypass stage.
 if {[info exists ::flow_scan_en_free]} {
   set_false_path -from [get_ports {scan_en test_mode}]
   set_false_path -from [get_ports {rst_n apb_presetn}] -to [all_outputs]
+  set_false_path -setup -from [get_ports {rst_n apb_presetn}] -to [all_registers -data_pins]
 } else {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }

@@ -7,6 +7,20 @@ ECO_RTL = $(addprefix $(REVB_SRC)/,$(RTL_FILES))
 
 .PHONY: eco eco-synth eco-gds
 
+# Sign-off's design file for revision B: the patched copy's RTL and bench, run from the root
+# on the committed cases with +revision=B, which picks each case's revision B results.
+REVB_DESIGN = $(REVB_DIR)/design.json
+
+.PHONY: revb-design
+
+revb-design: revb-sources
+	$(PYTHON) -c "import json, sys; \
+	design = json.load(open('$(DESIGN_JSON)')); src = '$(REVB_SRC)'; \
+	design['files'] = [src + '/' + name for name in design['files']]; \
+	design['bench']['files'] = [src + '/' + name for name in design['bench']['files']]; \
+	design['bench']['plusargs'] = [run + ' +revision=B' for run in design['bench']['plusargs']]; \
+	json.dump(design, open('$(REVB_DESIGN)', 'w'), indent=2)"
+
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 
 eco-synth: revb-sources
