@@ -201,3 +201,93 @@ From the repository root::
     build/bench/obj/Vrxfft_tb +test=stalls +seed=1 +period_ns=0.8888
 
 Sign-off runs the same set with ``signoff run signoff/rxfft.toml --only bench``.
+
+Revision B
+----------
+
+Revision B's bench is ``tb/rxfft_tb.sv`` with the ``tb/`` and ``tests/`` sections of ``eco/continue.patch`` applied, so the committed bench stays revision A's. The patched bench reads a case's revision B results (``expect_rev_b.txt``, ``status_rev_b.txt``) wherever the case has them, and revision A's otherwise. ``+revision=A`` makes it read revision A's throughout, so the same bench also runs on revision A. It was written from the interface note (section Bit 63 in each revision) without the RTL change.
+
+The patch adds the case ``continue_limits``, written with both revisions' results by ``tests/continue/make_cases.py`` from the reference model. Its ``--check`` regenerates the case and compares it with the patched vectors. The script also checks that revision B rotates the split grant of the first symbol exactly as one segment over the whole range, and that revision A does not. A model that never continues fails that check.
+
+=======  ==================================================================================
+symbol   descriptors
+=======  ==================================================================================
+0        grant 100 to 1,099 split by a band at 500 to 599, bit 63 on both parts, the same phi and delta
+1        bit 63 on the first descriptor after a continued symbol, then a continue across 2,046 bins
+2        empty descriptor with bit 63
+3        continue on the first descriptor after it, an adjacent continue, a malformed descriptor with bit 63, a continue past it
+4        empty descriptor
+5        one segment with bit 63 after it
+6        malformed first descriptor, then one-bin segments and new deltas, each with bit 63
+7        a half turn a bin across the gap, then a continue with a step of -1
+8        thirteen segments with gaps of 0 to 12 bins, continued across the odd gaps
+=======  ==================================================================================
+
+``split_eco`` (from ``model/gen_cases.py``) is the split grant of the design review (R2). Its symbol 0 carries a recomputed phi on the continued part, so the two revisions' results differ there only from beat 445. Its later symbols continue with a phi that was not recomputed.
+
+Runs
+~~~~
+
+``make revb-bench`` applies the patch to ``build/revb/src``, runs the case generator's check there, builds the bench on revision B with Verilator (two threads) and runs from the copy's root every run of ``design.json`` and then these:
+
+==============================================  ==================================================================================
+plusargs                                        what it covers
+==============================================  ==================================================================================
+``+test=continue_limits``                       the case above, plainly
+``+test=continue_stalls +seed=1`` (2, 3)        each boundary between segments of a symbol, continued or reloaded. The output
+                                                stalls once on each of the last twelve beats before it, mostly for one cycle,
+                                                and every third descriptor is held back until the output has idled, so that the
+                                                walk waits at the boundary
+``+test=continue_resets``                       the walk parked at a continued boundary by a held descriptor: APB reset alone
+                                                with an access in progress, CTRL.RUN cleared for 200 cycles, APB reset alone
+                                                after an even count. Then core reset alone with the walk parked after symbol 0's
+                                                first part, and with the output stalled just after the last continued boundary,
+                                                each followed by the whole case again
+``+test=stalls +case=continue_limits +seed=3``  the random stalls and hold-back of the stalls run
+==============================================  ==================================================================================
+
+A stall of the output holds the walk only while a beat is offered, and the walk runs ahead of the output by the depth of the ramp's pipeline. The stalls of ``continue_stalls`` therefore meet the walk at a boundary only across gaps shorter than that depth, which is why symbol 8 exists. The specification defines no soft reset, so ``continue_resets`` clears CTRL.RUN instead, which must leave the running phase alone. After a core reset the case's first descriptor, with bit 63 set, must reload.
+
+The target fails when any run fails. With two bad runs added through ``REVB_BENCH_RUNS`` (``continue_limits`` with revision A's vectors, and ``split_eco`` with a 20 us watchdog) it ended with ``revision B bench: 14 passed, 2 failed`` and an error.
+
+Each revision's vectors must also fail on the other revision's RTL. These cross runs end with BENCH FAIL at output beat 445 (``split_eco``) and 400 (``continue_limits``, the first beat of the continued part).
+
+``make revb-bench-reva`` builds the same bench on revision A's RTL and runs the same list with ``+revision=A``, and the revision B vectors as its cross runs. ``make revb-bench-timing`` runs both and compares their port timing. Every run prints ``PORT TIMING``, a digest of the cycle of every transfer on the three streams and of the output's ``tuser`` and ``tlast``, up to the first STATUS check (revision A clears RSVD_SEEN there with one more APB write, which moves the rest). The interface note has the revisions match cycle for cycle apart from the phase and RSVD_SEEN, so the digests must be equal run by run.
+
+``make revb-bench-mutants`` shows that the new checks fail on a faulty revision B. Each mutant edits the ramp in a copy of the patched RTL:
+
+=========================  ============================================================  =====================================
+mutant                     change                                                        caught by
+=========================  ============================================================  =====================================
+walking_kept_in_reset      the flag for a sent segment keeps its value in reset          ``continue_resets``, output beat 0
+first_segment_continues    bit 63 continues on a symbol's first segment too              ``continue_limits``, output beat 0
+load_phi_ungated           ``load_phi`` loaded every cycle, without reset or stall hold  ``continue_stalls +seed=1``, beat 1513
+stall_on_bubbles           the ramp stalls on ``m_axis_tready`` alone, bubbles too       port timing of ``stalls +seed=1``
+=========================  ============================================================  =====================================
+
+The last mutant passes every vector check, since it changes only when beats leave, and only the timing comparison finds it. The first one also fails the committed ``resets`` run on ``split_eco``. The third fails the three ``continue_stalls`` runs and no other. Before symbol 8 and the stalls on each of the last twelve beats, ``load_phi_ungated`` passed every run.
+
+Results
+~~~~~~~
+
+==================================  ==========  ==========  ================
+run                                 revision B  revision A  simulated time
+==================================  ==========  ==========  ================
+the twelve runs of ``design.json``  pass        pass        46 to 133 us
+test=continue_limits                pass        pass        69 us
+test=continue_stalls, seeds 1 to 3  pass        pass        70 us
+test=continue_resets                pass        pass        186 us
+test=stalls,case=continue_limits    pass        pass        71 us
+cross runs                          fail        fail        at beats 445, 400
+==================================  ==========  ==========  ================
+
+The cross runs fail, as they must, on the first differing beat. The port timing of the two revisions was equal in all 18 runs. The runs take about 5 s of wall time on each revision, and each build about 80 s. Revision A's own bench (``signoff run signoff/rxfft.toml --only lock,design,bench``) still passes its 12 runs with the committed ``tb/`` and cases.
+
+Weaknesses
+~~~~~~~~~~
+
+- The bench cannot see the walk, so the stall sweep of ``continue_stalls`` is aimed blind. A probe build that reads the ramp's state (not part of the bench) counted per seed one to three stalls in the cycle after a segment start, reloaded or continued, and 70 to 230 stalled cycles in gaps before a continued segment.
+- Sign-off's revision B bench takes the twelve runs of ``design.json`` on the committed cases, so it covers ``split_eco`` but not ``continue_limits``, whose vectors exist only in the patch. ``model/gen_cases.py --check`` run inside the patched copy reports that folder as present on one side only.
+- The port timing digest closes at the first STATUS check, so the later phases of the ``resets``, ``apb`` and ``continue_resets`` runs are not compared between the revisions.
+- A core reset is taken with the walk parked or with the output stalled, not in the cycle in which a continued segment starts.
+- The mutants are ``sed`` edits of the patched ramp's text. If the RTL changes those lines, the target stops at the check that the edit changed the file.
