@@ -121,7 +121,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	$(call run_stage,5_route,$(OPENROAD) flow/detail_route.tcl)
 
 # REPAIR ON THE ROUTED WIRES AND FILL
-$(BUILD)/6_final.stamp: $(BUILD)/5_route.odb $(FUNC_SDC) flow/route_repair.tcl flow/eco.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/5_route.odb $(FUNC_SDC) flow/route_repair.tcl flow/eco.tcl flow/extract.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
@@ -403,10 +403,12 @@ signoff-bench:
 # FULL SIGN-OFF
 # Revision A is rebuilt to GDS, revision B is made from it by the ECO, the hand-off views of
 # both are written and loaded, and sign-off runs on each with the project's own checks beside
-# it. Every step runs, and the summary counts the failures.
+# it. The two sign-off runs go side by side, each with half the threads. Every step runs, and
+# the summary counts the failures.
 SIGNOFF_OUT ?= build/signoff/rxfft
 SIGNOFF_ECO_OUT ?= build/signoff/rxfft_eco
 SIGNOFF_LOGS ?= build/signoff-logs
+SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_SPEF = CHECK_SPEF_SS=$(VIEWS_ROOT)/A/$(TOP)_SS.spef CHECK_SPEF_FF=$(VIEWS_ROOT)/A/$(TOP)_FF.spef
 SIGNOFF_BUILDS ?= route gds eco revb-design views-all
 SIGNOFF_CHECKS ?= scan-shift scan-shift-mutant scan-shift-eco fourstate fourstate-mutant clock-targets \
@@ -445,10 +447,14 @@ signoff:
 	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 20 $(SIGNOFF_LOGS)/$$step.log; \
 	  fi; \
 	done; \
-	for config in rxfft:$(SIGNOFF_OUT) rxfft_eco:$(SIGNOFF_ECO_OUT); do \
-	  name=$${config%%:*}; out=$${config#*:}; \
+	signoff run signoff/rxfft.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_rxfft.log 2>&1 & \
+	run_a=$$!; \
+	signoff run signoff/rxfft_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_rxfft_eco.log 2>&1 & \
+	run_b=$$!; \
+	for run in rxfft:$$run_a rxfft_eco:$$run_b; do \
+	  name=$${run%%:*}; \
 	  echo "== signoff run $$name"; \
-	  if signoff run signoff/$$name.toml --out $$out -j $(THREADS) > $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1; then \
+	  if wait $${run#*:}; then \
 	    passed=$$((passed + 1)); echo "PASS signoff run $$name"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL signoff run $$name"; \

@@ -14,14 +14,15 @@ set_flow_options
 
 # START
 # Revision A's routed database, timed on its own extracted wires.
+set build_a $build
 set build $eco
-eco_extract $eco/7_start.spef
+eco_extract $build_a/6_final.odb $eco/7_start.spef
 report_stage 7_start
 
 # PATCH
 # Only the patch's cells are placed and only the nets that it touches are routed again.
 eco_begin
-continue_patch $eco/reports/7_continue.rpt $eco/scan_chains.txt
+continue_patch $eco/reports/7_continue.rpt $build_a/scan_chains.txt $eco/scan_chains.txt
 eco_legalize
 lassign [eco_touched] added moved removed nets
 eco_destroy_wires $nets
@@ -35,7 +36,7 @@ write_db $eco/6_final.odb
 write_verilog $eco/6_final.v
 
 # RESULT
-eco_extract $eco/6_final.spef
+eco_extract $eco/6_final.odb $eco/6_final.spef
 report_stage 7_eco
 utl::redirectFileBegin $eco/reports/7_eco_summary.rpt
 puts $summary

@@ -19,12 +19,12 @@ proc eco_net_pins {net} {
   return [lsort $pins]
 }
 
-# Extraction from the routed wires, one rule set for both corners.
-proc eco_extract {spef} {
-  global platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+# Extraction from the routed wires of a database on disk, one rule set for both corners.
+# It runs in a session of its own: extraction in this session reorders the wires, and the
+# router then found 793,394 violations a third of the way through its first pass.
+proc eco_extract {db spef} {
+  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -exit -no_init -threads $::env(THREADS) \
+    flow/extract.tcl >@ stdout 2>@ stderr
   read_spef -corner SS $spef
   read_spef -corner FF $spef
 }

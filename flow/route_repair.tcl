@@ -13,7 +13,7 @@ set_flow_options
 
 # ROUTED PARASITICS
 # The last repair ran on global route estimates, and detailed routing changes every net.
-eco_extract $build/5_route.spef
+eco_extract $build/5_route.odb $build/5_route.spef
 report_stage 6_routed
 utl::redirectFileBegin $build/reports/6_routed_hold.rpt
 report_worst_slack -min -digits 1
@@ -38,7 +38,7 @@ write_db $build/6_final.odb
 write_verilog $build/6_final.v
 
 # RESULT
-eco_extract $build/6_final.spef
+eco_extract $build/6_final.odb $build/6_final.spef
 report_stage 6_final
 utl::redirectFileBegin $build/reports/6_final_hold.rpt
 puts $summary
