@@ -189,7 +189,7 @@ The reference model takes the revision as an option (``model/rxfft_model.py --re
 
 Each revision B check has been seen to fail on a bad input. ``make revb-sources`` stops on a copy whose ``phase_ramp.v`` has one extra line at the top (offset) and on a patch with one changed context line (reject). The revision B unit vectors fail on the revision A ramp at the first continued segment (seed 1, beat 6307), and revision A vectors fail on the revision B ramp at the same beat. The model's continue check fails when the model drops bit 63 before the walk.
 
-The lockstep comparison in ``make revb-units`` needs revision B in the first version of the ramp (``tests/reference/phase_ramp.v``) and revision B results in the top-level lockstep bench, both as ``tests/`` sections of the patch. Until they are there it fails at the first ``rsvd_seen`` pulse of the reference, and the target fails with it. With the same two-line change made by hand to a copy of the first version, the unit-level comparison matched on seeds 1 to 6 (277,173 cycles, 293 stalls starting just before a segment start).
+The lockstep comparison in ``make revb-units`` compares revision B in both versions of the ramp. The patch makes the same change to the first version (``tests/reference/phase_ramp.v``), with ``load_phi`` in place of ``reload`` and the RSVD_SEEN event removed as in the RTL. The top-level lockstep bench takes ``+revision`` (B unless given) and reads a case's ``expect_rev_b.txt`` and ``status_rev_b.txt`` where it has them, as the revision B bench does. ``make revb-units`` passed with two threads, and seeds 1 to 6 matched at both levels: 277,173 cycles at the unit level (293 stalls starting just before a segment start) and 482,376 at the top level, where seeds 3, 5 and 6 run ``continue_limits``, ``segments`` and ``split_eco`` against their revision B results. The comparison fails when the first version keeps revision A's reload (``m_axis_tdata`` differs at cycle 2,299 of unit seed 1 and at cycle 47,248 of top seed 3) and when the patch leaves the first version out (``rsvd_seen`` at cycle 2,290 of unit seed 1).
 
 Clocks, resets and modes
 ------------------------
