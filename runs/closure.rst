@@ -1,0 +1,94 @@
+Closure of revision A
+=====================
+
+The first full pass (``runs/signoff_pass.rst``) left setup, hold, slew, port skew and the shift-mode reset paths open, and review item R6 with 11 of 14 SRAMs short of their clock lead. Each class was taken to its cause and every fix that could be argued went into one set of stage scripts, judged at the tree and at global route. The runs below are the partial rebuilds that found the faults of those scripts, then the release run (``runs/release.rst``) that took them to sign-off.
+
+Setup at SS: a copy of the select for each word
+------------------------------------------------
+
+The six failing endpoints of the first pass started at ``u_engine.u_agu.radix2``. Its output fanned out to about 260 loads through five buffers before the write-back select in the butterfly:
+
+::
+
+     3    3.4   49.0   78.8  434.4 v u_engine.u_agu.radix2$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+    29   32.4  144.3   67.5  517.8 ^ place2031/Y (BUFx3_ASAP7_75t_L)
+    57   50.1  141.6  109.7  627.5 ^ place2028/Y (BUFx5_ASAP7_75t_L)
+    56   50.7  125.1  101.7  729.2 ^ place2026/Y (BUFx5_ASAP7_75t_SL)
+    45   39.5  153.6  106.4  835.6 ^ place2025/Y (BUFx3_ASAP7_75t_SL)
+    73   63.6  154.9   99.8  935.5 ^ place2024/Y (BUFx5_ASAP7_75t_SL)
+     3    6.6   50.9  123.9 1059.3 ^ u_engine.u_bfly.g4573_/Y (OA21x2_ASAP7_75t_L)
+                                       -8.8   slack (VIOLATED)
+
+The same register was the worst path at placement. The AGU now keeps four more registers (``g_write_radix2[*].copy``) loaded exactly as ``radix2``, and each 64-bit word of the write-back takes its select from one of them. Synthesis merges equal registers, so the copies and ``radix2`` carry the keep attribute, and the synthesis script keeps any register whose RTL is marked so. The engine unit tests, the six lockstep seeds and the bench gave the same results as before (4,424 cycles a symbol).
+
+Hold: delay cells
+-----------------
+
+The platform's ``*xp*`` entry in the list of barred cells also bars the HB delay cells, so hold was repaired with buffers only. The hold step now frees HB1 and HB2. With HB3 and HB4 free as well, one repair put a 130 ps cell on the ``m_axis_tready`` input, where setup at SS had 113 ps, and left 16 cells 16.5 ps short of setup. The two larger cells are kept barred, and hold repair keeps a setup margin of 20 ps.
+
+The same placed database and tree, repaired once each way at the tree:
+
+=========================  ==========  ============  ==========
+hold cells after the tree  cells       cell area     setup WNS
+=========================  ==========  ============  ==========
+buffers only               4,288       +319 um2      +1.4 ps
+HB1 and HB2 free           2,708       +204 um2      +1.4 ps
+=========================  ==========  ============  ==========
+
+Both counts include the hold that the SRAM launch delays below move onto the registers' own inputs. The first pass needed 2,515 buffers at the tree without those delays.
+
+Shift mode: the reset bypass
+----------------------------
+
+With ``test_mode`` at 1 each ``reset_sync`` passes its reset pin straight through, so in shift mode ``apb_presetn`` reached the registers of both clocks before their clock tree did. A new stage after the tree (``flow/reset_bypass.tcl``) reads the shift constraints and puts HB4 delay cells on each reset port's net, ahead of its fanout, one at a time until the worst hold or removal slack from that port at both corners is 15 ps or more. Each bypass then has its delay once. On the last full run's tree:
+
+::
+
+    apb_presetn: 6 delay cells, worst hold or removal slack -252.9 ps before, 31.4 ps after
+    rst_n: 1 delay cells, worst hold or removal slack -1.5 ps before, 28.1 ps after
+
+The stages now leave ``test_mode`` free, as they already left ``scan_en``, so that the test paths are buffered. That exposed paths that functional mode never takes, and the first tree and global route showed both:
+
+::
+
+    apb_presetn (in) ... apb_pslverr (out)            -3265.3   slack (VIOLATED)
+    apb_presetn_bypass_delay1 ... u_apb.channel_3[7]/D  -125.3   slack (VIOLATED)
+
+The first is a reset reaching an APB output through the bypass, under the 888.8 ps bound on the reset ports and the 4,000 ps output delay. The second is the same bound on the bypass leg into data pins, now carrying the seven delay cells. The flow's constraints (only when ``::flow_scan_en_free`` is set) hold no path from a reset port to an output and no setup from a reset port to a data pin. Sign-off's functional mode holds ``test_mode`` at 0, where neither path exists, and its shift mode is unchanged.
+
+Slew
+----
+
+``repair_design`` now runs with a 20% slew and capacitance margin at the tree and at global route, and again on the extracted wires after detailed routing.
+
+SRAM clock lead (R6): delayed launch registers
+----------------------------------------------
+
+Taking each SRAM's clock from its gate output gave banks A 1 to 2 ps of lead at FF, because the registers that launch a bank's inputs hang one or two levels below the same gate. The tree stage now moves those registers behind a BUFx4 on a leaf of their own, one level a round, for every macro whose lead at FF is under 50 ps (``delay_sram_launch`` in ``flow/sram_clock.tcl``). The registers then capture later too, so hold moves from the macro pins, which need 50 ps, to the registers' own inputs. At the tree of the partial rebuild:
+
+::
+
+    round 1: 641 launch registers on 102 leaf nets delayed
+    round 2: 494 launch registers on 83 leaf nets delayed
+    round 3: 313 launch registers on 51 leaf nets delayed
+    round 4: 300 launch registers on 44 leaf nets delayed
+    u_buffer.u_bank_a0.u_macro         lead 48.1 ps at FF
+    u_buffer.u_bank_a1.u_macro         lead 47.8 ps at FF
+
+All 14 macros reached 47.8 to 58.7 ps at FF on placement estimates, against 1.4 to 59.6 ps from the gate outputs alone. Their figures on the extracted layout are in the release record.
+
+Repair after detailed routing
+-----------------------------
+
+The last repair used to be at global route, and detailed routing lost the +1.8 ps left there. A stage on the routed database (``flow/route_repair.tcl``, with the shared procedures of ``flow/eco.tcl``) now reads parasitics extracted from the routed wires at both corners, repairs slew, capacitance, setup at SS and hold at FF, legalizes with every unchanged cell locked, removes the wires of the nets whose cells were added, moved or resized or whose pins changed, and routes those incrementally.
+
+The first attempt of such a stage (973 nets routed again) had stopped with 763,670 router violations a third of the way through the router's first pass. Two trials on the last full run's database found the cause:
+
+==============================================  ==============  ==========================
+trial                                           nets rerouted   router violations
+==============================================  ==============  ==========================
+5 buffers, placement locked, no extraction      10              47 after the first pass, 0 after the fifth (30 min at 4 threads)
+revision B patch, extraction in the session     42              793,394 at 30% of the first pass
+==============================================  ==============  ==========================
+
+Extraction in the same session reorders the wires of every net, and the router then reads them as broken. Extraction now runs in a session of its own (``flow/extract.tcl``) on the database as written, and the repair session only reads its SPEF. The router still sweeps the whole block in its first two passes, about 14 minutes each at four threads, however few nets changed, and the later passes take under a minute.
