@@ -413,7 +413,7 @@ SIGNOFF_SPEF = CHECK_SPEF_SS=$(VIEWS_ROOT)/A/$(TOP)_SS.spef CHECK_SPEF_FF=$(VIEW
 SIGNOFF_BUILDS ?= route gds eco revb-design views-all
 SIGNOFF_CHECKS ?= scan-shift scan-shift-mutant scan-shift-eco fourstate fourstate-mutant clock-targets \
   loop-slack-final loop-slack-eco check-final macros-frozen macros-frozen-mutant views-check-mutant \
-  revb-bench unit-mutants report-paths
+  revb-bench revb-units unit-mutants report-paths
 
 check-final:
 	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD)/6_final.odb

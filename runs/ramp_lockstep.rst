@@ -111,4 +111,11 @@ Not covered
 
 - An APB reset alone, ``test_mode`` and ``scan_en`` are not exercised, since the ramp does not see them apart from its clock gate. The clock gate is checked by the unit test instead, which compares the port traces with the gate working and held open (``tests/unit/ramp/run.sh``, 8 seeds, equal).
 - The comparison is on RTL only. Gate-level netlists of the two versions are not compared.
-- Revision B (bit 63 as continue) has no patch yet and is not compared.
+- Revision B is compared on seeds 1 to 6 only (below), not on the 42 seeds of revision A.
+
+Revision B
+----------
+
+``eco/continue.patch`` makes the same continue change and the same RSVD_SEEN removal in the first version of the ramp (``tests/reference/phase_ramp.v``), and gives the top-level lockstep bench a revision switch that reads each case's revision B results. ``make revb-units`` runs the comparison in the patched copy on seeds 1 to 6 (commit 3a8c8e7): 277,173 cycles at the unit level, with 293 stalls starting just before a segment start, and 482,376 at the top level, all equal. The top level reaches such a stall only three times.
+
+The check was seen to fail twice. With the reference left at revision A, unit seed 1 differs at cycle 2,290 (``rsvd_seen`` 1 against 0). With the RSVD_SEEN removal but revision A's reload in the reference, unit seed 1 differs at cycle 2,299 on ``m_axis_tdata`` and top seed 3 (``continue_limits``) at cycle 47,248.
