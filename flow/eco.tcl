@@ -29,6 +29,16 @@ proc eco_extract {db spef} {
   read_spef -corner FF $spef
 }
 
+# The resizer takes nets without an estimate as wire loads, and repair_design replaces the
+# SPEF with them: on the routed database repair_timing then found no setup violation where
+# timing read -13.7 ps. The SPEF is read again, and the resizer told that it comes from the
+# routed wires, for the timing repairs. Nets made since have only their pin loads.
+proc eco_use_routed_parasitics {spef} {
+  read_spef -corner SS $spef
+  read_spef -corner FF $spef
+  est::set_parasitics_src detailed_routing
+}
+
 proc eco_begin {} {
   global eco_cells eco_connections
   set block [ord::get_db_block]

@@ -23,7 +23,8 @@ utl::redirectFileEnd
 # REPAIR
 eco_begin
 repair_electrical
-repair_timing -setup -repair_tns 100
+eco_use_routed_parasitics $build/5_route.spef
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_hold 6_repair 5 2
 eco_legalize
 lassign [eco_touched] added moved removed nets
