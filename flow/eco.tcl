@@ -123,11 +123,46 @@ proc eco_destroy_wires {names} {
   }
 }
 
-# Nets that the router reports without pin access (DRT-1231) lose their wires too, and the
-# route is run once more.
+# The router can stop on a pin of an untouched net that has lost its access point beside a
+# new cell (DRT-1231). That net loses its wires too, and the route runs again.
+proc eco_pin_net {pin} {
+  set block [ord::get_db_block]
+  foreach name [list $pin [string map {\\ ""} $pin]] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  error "eco_route: no net found for pin $pin"
+}
+
 proc eco_route {stage} {
   global build
-  detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      error "eco_route: $message"
+    }
+    foreach {line pin} $pins {
+      set net [eco_pin_net $pin]
+      puts "eco_route: attempt $attempt stopped at $pin, net [$net getName] loses its wires"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  error "eco_route: still no pin access after six attempts"
 }
 
 proc eco_finish {} {
