@@ -403,14 +403,13 @@ signoff-bench:
 # FULL SIGN-OFF
 # Revision A is rebuilt to GDS, revision B is made from it by the ECO, the hand-off views of
 # both are written and loaded, and sign-off runs on each with the project's own checks beside
-# it. The two sign-off runs go side by side, each with half the threads. Every step runs, and
-# the summary counts the failures.
+# it. The two sign-off runs take half the threads each. Every step runs, and the summary
+# counts the failures.
 SIGNOFF_OUT ?= build/signoff/rxfft
 SIGNOFF_ECO_OUT ?= build/signoff/rxfft_eco
 SIGNOFF_LOGS ?= build/signoff-logs
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_SPEF = CHECK_SPEF_SS=$(VIEWS_ROOT)/A/$(TOP)_SS.spef CHECK_SPEF_FF=$(VIEWS_ROOT)/A/$(TOP)_FF.spef
-SIGNOFF_BUILDS ?= route gds eco revb-design views-all
 SIGNOFF_CHECKS ?= scan-shift scan-shift-mutant scan-shift-eco fourstate fourstate-mutant clock-targets \
   loop-slack-final loop-slack-eco check-final macros-frozen macros-frozen-mutant views-check-mutant \
   revb-bench revb-units unit-mutants report-paths
@@ -437,19 +436,29 @@ loop-slack-eco:
 	$(MAKE) --no-print-directory loop-slack-final TARGETS_DB=$(ECO_BUILD)/6_final.odb \
 	  CHECK_SPEF_SS=$(VIEWS_ROOT)/B/$(TOP)_SS.spef
 
+# Runs one build step into its log and counts it.
+define signoff_step
+	if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(2).log 2>&1; then \
+	  passed=$$((passed + 1)); echo "PASS $(2)"; \
+	else \
+	  failed=$$((failed + 1)); echo "FAIL $(2)"; tail -n 20 $(SIGNOFF_LOGS)/$(2).log; \
+	fi
+endef
+
+# Revision A's sign-off runs while the ECO makes revision B.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; passed=0; \
-	for step in $(SIGNOFF_BUILDS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 20 $(SIGNOFF_LOGS)/$$step.log; \
-	  fi; \
+	for step in route gds; do \
+	  echo "== $$step"; $(call signoff_step,$$step,$$step); \
 	done; \
+	echo "== views A"; $(call signoff_step,views-check BUILD=$(VIEWS_A_BUILD) VIEWS_DIR=$(VIEWS_ROOT)/A,views_A); \
 	signoff run signoff/rxfft.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_rxfft.log 2>&1 & \
 	run_a=$$!; \
+	for step in eco revb-design; do \
+	  echo "== $$step"; $(call signoff_step,$$step,$$step); \
+	done; \
+	echo "== views B"; $(call signoff_step,views-check BUILD=$(VIEWS_B_BUILD) VIEWS_DIR=$(VIEWS_ROOT)/B,views_B); \
 	signoff run signoff/rxfft_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_rxfft_eco.log 2>&1 & \
 	run_b=$$!; \
 	for run in rxfft:$$run_a rxfft_eco:$$run_b; do \
@@ -463,12 +472,7 @@ signoff:
 	  tail -n 5 $(SIGNOFF_LOGS)/signoff_$$name.log; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_SPEF) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 20 $(SIGNOFF_LOGS)/$$step.log; \
-	  fi; \
+	  echo "== $$step"; $(call signoff_step,$$step $(SIGNOFF_SPEF),$$step); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
