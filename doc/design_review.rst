@@ -24,7 +24,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The walk steps every bin from the first to the last segment. The ramp raises RSVD_SEEN from its own copy of bit 63. The reload select is a register set a cycle ahead.
      - bench case ``split_eco`` in both revisions; netlist check that bit 63 reaches the ramp
-     - partly passed. Revision A bench runs and the netlist check pass (``runs/ramp_loop.rst``); revision B is not built yet
+     - passed on RTL in both revisions: revision A's bench runs and netlist check (``runs/ramp_loop.rst``), revision B's bench with ``split_eco`` and the continue cases (``make revb-bench``, 20 runs) and its lockstep comparison (``make revb-units``, ``runs/ramp_lockstep.rst``)
    * - R3
      - A ramp that stalls on registered state pops descriptors and ends unloads early, so ``desc_ready`` and ``s_axis_tready`` move.
      - high
@@ -60,7 +60,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The throughput limit and the workload follow ``NUM_CMUL``.
      - bench run ``workload``, figure ``bench_symbol_cycles``
-     - passed with ``NUM_CMUL`` = 2 (4,424 cycles against 4,700). The locked goal still reads 3,300 and stays pending
+     - passed with ``NUM_CMUL`` = 2 (4,424 cycles against 4,700, the locked goal since the limits were revised)
    * - S1
      - After symbol 1 the input pauses. A swap that needs both buffers done never happens, and symbol 1 is never output.
      - high

@@ -19,10 +19,17 @@ variant  clock_tree    global route        +2.2 ps    0             n/a        0
 variant  signoff_pass  sign-off, trial     n/a        n/a           -250.1 ps  0         n/a  n/a        supply pins open, 8,673 slew misses
 6f2093d  signoff_pass  sign-off            -8.8 ps    -28.8 ps      -241.9 ps  0         0    9,594 um2  SIGNOFF FAIL, 24 checks passed
 8cadd6c  signoff_pass  sign-off            -8.8 ps    -28.8 ps      -241.9 ps  0         0    9,594 um2  SIGNOFF OPEN, same build, 25 passed
+variant  closure       clock tree          -3,265 ps  n/a           n/a        n/a       n/a  n/a        reset bypass to APB outputs, flow SDC
+variant  closure       global route        -125.3 ps  -27,421.7 ps  n/a        0         n/a  n/a        bypass leg into data pins, flow SDC
+variant  closure       ECO route, trial    n/a        n/a           n/a        n/a       0    n/a        5 buffers locked, 47 then 0 violations
+variant  closure       ECO route, trial    n/a        n/a           n/a        n/a       n/a  n/a        extraction in session: 793,394 at 30%
+90b677f  release       post-route repair   +5.7 ps    0             +4.3 ps    0         0    n/a        flow figures, 3,164 hold cells
+2490689  release       sign-off A          +5.7 ps    0             +4.2 ps    0         0    9,627 um2  SIGNOFF FAIL: stale pending rows, record, port skew
+2490689  eco_continue  ECO, revision B     +2.0 ps    0             +4.2 ps    0         0    n/a        20 cells added, 0 moved, 46 nets
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
-Records: ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts on the way to commit 3606462 that were not committed as they stood. The kept variant differs from that commit only by the supply connections it added. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured.
+Records: ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, and the closure rows on the way to commits 27333ca and b9aeca7. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.
