@@ -48,13 +48,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Size the lead at FF (at least 45 ps) and recheck macro input setup at SS.
      - clock tree run record, hold at FF on macro pins
-     - open. The SRAM clock pins hang on their gate outputs through lead buffers, and 3 of 14 macros reach 45 ps at FF. On the routed block the banks reach 4.1 to 40.4 ps (extracted), and hold at their inputs is met by hold buffers (``runs/clock_tree.rst``, ``runs/signoff_pass.rst``)
+     - passed in the release build: all 14 macros get 51.4 to 68.8 ps of lead at FF on the extracted layout, with hold at their inputs +31.7 ps or more and setup at SS met (``make clock-targets``, ``runs/closure.rst``, ``runs/release.rst``). The registers that launch the macros' inputs are delayed for it, which breaks port skew (``signoff/pending``)
    * - R7
      - Reading and writing a pair's four words over two cycles each makes 15 stages, and a second crossbar stage breaks 16.
      - medium
      - Count per pair with one crossbar stage each way: 13 of 16.
      - RTL assertion in ``fft_engine``; placed timing of the crossbar
-     - passed for the assertion in every bench run. Placed WNS +16.2 ps with ideal clocks (``runs/placement.rst``)
+     - passed for the assertion in every bench run. Placed WNS +16.2 ps with ideal clocks (``runs/placement.rst``), and setup met at SS on the routed block of both revisions (+5.7 and +2.0 ps, ``runs/release.rst``)
    * - R8
      - With ``NUM_CMUL`` = 2 the six-channel workload fails the fixed 3,300-cycle limit.
      - medium

@@ -50,11 +50,9 @@ Power
 
 VDD and VSS are the block's M7 straps, 0.544 um wide at a pitch of 21.6 um for each rail and running north-south over the block. Under the notch they end at y = 82.0 um. The top connects them from M8. The block's own drop was measured with every one of the 12 pin shapes of each rail fed, so each strap must be joined along its length.
 
-The IR limit of 2.5% per rail is shared between the levels, since their drops add. The block's share is taken from the sign-off record of the revision that is handed over:
+The IR limit of 2.5% per rail is shared between the levels, since their drops add. The block's own drop is 0.93% (6.5 mV) on each rail in revision A, from the release build's sign-off run (run record *Release run*). The top may therefore drop at most 1.57% from the bumps to the block's M7 pins. Revision B's figure is in the same record.
 
-- **Placeholder until that record exists:** 0.93% (6.5 mV) on each rail, from the run record *First full pass*, section *Full rebuild: make signoff at commit 6f2093d* (revision A). On that figure the top may drop at most 1.57% from the bumps to the block's M7 pins.
-
-Sign-off's figures of the same build (``runs/signoff.csv``) give the block's power as 74.8 mW, with the SRAMs at the specification's figures per macro. Power and drop are estimates, since the SRAMs have a typical view only.
+The same run gives the block's power as 75.0 mW, of it 51.8 mW in the SRAMs at the specification's figures per macro. Power and drop are estimates, since the SRAMs have a typical view only.
 
 Clocks
 ------
@@ -64,26 +62,26 @@ The block has two clocks, ``clk`` (888.8 ps) and ``apb_pclk`` (10 ns), which are
 ==========  ==========  =============  =============
 clock       corner      model minimum  model maximum
 ==========  ==========  =============  =============
-clk         SS          206.6 ps       358.7 ps
-clk         FF          126.1 ps       247.7 ps
-apb_pclk    SS          47.7 ps        56.9 ps
-apb_pclk    FF          30.1 ps        37.2 ps
+clk         SS          196.9 ps       427.8 ps
+clk         FF          119.0 ps       267.7 ps
+apb_pclk    SS          48.1 ps        57.7 ps
+apb_pclk    FF          30.9 ps        37.3 ps
 ==========  ==========  =============  =============
 
-The port budgets were closed against the mean clock arrival at the block's registers, which the models do not carry. The run record *First full pass*, section *Second make signoff at commit 8cadd6c*, gives it with extracted parasitics:
+These are revision A's views from the release build. The maximum includes the registers that the tree delays for the SRAM clock leads (up to four BUFx4 behind their leaves). The port budgets were closed against the mean clock arrival at the block's registers, which the models do not carry. The release build's sign-off run gives it with extracted parasitics as 331.7 ps at SS, 245.7 ps at TT and 198.4 ps at FF for ``clk``, and 69.1 ps, 50.8 ps and 41.0 ps for ``apb_pclk``. The spread of the registers' arrivals, from the same run's clock targets check:
 
 ==========  ======  ========  ========  ========
 clock       corner  minimum   mean      maximum
 ==========  ======  ========  ========  ========
-clk         SS      291.5 ps  331.8 ps  384.6 ps
-clk         FF      170.6 ps  200.2 ps  254.4 ps
-apb_pclk    SS      66.0 ps   67.6 ps   70.3 ps
-apb_pclk    FF      37.7 ps   39.7 ps   42.5 ps
+clk         SS      284.2 ps  331.7 ps  453.8 ps
+clk         FF      173.8 ps  198.4 ps  274.8 ps
+apb_pclk    SS      66.4 ps   69.1 ps   71.0 ps
+apb_pclk    FF      38.5 ps   41.0 ps   42.5 ps
 ==========  ======  ========  ========  ========
 
 These register figures include the BUFx4 driver that the constraints put on the clock ports, and the models do not, since they were written without drivers.
 
-Each arc of a model counts from the block's clock pin and includes the clock arrival of the register behind that port, so the port skew is inside the arcs and must not be added again. Sign-off measured it as 50.9 ps at SS against the specification's 44.4 ps, on 20 of 292 port registers (run record *First full pass*, make signoff at commit 6f2093d). This miss is still open.
+Each arc of a model counts from the block's clock pin and includes the clock arrival of the register behind that port, so the port skew is inside the arcs and must not be added again. Sign-off measured it as 113.3 ps at SS against the specification's 44.4 ps, on 76 of 292 port registers (run record *Release run*). The registers over it are those that the tree delays for the SRAM leads. This miss is open, and a top that takes the block as it is must allow for it at the ports concerned.
 
 OpenSTA reads the models in two ways:
 
@@ -181,12 +179,12 @@ Every flop is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, except
 =======  ==============  ==============================  =====================
 chains   clock           length in revision A            output against input
 =======  ==============  ==============================  =====================
-0, 1     ``clk``         545 flops                       inverted
-2 to 14  ``clk``         544 flops                       same polarity
+0 to 5   ``clk``         545 flops                       inverted
+6 to 14  ``clk``         544 flops                       same polarity
 15       ``apb_pclk``    83 flops                        inverted
 =======  ==============  ==============================  =====================
 
-The lengths are those of the run record *First full pass*, make signoff at commit 6f2093d (8,245 flops in all). ASAP7's scan flop SDFH has only an inverted output, so each flop inverts, and a chain of odd length returns its input inverted.
+The lengths are those of the release build (run record *Release run*, 8,249 flops in all). In revision B, ``u_ramp.load_phi`` joins chain 10 ahead of ``u_ramp.reload``, which makes it 545 flops long and inverting. ASAP7's scan flop SDFH has only an inverted output, so each flop inverts, and a chain of odd length returns its input inverted.
 
 Shift is entered with ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks at up to 100 MHz and both resets held high. ``scan_en`` switches every flop to its scan input and opens every clock gate. ``test_mode`` makes each reset synchronizer pass its pin straight through, so the tester owns the resets. No chain mixes the two clocks, so the chains have no lockup latches, and both clocks can be pulsed on every shift cycle. Functional mode holds both pins at 0. Capture with ``scan_en`` = 0 and ``test_mode`` = 1 is not a sign-off mode and is not timed, and no test patterns are delivered. The shift is checked by ``make scan-shift`` on the final netlist (*rxfft verification*, section *Netlist and four-state simulations*).
 
@@ -210,7 +208,7 @@ Load check
 
 The last rule has no list of accepted messages, so a warning that the check does not know fails it. Each corner's log is kept in ``VIEWS_DIR/logs``. ``make views-check-mutant`` breaks two copies of the views and requires both to fail with a verdict: the SS Liberty without the pin ``desc_valid``, and the LEF with ``m_axis_tready`` renamed. Each gives the link warnings ORD-2001 and ORD-2002 and fails the pin comparison.
 
-On revision A's views from the routed database of make signoff at commit 6f2093d, the check passed at both corners. The worst slack through the block with ideal clocks was +133.8 ps for setup and +34.9 ps for hold at SS, and +306.5 ps and +12.7 ps at FF. They are optimistic by up to the spread of the insertion delay, as described under Clocks.
+On revision A's views from the release build, the check passed at both corners. The worst slack through the block with ideal clocks was +186.2 ps for setup and +33.8 ps for hold at SS, and +293.8 ps and +11.6 ps at FF. They are optimistic by up to the spread of the insertion delay, as described under Clocks.
 
 Open points
 -----------

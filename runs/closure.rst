@@ -92,3 +92,44 @@ revision B patch, extraction in the session     42              793,394 at 30% o
 ==============================================  ==============  ==========================
 
 Extraction in the same session reorders the wires of every net, and the router then reads them as broken. Extraction now runs in a session of its own (``flow/extract.tcl``) on the database as written, and the repair session only reads its SPEF. The router still sweeps the whole block in its first two passes, about 14 minutes each at four threads, however few nets changed, and the later passes take under a minute.
+
+Results in the release build
+----------------------------
+
+The release build (``runs/release.rst``) took these scripts to sign-off. Setup, hold, shift-mode removal and hold, and slew pass at every corner in both revisions, and review item R6 closes. ``make clock-targets`` on the extracted layout:
+
+::
+
+    PASS SRAM u_buffer.u_bank_a0.u_macro: clock at FF 189.2 ps, SS 329.6 ps, lead at FF 61.6 ps, SS 107.9 ps over 76 launch registers, worst hold at FF 52.9 ps
+    PASS SRAM u_buffer.u_bank_b1.u_macro: clock at FF 157.7 ps, SS 271.9 ps, lead at FF 57.9 ps, SS 72.0 ps over 76 launch registers, worst hold at FF 48.4 ps
+    PASS SRAM u_engine.u_twiddle2.u_macro: clock at FF 133.6 ps, SS 235.2 ps, lead at FF 51.4 ps, SS 76.0 ps over 42 launch registers, worst hold at FF 53.7 ps
+    NOTE clk insertion at SS: min 284.2, mean 331.7, max 453.8 ps over 8170 registers
+    NOTE clk skew behind u_ramp.u_clock_gate.u_icg, 1293 registers: SS 156.6 ps, FF 101.0 ps
+
+=======================  ===========================  ===========================
+figure                   first pass (6f2093d)         release build
+=======================  ===========================  ===========================
+SRAM lead at FF          3 of 14 at 45 ps or more      14 of 14, 51.4 to 68.8 ps
+clk insertion at SS      292 to 385 ps, mean 332      284 to 454 ps, mean 332
+clk skew, SS and FF      93 ps, 84 ps                 170 ps, 101 ps
+hold cells               2,515 + 1,157 buffers        2,708 + 330 + 126 delay cells
+port skew at SS          50.9 ps, 20 registers over   113.3 ps, 76 registers over
+=======================  ===========================  ===========================
+
+The lead was bought with skew. The delayed registers are late by up to four BUFx4, about 105 ps at SS, and some of them are port registers, so port skew is now the one miss (``signoff/pending``). The same registers set the worst paths. The worst setup path at SS on the extracted layout starts at ``u_ramp.stall``, behind four launch delay buffers because it feeds bank A0:
+
+::
+
+    367.4 ^ clkbuf_leaf_40_u_ramp.ramp_clk/Y (BUFx8_ASAP7_75t_L)
+    396.0 ^ sram_launch_delay_1_934158/Y (BUFx4_ASAP7_75t_L)
+    ...
+    472.7 ^ u_ramp.stall$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+   1164.9 ^ u_ramp.user3[21]$_DFFE_PN_/D (SDFHx1_ASAP7_75t_L)
+      5.7   slack (MET)
+
+The worst hold at FF is +4.3 ps, ``u_window.gen_part[3].u_weight.result[10]`` into the scan input of ``u_engine.u_xbar.g_position[0].bank_out[15]``.
+
+Bank A0 and u_ramp.stall
+------------------------
+
+``make report-paths`` gives the path from ``u_ramp.stall`` into bank A0 as the worst setup path into that macro, at +147.6 ps at SS, and +233.0 ps of hold at FF (the worst hold into bank A0 is +52.9 ps, from another register). The path itself is far from the worst macro paths. Its cost is elsewhere: it makes ``u_ramp.stall``, a port register of the output stream, one of the launch registers of bank A0, so the tree delays it by four buffers, which gives both the block's worst setup path and the worst port skew at TT and FF. A register of its own in front of bank A0, loaded from the same logic, would let ``u_ramp.stall`` stay on its leaf. That is an RTL change, and together with leaving port registers out of the launch delay it is the fix for port skew. It was not made in this pass.

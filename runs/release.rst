@@ -44,3 +44,39 @@ The repair stage failed twice before it ran through.
   The route step now removes such a net's wires and runs again (commit 90b677f). Here that was the scan enable leaf ``net944``, and the second attempt ran clean.
 
 Of the stage's own repairs, ``repair_design`` inserted 30 buffers and resized 3 cells for 29 slew misses, setup needed nothing more, and hold took 126 delay cells. 156 cells were added, 3 resized and 316 nets routed again.
+
+Sign-off
+--------
+
+``make signoff`` started both sign-off runs from the same build, revision A's while the ECO ran. Both runs read the pending list of the first pass, whose rows for setup, hold, slew, the shift-mode reset paths and the symbol budget no longer matched a failure. Sign-off fails a row that nothing fails under, so those rows and a record that still held the first pass's figures made the verdicts FAIL:
+
+::
+
+    SIGNOFF FAIL rxfft (not signed off): 24 passed; failed: slack, electrical, goals, record; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rxfft_eco (not signed off): 28 passed; failed: clocks, record; not applicable: antenna, rebuilt, levels, faults
+
+========================  ===============================  ===============================
+figure                    revision A                       revision B
+========================  ===============================  ===============================
+setup at SS, func         +5.7 ps                          +2.0 ps
+setup at TT, func         +133.5 ps                        +133.2 ps
+setup at SS, shift        +380.1 ps                        +380.1 ps
+hold, worst of all        +4.2 ps (FF)                     +4.2 ps (FF)
+slew, capacitance         no pin over                      no pin over
+port skew at SS           113.3 ps, 76 of 292 over         113.4 ps, 76 of 292 over
+port skew at TT, FF       89.5 ps, 76.4 ps                 89.4 ps, 76.4 ps
+clock skew                169.6 ps                         169.3 ps
+routing, DRC              0 violations, 0 DRC              0 violations, 0 DRC
+IR drop per rail          0.93% (6.5 mV)                   0.93% (6.5 mV)
+power                     75.0 mW, 51.8 mW in the SRAMs    75.0 mW
+cells placed              70,461                           70,481
+cell area                 9,626.7 um2                      9,628.7 um2
+wire length               480,036 um                       480,219 um
+die area                  41,780 um2                       41,780 um2
+coverage                  99.4% lines, 99.1% branches      99.4% lines, 99.1% branches
+mutants                   90% (control 95%)                90% (control 95%)
+symbol cycles             4,424                            4,424
+ECO cells                 n/a                              20 added, 0 moved, 0 removed
+========================  ===============================  ===============================
+
+The only miss of either revision is port skew. The tree stage delays every register that launches an SRAM input, for the macros' lead at FF, and some of them are port registers: at SS the worst is ``u_buffer.gen_bank[3].request_write`` at 444.9 ps against a mean of 331.5 ps, at TT and FF ``u_ramp.stall``, which feeds bank A0 through logic. The first pass, without that delay, read 50.9 ps. The pending list now holds port skew alone, for both configurations, and ``runs/signoff.csv`` the release build's figures.
