@@ -189,7 +189,7 @@ The clock mutant keeps the trace and the chain list in agreement, so only the sh
 
 ``make fourstate`` runs the RTL in Icarus with every register starting unknown and checks that no control output is unknown after reset and that every clock gate is open while its domain is in reset (R5). ``make fourstate-mutant`` removes the core reset from buffer A's gate enable in a copy of the RTL, and the check must fail. It reported 75 cycles with a gate closed in reset.
 
-The scan runs above used the final netlist and chain list of the ``make signoff`` build at commit 6f2093d. The netlist passed with 16 chains and 8,245 flops, and each mutant failed with its verdict (``make scan-shift`` about 3 minutes, ``make -j 2 scan-shift-mutant`` about 5). The four-state checks ran in that ``make signoff`` (``runs/signoff_pass.rst``), where the four-state mutant failed.
+The scan runs above were first made on the final netlist and chain list of the ``make signoff`` build at commit 6f2093d (16 chains, 8,245 flops), where each mutant failed with its verdict (``make scan-shift`` about 3 minutes, ``make -j 2 scan-shift-mutant`` about 5). In the release build (``runs/release.rst``) the final netlist of revision A passed with 16 chains and 8,249 flops, and that of revision B (``make scan-shift-eco``) with 8,250, chain 10 one flop longer. The four-state checks ran in the same ``make signoff``.
 
 Running
 -------

@@ -80,3 +80,37 @@ ECO cells                 n/a                              20 added, 0 moved, 0 
 ========================  ===============================  ===============================
 
 The only miss of either revision is port skew. The tree stage delays every register that launches an SRAM input, for the macros' lead at FF, and some of them are port registers: at SS the worst is ``u_buffer.gen_bank[3].request_write`` at 444.9 ps against a mean of 331.5 ps, at TT and FF ``u_ramp.stall``, which feeds bank A0 through logic. The first pass, without that delay, read 50.9 ps. The pending list now holds port skew alone, for both configurations, and ``runs/signoff.csv`` the release build's figures.
+
+Own checks
+----------
+
+Every check of the project's own in ``make signoff`` passed, and ``make signoff`` ended with ``22 passed, 2 failed``, the two failures being the sign-off runs above.
+
+=========================  ==================================================================
+check                      result in the release build
+=========================  ==================================================================
+scan-shift                 revision A: 16 chains, 8,249 flops, each clock on its own
+scan-shift-eco             revision B: 16 chains, 8,250 flops, chain 10 545 flops
+scan-shift-mutant          skip, swap, open and clock mutants each fail with a verdict
+fourstate, mutant          pass, and the mutant fails
+clock-targets              16 passed: all 14 SRAM leads 51.4 to 68.8 ps at FF, SLVT 0.2%
+loop-slack-final           +16.7 ps (revision A, SS, extracted)
+loop-slack-eco             +11.9 ps (revision B, SS, extracted)
+check-final                floorplan and scan targets on the finished layout, all pass
+macros-frozen, mutant      the 14 SRAMs unmoved in revision B; a copy with one moved fails
+views A, views B           both load at SS and FF; views-check-mutant fails on both bad views
+revb-bench                 20 passed, 0 failed, both cross runs fail on the other revision
+revb-units                 pass
+unit-mutants               pass: each of the three mutants fails its unit check
+report-paths               stall into bank A0 +147.6 ps at SS, +233.0 ps at FF
+=========================  ==================================================================
+
+Sign-off with the revised pending list
+--------------------------------------
+
+With the pending list holding port skew alone and the record renewed by ``signoff run signoff/rxfft.toml --record --only slack,exceptions`` (committed at 0b7961e), sign-off ran again on the same build, and once more with ``--release``:
+
+::
+
+    SIGNOFF OPEN rxfft (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rxfft (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
