@@ -28,3 +28,20 @@ revision B          +2.0 ps    0          +4.2 ps
 ==================  =========  =========  =========
 
 These are the flow's own figures, on extracted wires, setup at SS and hold at FF in the functional mode.
+
+Sign-off of revision B
+----------------------
+
+``signoff/rxfft_eco.toml`` includes the same limits, proves equivalence against revision B's synthesized RTL (``build/eco/synth/1_synth.v``, from the patched copy), and freezes revision A's clock tree, pins, pin order and outline, with the new flop listed as the one added sink. In the release build:
+
+- equivalence: 6 of 6 items, with ``scan_en`` at 0
+- frozen: 5 of 5 items. Sign-off counts 20 cells added, 0 moved, removed or resized, and 88 nets rerouted (the script's 46 and the neighbours whose wires the router moved)
+- goals: ``cells_added`` 20 of at most 60, ``cells_moved`` 0 of at most 200, the die area and the symbol budget
+- ``make macros-frozen``: the 14 SRAMs in their revision A places, and a copy with bank A0 moved by 1 um fails
+- scan shift on revision B's netlist: 16 chains and 8,250 flops, chain 10 545 flops
+- setup +2.0 ps at SS, hold +4.2 ps at FF, no slew or capacitance miss, 0 DRC violations, IR drop 0.93%
+- ramp loop slack +11.9 ps at SS (``make loop-slack-eco``), against +16.7 ps in revision A. The new logic is in front of ``load_phi``, outside the one-cycle loop, and the loss comes from the rerouted phase fan-in.
+
+The verdict, with the pending list of the release, is SIGNOFF OPEN, port skew being open as in revision A, whose clock tree revision B keeps (``runs/release.rst``).
+
+Weaknesses: the ECO keeps the two RSVD_SEEN flops, tied off, in their chain. It relies on synthesis having merged ``plan_start`` into ``reload``, which the equivalence check would catch if it changed, and it finds ``core_rst_n`` by its net name.

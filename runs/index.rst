@@ -27,6 +27,7 @@ variant  closure       ECO route, trial    n/a        n/a           n/a        n
 2490689  release       sign-off A          +5.7 ps    0             +4.2 ps    0         0    9,627 um2  SIGNOFF FAIL: stale pending rows, record, port skew
 2490689  eco_continue  ECO, revision B     +2.0 ps    0             +4.2 ps    0         0    n/a        20 cells added, 0 moved, 46 nets
 0b7961e  release       sign-off A          +5.7 ps    0             +4.2 ps    0         0    9,627 um2  SIGNOFF OPEN, 28 passed, port skew open
+0b7961e  release       sign-off B          +2.0 ps    0             +4.2 ps    0         0    9,629 um2  SIGNOFF OPEN, 28 passed, port skew open
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.

@@ -114,3 +114,15 @@ With the pending list holding port skew alone and the record renewed by ``signof
 
     SIGNOFF OPEN rxfft (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL rxfft (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+    SIGNOFF OPEN rxfft_eco (not signed off): 28 passed; open: clocks; not applicable: antenna, rebuilt, levels, faults, record   (--record)
+    SIGNOFF FAIL rxfft_eco (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults   (--release)
+
+Revision B had no row in ``runs/signoff.csv``, so its run with the revised list wrote them (``--record``), and its record check did not compare. Both ``--release`` runs fail on port skew alone, since the release bars allow nothing open. Version 1.0 is the commit that holds this record, tagged ``v1.0``.
+
+Not run or not judged
+---------------------
+
+- The record of revision A renews only the figures that had moved beyond 2% (setup and hold slack, the exception count). Its other rows are those of the first pass, within 2% of this build.
+- The continue limit cases run in ``make revb-bench`` only, not in sign-off's bench of revision B.
+- Antenna rules do not exist for the kit, and DRC judges 89 of 442 windows with 33,756 stock markers in rules that are broken in the stock cells, as in the first pass.
+

@@ -4,7 +4,7 @@
 
 ![Routed layout of revision A from the release build (make image-final), signal wires and macros without the supply grid](doc/layout.png)
 
-The design is not signed off. Both revisions come from one release build (`runs/release.rst`): revision A rebuilt from an empty build folder in a fresh clone, with its stages' content equal to commit 90b677f, and revision B made from it by the continue-bit ECO in `make signoff` at commit 2490689. Setup, hold, shift-mode removal and hold, slew, DRC, LVS, equivalence and IR drop pass for both. Port skew misses in both (113 ps against 44.4 ps), because the SRAM launch delay that closed review item R6 also moved port registers. It stands in `signoff/pending`.
+The design is not signed off. Both revisions come from one release build (`runs/release.rst`): revision A rebuilt from an empty build folder in a fresh clone, with its stages' content equal to commit 90b677f, and revision B made from it by the continue-bit ECO in `make signoff` at commit 2490689. Setup, hold, shift-mode removal and hold, slew, DRC, LVS, equivalence and IR drop pass for both. Port skew misses in both (113 ps against 44.4 ps), because the SRAM launch delay that closed review item R6 also moved port registers. It stands in `signoff/pending`, and sign-off gives SIGNOFF OPEN for revision A (28 checks passed, clocks open) and SIGNOFF OPEN for revision B (28 checks passed, clocks open, in the run that wrote its record). The project's own checks all pass in that build.
 
 ## Targets and results
 
