@@ -40,7 +40,7 @@ Sign-off of revision B
 - ``make macros-frozen``: the 14 SRAMs in their revision A places, and a copy with bank A0 moved by 1 um fails
 - scan shift on revision B's netlist: 16 chains and 8,250 flops, chain 10 545 flops
 - setup +2.0 ps at SS, hold +4.2 ps at FF, no slew or capacitance miss, 0 DRC violations, IR drop 0.93%
-- ramp loop slack +11.9 ps at SS (``make loop-slack-eco``), against +16.7 ps in revision A. The new logic is in front of ``load_phi``, outside the one-cycle loop, and the loss comes from the rerouted phase fan-in.
+- ramp loop slack +11.9 ps at SS (``make loop-slack-eco``), against +16.7 ps in revision A. The new logic is in front of ``load_phi``, outside the one-cycle loop. The 4.8 ps between the revisions were not traced to a path.
 
 The verdict, with the pending list of the release, is SIGNOFF OPEN, port skew being open as in revision A, whose clock tree revision B keeps (``runs/release.rst``).
 
