@@ -8,7 +8,7 @@ The design is not signed off. Both revisions come from one release build (`runs/
 
 ## Targets and results
 
-Figures are from the release build's sign-off runs of commit 2490689 (`runs/release.rst`, `runs/eco_continue.rst`). Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
+Figures are from the release build: `make signoff` at commit 2490689 and sign-off run again on the same build at commit 0b7961e (`runs/release.rst`, `runs/eco_continue.rst`). Release 1.0 is the commit tagged `v1.0`, which holds those records. Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
