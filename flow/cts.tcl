@@ -34,7 +34,10 @@ estimate_parasitics -placement
 connect_sram_clocks $sram_clock_nets BUFx4_ASAP7_75t_$first_vt BUFx2_ASAP7_75t_$first_vt ICGx5 50 80 \
   $build/reports/4_cts_sram_clock.rpt
 detailed_placement
-delay_sram_launch [dict keys $sram_clock_nets] 50 BUFx4_ASAP7_75t_$first_vt 4 $build/reports/4_cts_sram_launch.rpt
+set port_pins [port_register_clock_pins {scan_en test_mode rst_n apb_presetn}]
+puts "Port registers: [llength $port_pins]"
+delay_sram_launch [dict keys $sram_clock_nets] 50 BUFx4_ASAP7_75t_$first_vt 4 $port_pins \
+  $build/reports/4_cts_sram_launch.rpt
 estimate_parasitics -placement
 report_stage 4_cts_tree
 

@@ -32,8 +32,9 @@ proc iterm_xy {iterm} {
 }
 
 # Lead at FF in ps: the early clock arrival at the registers that launch the macro's inputs
-# minus that at the macro's clock pin, worst over its input pins.
-proc sram_lead {name} {
+# minus that at the macro's clock pin, worst over its input pins. Registers whose clock pin
+# is in skip_pins are not counted; with none left the lead is empty.
+proc sram_lead {name {skip_pins {}}} {
   set pins {}
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
     if {[get_full_name $pin] ne "$name/clk"} {
@@ -55,12 +56,15 @@ proc sram_lead {name} {
   set macro_arrival [get_property [get_pins $name/clk] arrival_min_rise]
   set lead ""
   foreach pin [lsort -unique $launch_pins] {
+    if {$pin in $skip_pins} {
+      continue
+    }
     set pin_lead [expr {[get_property [get_pins $pin] arrival_min_rise] - $macro_arrival}]
     if {$lead eq "" || $pin_lead < $lead} {
       set lead $pin_lead
     }
   }
-  if {$lead eq ""} {
+  if {$lead eq "" && ![llength $skip_pins]} {
     error "no register-launched hold path into $name"
   }
   return $lead
@@ -147,11 +151,48 @@ proc connect_sram_clocks {clock_nets buffer_master delay_master gate_size min_le
   close $out
 }
 
+# PORT REGISTERS
+# Registers on a path from a data input or to an output keep the mean arrival of the
+# register tree, within the port skew bound. The inputs that are held constant in
+# functional mode (scan enable, test mode) and the reset ports, which reach only the
+# synchronizers and the shift-mode bypass, are left out by the caller.
+proc port_register_clock_pins {skip_ports} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports && $name ni $skip_ports} {
+      lappend inputs $port
+    }
+  }
+  set pins {}
+  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled] \
+                 [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled]] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne "" && ![string match ICG* [get_property $cell ref_name]]} {
+      lappend pins [get_full_name $clock_pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # LAUNCH REGISTER DELAY
 # Where the gate output still reaches a macro too late, the registers that launch its
 # inputs are moved behind a delay buffer on their own leaf, one level a round, until the
 # macro has its minimum lead at FF. Those registers then capture later too, so their own
-# inputs take the hold repair that the macro's pins would otherwise need.
+# inputs take the hold repair that the macro's pins would otherwise need. Port registers
+# are left where they are: four levels took u_ramp.stall 109 ps past the mean at SS,
+# against a port skew bound of 44.4 ps. Their paths into a macro meet its hold through
+# delay cells on the data side instead, from the hold repair that follows.
 proc launch_clock_pins {name min_lead} {
   set pins {}
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
@@ -180,15 +221,25 @@ proc launch_clock_pins {name min_lead} {
   return $late
 }
 
-proc delay_sram_launch {macros min_lead delay_master rounds report} {
+proc delay_sram_launch {macros min_lead delay_master rounds fixed_pins report} {
   set out [open $report w]
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set late {}
+    set kept {}
     foreach name $macros {
-      lappend late {*}[launch_clock_pins $name $min_lead]
+      foreach pin [launch_clock_pins $name $min_lead] {
+        if {$pin in $fixed_pins} {
+          lappend kept $pin
+        } else {
+          lappend late $pin
+        }
+      }
     }
     set late [lsort -unique $late]
+    set kept [lsort -unique $kept]
+    puts $out [format "round %d: %d port registers launch into a macro with less lead, left undelayed" \
+      $round [llength $kept]]
     if {![llength $late]} {
       break
     }
@@ -207,7 +258,9 @@ proc delay_sram_launch {macros min_lead delay_master rounds report} {
   }
   estimate_parasitics -placement
   foreach name $macros {
-    set line [format "%-34s lead %.1f ps at FF" $name [sram_lead $name]]
+    set other [sram_lead $name $fixed_pins]
+    set other [expr {$other eq "" ? "none" : [format "%.1f ps" $other]}]
+    set line [format "%-34s lead %.1f ps at FF, %s without port registers" $name [sram_lead $name] $other]
     puts $out $line
     puts "SRAM launch delay: $line"
   }

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source scripts/checks.tcl
+source flow/sram_clock.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -216,8 +217,15 @@ dict for {clock pins} $arrival {
 # SRAM CLOCK LEAD AND HOLD
 # The macros need 50 ps of hold at every corner, and their clock pins are tapped ahead of
 # the registers that launch their inputs. The lead is held at FF, where buffers are
-# fastest, so that SS has more.
+# fastest, so that SS has more. Port registers stay at the tree's mean arrival for port
+# skew, so they give no lead: their paths into a macro are held to hold at FF alone,
+# which the worst hold path below takes in.
 set lead_minimum 45.0                     ;# ps at FF
+set port_pins [port_register_clock_pins {scan_en test_mode rst_n apb_presetn}]
+if {![llength $port_pins]} {
+  result "port registers" [list "no register is on a path from a data input or to an output"]
+}
+note "[llength $port_pins] port registers, left out of the lead"
 set sram_masters {fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
 set srams {}
 foreach inst [$block getInsts] {
@@ -258,20 +266,29 @@ foreach name [lsort $srams] {
   # Ports and registers on another clock share no tree with the macro, so only launch
   # registers on its own clock count toward the lead.
   set launch {}
+  set port_launch 0
   foreach start [get_fanin -to $inputs -flat -startpoints_only -trace_arcs enabled] {
     set start_name [get_full_name $start]
     if {[dict exists $arrival $clock $start_name]} {
-      lappend launch [dict get $arrival $clock $start_name]
+      if {$start_name in $port_pins} {
+        incr port_launch
+      } else {
+        lappend launch [dict get $arrival $clock $start_name]
+      }
     }
   }
-  if {![llength $launch]} {
+  if {![llength $launch] && !$port_launch} {
     result "SRAM $name" [list "no register on $clock drives its inputs"]
     continue
   }
   set lead [dict create]
   foreach corner {SS FF} {
-    set earliest [tcl::mathfunc::min {*}[lmap corners $launch {dict get $corners $corner}]]
-    dict set lead $corner [expr {$earliest - [dict get $macro_arrival $corner]}]
+    if {[llength $launch]} {
+      set earliest [tcl::mathfunc::min {*}[lmap corners $launch {dict get $corners $corner}]]
+      dict set lead $corner [ps [expr {$earliest - [dict get $macro_arrival $corner]}]]
+    } else {
+      dict set lead $corner none
+    }
   }
 
   set hold ""
@@ -282,8 +299,8 @@ foreach name [lsort $srams] {
     }
   }
 
-  if {[dict get $lead FF] < $lead_minimum} {
-    lappend problems "lead at FF [ps [dict get $lead FF]] is below [ps $lead_minimum]"
+  if {[llength $launch] && [lindex [dict get $lead FF] 0] < $lead_minimum} {
+    lappend problems "lead at FF [dict get $lead FF] is below [ps $lead_minimum]"
   }
   if {$hold eq ""} {
     lappend problems "no hold path reaches its [llength $inputs] inputs"
@@ -294,9 +311,9 @@ foreach name [lsort $srams] {
     }
     set hold_text "worst hold at FF [ps $hold]"
   }
-  result [format "SRAM %s: clock at FF %s, SS %s, lead at FF %s, SS %s over %d launch registers, %s" \
+  result [format "SRAM %s: clock at FF %s, SS %s, lead at FF %s, SS %s over %d launch registers (%d port registers besides), %s" \
     $name [ps [dict get $macro_arrival FF]] [ps [dict get $macro_arrival SS]] \
-    [ps [dict get $lead FF]] [ps [dict get $lead SS]] [llength $launch] $hold_text] $problems
+    [dict get $lead FF] [dict get $lead SS] [llength $launch] $port_launch $hold_text] $problems
 }
 
 # THRESHOLD VOLTAGES
