@@ -33,7 +33,7 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.log
 endef
 
-.PHONY: all synth floorplan pdn global_place place cts reset_bypass global_route route gds views views-check image ci-flow check-flow check-targets signoff-early clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place cts reset_bypass port_leaves global_route route gds views views-check image ci-flow check-flow check-targets signoff-early clean-flow FORCE
 .PHONY: ci model-check units lockstep lockstep-short fourstate fourstate-mutant loop-slack signoff-bench
 FORCE:
 
@@ -104,8 +104,17 @@ $(BUILD)/4_bypass.odb: $(BUILD)/4_bypass.stamp
 
 reset_bypass: $(BUILD)/4_bypass.odb
 
+# PORT REGISTER LEAVES
+$(BUILD)/5_port.stamp: $(BUILD)/4_bypass.odb $(FUNC_SDC) flow/port_leaves.tcl flow/port_clock.tcl flow/sram_clock.tcl flow/corners.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+
+$(BUILD)/5_port.odb: $(BUILD)/5_port.stamp
+	$(call run_stage,5_port,$(OPENROAD) flow/port_leaves.tcl)
+
+port_leaves: $(BUILD)/5_port.odb
+
 # GLOBAL ROUTE
-$(BUILD)/5_grt.stamp: $(BUILD)/4_bypass.odb $(FUNC_SDC) flow/global_route.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
+$(BUILD)/5_grt.stamp: $(BUILD)/5_port.odb $(FUNC_SDC) flow/global_route.tcl flow/port_clock.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
 
 $(BUILD)/5_grt.odb: $(BUILD)/5_grt.stamp

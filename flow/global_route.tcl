@@ -1,10 +1,11 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/repair.tcl
+source flow/port_clock.tcl
 set ::flow_scan_en_free 1
 
 read_corner_libraries
-read_db $build/4_bypass.odb
+read_db $build/5_port.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -12,10 +13,7 @@ set_flow_options
 set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
-# M2 and M3 carry the cells' pin access, so they keep more of their tracks in reserve.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
+set_routing_adjustments
 global_route -congestion_report_file $build/reports/5_grt_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage 5_grt_first
