@@ -133,3 +133,44 @@ Bank A0 and u_ramp.stall
 ------------------------
 
 ``make report-paths`` gives the path from ``u_ramp.stall`` into bank A0 as the worst setup path into that macro, at +147.6 ps at SS, and +233.0 ps of hold at FF (the worst hold into bank A0 is +52.9 ps, from another register). The path itself is far from the worst macro paths. Its cost is elsewhere: it makes ``u_ramp.stall``, a port register of the output stream, one of the launch registers of bank A0, so the tree delays it by four buffers, which gives both the block's worst setup path and the worst port skew at TT and FF. A register of its own in front of bank A0, loaded from the same logic, would let ``u_ramp.stall`` stay on its leaf. That is an RTL change, and together with leaving port registers out of the launch delay it is the fix for port skew. It was not made in this pass.
+
+Port skew: port registers off the launch delay
+----------------------------------------------
+
+Release 1.0 missed port skew by 68.9 ps at SS (``runs/release.rst``). Port skew holds every register on a port path within 44.4 ps of the mean arrival of all the clock's registers, at every corner. The launch delay above had put 78 port registers one to four BUFx4 late, and ``u_ramp.stall``, 109 ps late at SS, was one of them. It launches into every bank through the enable term ``request_unload & unload_advance``.
+
+The registered copy of ``u_ramp.stall`` for bank A0, proposed in the first pass, would not help: ``stall`` is loaded from ``m_axis_tready`` in the cycle before it is used, so any register that gives the same enable in the same cycle takes its input from that port and is itself a port register. The fix is in the tree stage alone (commit 19d9a68):
+
+- ``port_register_clock_pins`` finds the registers on a path from a data input, or to an output. Clock ports, ``scan_en`` and ``test_mode`` (held in functional mode) and the two reset ports (which reach only the synchronizers and the shift-mode bypass) are left out. It finds 372 registers, 292 of them on ``clk``, as many as sign-off counts.
+- ``delay_sram_launch`` leaves them where they are. Their paths into a macro meet its hold through delay cells from the hold repair that follows.
+- ``make clock-targets`` holds the lead over the other launch registers, and hold at FF over all of them. The window's head RAM is launched by port registers only (73, the input sample and control registers), so it has no lead figure, only hold.
+
+The tree stage, run on the release build's placement (``runs/index.rst``):
+
+=======================  =====================  =====================
+figure                   release 1.0            port registers kept
+=======================  =====================  =====================
+setup at SS, repaired    +1.4 ps                +5.5 ps
+delay cells for hold     2,708                  2,570
+port registers delayed   78                     0
+=======================  =====================  =====================
+
+On the global routes of that tree the launch-delayed registers were no longer over, but the output stream registers were: ``u_ramp.m_axis_tdata[31]`` at +46.2 ps at SS and +52.7 ps at FF, 8 registers over. Placement estimates had them 28 ps early. They hang on the ramp's gated branch, five buffers below its gate, and the first pass had found the same registers 50.9 ps late (``runs/signoff_pass.rst``).
+
+Port skew: late leaves fed from one level up
+--------------------------------------------
+
+A new stage between the reset bypass and global route (``flow/port_leaves.tcl``, commit 132aa67) routes the block, reads each port register's arrival from the global routes, and feeds every leaf that holds one more than 28 ps late from the net one level up its branch: the leaf buffer's input moves from the net of the buffer that drives it to that buffer's own input net. The whole leaf moves, so the other registers on it come earlier too, and the repair at global route takes them in. It repeats for up to three rounds. 28 ps leaves room for the change from global routes to extracted wires, which moved port registers by up to 11 ps in the release 1.0 build. The stage's report:
+
+::
+
+    round 1, before: 292 port registers, worst at SS +46.2 ps (u_ramp.m_axis_tdata[31]$_DFFE_PP_/CLK)
+    round 1, before: 292 port registers, worst at FF +52.7 ps (u_ramp.m_axis_tdata[31]$_DFFE_PP_/CLK)
+      clkbuf_leaf_84_u_ramp.ramp_clk: input from clknet_2_3_0_u_ramp.ramp_clk, was clknet_4_15_0_u_ramp.ramp_clk (6 port registers)
+      ...
+    round 2, before: 292 port registers, worst at SS +33.4 ps (u_ramp.m_axis_tdata[21]$_DFFE_PP_/CLK)
+    round 2, before: 292 port registers, worst at FF +39.1 ps (u_ramp.m_axis_tdata[21]$_DFFE_PP_/CLK)
+    after: 292 port registers, worst at SS -23.8 ps (u_engine.u_bfly.g_cmul[1].u_cmul.re_cos_high[14]$_DFFE_PP_/CLK)
+    after: 292 port registers, worst at FF +21.3 ps (u_buffer.gen_bank[6].request_wdata[63]$_DFFE_PP_/CLK)
+
+Fifteen leaves of the ramp's branch moved, twelve in the first round and three in the second. The first version of the stage ran inside the global route stage, where the resizer then stopped on the edited clock nets with EST-0104 (inconsistent parasitics state), with an incremental route and with a full one, so the stage has a session of its own. After global route and its repair: setup +5.3 ps, hold +5.0 ps, 3,408 delay cells (3,000 without the stage), no overflow.
