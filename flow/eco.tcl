@@ -170,3 +170,101 @@ proc eco_finish {} {
   check_placement
   global_connect
 }
+
+# SLEW ON THE ROUTED WIRES
+# repair_design sees the routed nets as wire loads, which can fall short of the extracted
+# wire: in the build of commit 9ed3f8e one BUFx2 net of 28.5 fF in g_cmul[1] kept four pins
+# up to 326 ps at SS through the repair. With the routed parasitics read, repair_design
+# builds its trees from global routes that the routed database no longer has (RSZ-0074).
+# So each driver of a pin within margin_percent of its slew limit at SS is resized instead,
+# to the next larger cell of the same function and threshold voltage that DONT_USE allows,
+# and the check repeats until nothing is left or no larger cell is found.
+proc eco_slew_pins {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner SS
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[string match *VIOLATED* $line]} {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+        error "eco_slew_pins: unread line: $line"
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc eco_allowed_cell {name} {
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_larger_cell {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set suffix [lindex [split $name _] end]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set best ""
+  set best_area 0
+  set this [lindex [get_lib_cells */$name] 0]
+  set family [string range $name 0 [string last x [lindex [split $name _] 0]]]
+  foreach cell [get_lib_cells */${family}*_$suffix] {
+    set candidate [get_name $cell]
+    set other [[ord::get_db] findMaster $candidate]
+    if {$other eq "NULL" || ![eco_allowed_cell $candidate] || ![sta::equiv_cells $this $cell]} {
+      continue
+    }
+    set other_area [expr {[$other getWidth] * [$other getHeight]}]
+    if {$other_area > $area && ($best eq "" || $other_area < $best_area)} {
+      set best $candidate
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+
+proc eco_resize_slew_drivers {limit margin_percent report} {
+  set out [open $report w]
+  set target [expr {$limit * (100 - $margin_percent) / 100.0}]
+  for {set round 1} {$round <= 4} {incr round} {
+    set drivers [dict create]
+    foreach pin [eco_slew_pins $target] {
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        puts $out "round $round: $pin has no cell driver, left"
+        continue
+      }
+      dict set drivers [[$driver getInst] getName] [$net getName]
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    set resized 0
+    dict for {name net} $drivers {
+      set inst [[ord::get_db_block] findInst $name]
+      set from [[$inst getMaster] getName]
+      set to [eco_larger_cell $inst]
+      if {$to eq ""} {
+        puts $out "round $round: $name ($from) on $net has no larger cell, left"
+        continue
+      }
+      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$to] 0]
+      incr resized
+      puts $out "round $round: $name on $net from $from to $to"
+    }
+    if {!$resized} {
+      break
+    }
+  }
+  set left [eco_slew_pins $limit]
+  set_max_transition $limit [current_design]
+  puts $out "pins over $limit ps at SS after resizing: [llength $left]"
+  close $out
+}

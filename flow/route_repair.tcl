@@ -24,6 +24,7 @@ utl::redirectFileEnd
 eco_begin
 repair_electrical
 eco_use_routed_parasitics $build/5_route.spef
+eco_resize_slew_drivers 320 10 $build/reports/6_slew_resize.rpt
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_hold 6_repair 5 2
 eco_legalize
