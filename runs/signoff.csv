@@ -7,11 +7,11 @@ rxfft,core_area_um2,39985.1
 rxfft,die_area_um2,41780.4
 rxfft,excepted_endpoints,1180
 rxfft,exceptions,13
-rxfft,hold_slack_ns,0.004204
+rxfft,hold_slack_ns,0.004344
 rxfft,max_delays_ns,0.8888
 rxfft,period_ns,0.8888
 rxfft,power_mw,74.7805
-rxfft,setup_slack_ns,0.005739
+rxfft,setup_slack_ns,0.025823
 rxfft,synth_cells,66271
 rxfft,timed_endpoints,34964
 rxfft,wire_length_um,478260
