@@ -48,7 +48,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Size the lead at FF (at least 45 ps) and recheck macro input setup at SS.
      - clock tree run record, hold at FF on macro pins
-     - passed in the release build: all 14 macros get 51.4 to 68.8 ps of lead at FF on the extracted layout, with hold at their inputs +31.7 ps or more and setup at SS met (``make clock-targets``, ``runs/closure.rst``, ``runs/release.rst``). The registers that launch the macros' inputs are delayed for it, which breaks port skew (``signoff/pending``)
+     - passed in the release 1.1 build: the 13 macros with launch registers other than port registers get 51.9 to 69.1 ps of lead at FF on the extracted layout over those registers, and every macro meets hold at FF at its inputs (+11.4 ps or more) with setup at SS met (``make clock-targets``, ``runs/closure.rst``, ``runs/release_1_1.rst``). Port registers are left out of the launch delay, so that port skew holds; their paths into a macro meet hold through delay cells. The window's head RAM is launched by port registers only and has no lead figure, only hold (+30.3 ps)
    * - R7
      - Reading and writing a pair's four words over two cycles each makes 15 stages, and a second crossbar stage breaks 16.
      - medium

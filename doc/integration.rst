@@ -50,7 +50,7 @@ Power
 
 VDD and VSS are the block's M7 straps, 0.544 um wide at a pitch of 21.6 um for each rail and running north-south over the block. Under the notch they end at y = 82.0 um. The top connects them from M8. The block's own drop was measured with every one of the 12 pin shapes of each rail fed, so each strap must be joined along its length.
 
-The IR limit of 2.5% per rail is shared between the levels, since their drops add. The block's own drop is 0.93% (6.5 mV) on each rail in revision A, from the release build's sign-off run (run record *Release run*). The top may therefore drop at most 1.57% from the bumps to the block's M7 pins. Revision B's figure is in the same record.
+The IR limit of 2.5% per rail is shared between the levels, since their drops add. The block's own drop is 0.93% (6.5 mV) on each rail in revision A, from the release 1.1 build's sign-off run (run record *Release 1.1 run*). The top may therefore drop at most 1.57% from the bumps to the block's M7 pins. Revision B's figure is in the same record.
 
 The same run gives the block's power as 75.0 mW, of it 51.8 mW in the SRAMs at the specification's figures per macro. Power and drop are estimates, since the SRAMs have a typical view only.
 
@@ -62,30 +62,30 @@ The block has two clocks, ``clk`` (888.8 ps) and ``apb_pclk`` (10 ns), which are
 ==========  ==========  =============  =============
 clock       corner      model minimum  model maximum
 ==========  ==========  =============  =============
-clk         SS          196.9 ps       427.8 ps
-clk         FF          119.0 ps       267.7 ps
-apb_pclk    SS          48.1 ps        57.7 ps
-apb_pclk    FF          30.9 ps        37.3 ps
+clk         SS          196.4 ps       426.4 ps
+clk         FF          118.6 ps       254.4 ps
+apb_pclk    SS          48.4 ps        58.2 ps
+apb_pclk    FF          31.0 ps        37.7 ps
 ==========  ==========  =============  =============
 
-These are revision A's views from the release build. The maximum includes the registers that the tree delays for the SRAM clock leads (up to four BUFx4 behind their leaves). The port budgets were closed against the mean clock arrival at the block's registers, which the models do not carry. The release build's sign-off run gives it with extracted parasitics as 331.7 ps at SS, 245.7 ps at TT and 198.4 ps at FF for ``clk``, and 69.1 ps, 50.8 ps and 41.0 ps for ``apb_pclk``. The spread of the registers' arrivals, from the same run's clock targets check:
+These are revision A's views from the release 1.1 build (run record *Release 1.1 run*). The maximum includes the registers that the tree delays for the SRAM clock leads (up to four BUFx4 behind their leaves); port registers are not among them. The port budgets were closed against the mean clock arrival at the block's registers, which the models do not carry. The same build's sign-off run gives it with extracted parasitics as 335.2 ps at SS, 248.8 ps at TT and 201.3 ps at FF for ``clk``, and 69.2 ps, 50.9 ps and 41.1 ps for ``apb_pclk``. The spread of the registers' arrivals, from the same run's clock targets check:
 
 ==========  ======  ========  ========  ========
 clock       corner  minimum   mean      maximum
 ==========  ======  ========  ========  ========
-clk         SS      284.2 ps  331.7 ps  453.8 ps
-clk         FF      173.8 ps  198.4 ps  274.8 ps
-apb_pclk    SS      66.4 ps   69.1 ps   71.0 ps
-apb_pclk    FF      38.5 ps   41.0 ps   42.5 ps
+clk         SS      296.1 ps  335.2 ps  452.1 ps
+clk         FF      176.6 ps  201.3 ps  260.5 ps
+apb_pclk    SS      66.7 ps   69.2 ps   71.4 ps
+apb_pclk    FF      38.6 ps   41.1 ps   42.9 ps
 ==========  ======  ========  ========  ========
 
 These register figures include the BUFx4 driver that the constraints put on the clock ports, and the models do not, since they were written without drivers.
 
-Each arc of a model counts from the block's clock pin and includes the clock arrival of the register behind that port, so the port skew is inside the arcs and must not be added again. Sign-off measured it as 113.3 ps at SS against the specification's 44.4 ps, on 76 of 292 port registers (run record *Release run*). The registers over it are those that the tree delays for the SRAM leads. This miss is open, and a top that takes the block as it is must allow for it at the ports concerned.
+Each arc of a model counts from the block's clock pin and includes the clock arrival of the register behind that port, so the port skew is inside the arcs and must not be added again. Sign-off measured it in the functional mode as at most 36.1 ps at SS, 37.2 ps at TT and 37.4 ps at FF from the mean register arrival, against the specification's 44.4 ps, with none of the 292 port registers of ``clk`` over (run record *Release 1.1 run*). The tree leaves the port registers out of the SRAM launch delay, and feeds the leaves of the late ones from one level up their branch. ``apb_pclk``'s 80 port registers lie within 2.6 ps of their mean. Release 1.0 missed this bound, at 113.3 ps.
 
 OpenSTA reads the models in two ways:
 
-- With ideal clocks, as before the top's tree is built, it takes the block's registers as clocked at the ideal edge and removes the insertion delay from every arc. It takes whichever end of the model's range favours the check, so timing through the block is optimistic by up to the spread of that range (152 ps for ``clk`` at SS).
+- With ideal clocks, as before the top's tree is built, it takes the block's registers as clocked at the ideal edge and removes the insertion delay from every arc. It takes whichever end of the model's range favours the check, so timing through the block is optimistic by up to the spread of that range (230 ps for ``clk`` at SS).
 - With propagated clocks the arcs count from the clock's arrival at the block's pin. The top's registers that meet the block must then arrive later than the block's pin by about the mean register insertion above, or the budgets no longer hold.
 
 The final check of the top should therefore be flat timing, with ``rxfft.v`` inside the top's netlist and the block's SPEF read under its instance (``read_spef -path``).
@@ -208,7 +208,7 @@ Load check
 
 The last rule has no list of accepted messages, so a warning that the check does not know fails it. Each corner's log is kept in ``VIEWS_DIR/logs``. ``make views-check-mutant`` breaks two copies of the views and requires both to fail with a verdict: the SS Liberty without the pin ``desc_valid``, and the LEF with ``m_axis_tready`` renamed. Each gives the link warnings ORD-2001 and ORD-2002 and fails the pin comparison.
 
-On revision A's views from the release build, the check passed at both corners. The worst slack through the block with ideal clocks was +186.2 ps for setup and +33.8 ps for hold at SS, and +293.8 ps and +11.6 ps at FF. They are optimistic by up to the spread of the insertion delay, as described under Clocks.
+On revision A's views from the release 1.1 build, the check passed at both corners. The worst slack through the block with ideal clocks was +197.5 ps for setup and +34.4 ps for hold at SS, and +294.1 ps and +12.1 ps at FF. They are optimistic by up to the spread of the insertion delay, as described under Clocks.
 
 Open points
 -----------
@@ -216,4 +216,4 @@ Open points
 - The models are written in functional mode only, and shift timing at the top needs the flat netlist.
 - The Liberty lists VDD and VSS as plain input pins without a supply attribute, as ``write_timing_model`` writes them. A top netlist leaves them open, and the connection is made through the LEF's supply pins.
 - The scan chain order is not a view yet.
-- Port skew and the other sign-off misses of the block are listed in ``signoff/pending``.
+- Revision A has no open sign-off item in the release 1.1 build. Revision B's verdict is in run record *Release 1.1 run*.

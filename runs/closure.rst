@@ -1,7 +1,7 @@
 Closure of revision A
 =====================
 
-The first full pass (``runs/signoff_pass.rst``) left setup, hold, slew, port skew and the shift-mode reset paths open, and review item R6 with 11 of 14 SRAMs short of their clock lead. Each class was taken to its cause and every fix that could be argued went into one set of stage scripts, judged at the tree and at global route. The runs below are the partial rebuilds that found the faults of those scripts, then the release run (``runs/release.rst``) that took them to sign-off.
+The first full pass (``runs/signoff_pass.rst``) left setup, hold, slew, port skew and the shift-mode reset paths open, and review item R6 with 11 of 14 SRAMs short of their clock lead. Each class was taken to its cause and every fix that could be argued went into one set of stage scripts, judged at the tree and at global route. The runs below are the partial rebuilds that found the faults of those scripts, then the release run (``runs/release.rst``), which left port skew open, and the sections at the end, which close port skew and the last slew misses for the release 1.1 build (``runs/release_1_1.rst``).
 
 Setup at SS: a copy of the select for each word
 ------------------------------------------------
@@ -174,3 +174,19 @@ A new stage between the reset bypass and global route (``flow/port_leaves.tcl``,
     after: 292 port registers, worst at FF +21.3 ps (u_buffer.gen_bank[6].request_wdata[63]$_DFFE_PP_/CLK)
 
 Fifteen leaves of the ramp's branch moved, twelve in the first round and three in the second. The first version of the stage ran inside the global route stage, where the resizer then stopped on the edited clock nets with EST-0104 (inconsistent parasitics state), with an incremental route and with a full one, so the stage has a session of its own. After global route and its repair: setup +5.3 ps, hold +5.0 ps, 3,408 delay cells (3,000 without the stage), no overflow.
+
+Slew on the routed wires
+------------------------
+
+The first release 1.1 build, with the stages of commit 132aa67 (``runs/release_1_1.rst``), kept four pins over the 320 ps slew limit at SS after the post-route repair, all on one net in ``g_cmul[1]``:
+
+::
+
+    u_engine.u_bfly.g_cmul[1].u_cmul.g7143_/A1  320.00  326.10   -6.10 (VIOLATED)
+    u_engine.u_bfly.g_cmul[1].u_cmul.g7138_/A1  320.00  325.87   -5.87 (VIOLATED)
+    u_engine.u_bfly.g_cmul[1].u_cmul.g1369_/A2  320.00  322.99   -2.99 (VIOLATED)
+    u_engine.u_bfly.g_cmul[1].u_cmul.g1617_/A2  320.00  320.46   -0.46 (VIOLATED)
+
+The net ``_31014_`` is driven by a BUFx2 with ten loads spread over about 70 um by 35 um, 28.5 fF of wire and 35.1 fF in all on the extracted parasitics. The same four pins were over before the repair, with the same slews, so ``repair_design`` did not see them: it judges the routed nets as wire loads, which fall short of this wire. Run with the routed parasitics read and the resizer told that they come from the routed wires, ``repair_design`` stopped with RSZ-0074, since it builds its buffer trees from global routes that the routed database no longer has (a trial on the same database, without that setting, ended in a segmentation fault in the same place).
+
+The repair stage now resizes instead (commit 9bafd7f): with the routed parasitics read, every driver of a pin within 10% of its slew limit at SS takes the next larger cell of the same function and threshold voltage, and the check repeats. On the same database it resized two BUFx2 to BUFx3 (``_31014_`` and ``_29992_``), left no pin over the limit, and kept setup at +31.2 ps and hold at +4.5 ps; four nets lose their wires for the incremental route. A driver with no larger cell is listed in the stage's report and left.

@@ -31,10 +31,15 @@ variant  closure       ECO route, trial    n/a        n/a           n/a        n
 19d9a68  closure       clock tree          +5.5 ps    0             n/a        n/a       n/a  n/a        port registers kept, 2,570 hold cells
 19d9a68  closure       global route        not kept   not kept      not kept   not kept  n/a  n/a        port skew +46.2 ps SS, +52.7 ps FF
 132aa67  closure       global route        +5.3 ps    0             +5.0 ps    0         n/a  n/a        15 port leaves moved, 3,408 hold cells
+132aa67  release_1_1   post-route repair   +31.2 ps   0             +4.5 ps    0         0    n/a        first build, 4 slew pins over 320 ps
+132aa67  release_1_1   sign-off A          +25.8 ps   0             +4.3 ps    0         0    9,651 um2  SIGNOFF FAIL: stale pending rows, slew, record
+9bafd7f  release_1_1   post-route repair   +31.2 ps   0             +4.5 ps    0         0    n/a        second build, 2 drivers resized, no slew pin over
+f9d1b59  release_1_1   sign-off A          +25.7 ps   0             +4.3 ps    0         0    9,651 um2  SIGNOFF PASS (--release), 29 passed
+f9d1b59  release_1_1   ECO, revision B     +29.3 ps   0             n/a        0         n/a  n/a        20 cells added, 0 moved, 46 nets
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
-Records: ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, and the closure rows on the way to commits 27333ca and b9aeca7. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
+Records: ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, and the closure rows on the way to commits 27333ca and b9aeca7. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.
