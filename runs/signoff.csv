@@ -23,11 +23,11 @@ rxfft_eco,core_area_um2,39985.1
 rxfft_eco,die_area_um2,41780.4
 rxfft_eco,excepted_endpoints,1180
 rxfft_eco,exceptions,13
-rxfft_eco,hold_slack_ns,0.004204
+rxfft_eco,hold_slack_ns,0.003924
 rxfft_eco,max_delays_ns,0.8888
 rxfft_eco,period_ns,0.8888
 rxfft_eco,power_mw,75.0497
-rxfft_eco,setup_slack_ns,0.002024
+rxfft_eco,setup_slack_ns,0.025499
 rxfft_eco,synth_cells,66400
 rxfft_eco,timed_endpoints,34984
 rxfft_eco,wire_length_um,480219
