@@ -216,4 +216,4 @@ Open points
 - The models are written in functional mode only, and shift timing at the top needs the flat netlist.
 - The Liberty lists VDD and VSS as plain input pins without a supply attribute, as ``write_timing_model`` writes them. A top netlist leaves them open, and the connection is made through the LEF's supply pins.
 - The scan chain order is not a view yet.
-- Revision A has no open sign-off item in the release 1.1 build. Revision B's verdict is in run record *Release 1.1 run*.
+- Neither revision has an open sign-off item in the release 1.1 build (run record *Release 1.1 run*).

@@ -36,6 +36,7 @@ variant  closure       ECO route, trial    n/a        n/a           n/a        n
 9bafd7f  release_1_1   post-route repair   +31.2 ps   0             +4.5 ps    0         0    n/a        second build, 2 drivers resized, no slew pin over
 f9d1b59  release_1_1   sign-off A          +25.7 ps   0             +4.3 ps    0         0    9,651 um2  SIGNOFF PASS (--release), 29 passed
 f9d1b59  release_1_1   ECO, revision B     +29.3 ps   0             n/a        0         n/a  n/a        20 cells added, 0 moved, 46 nets
+acda39c  release_1_1   sign-off B          +25.5 ps   0             +3.9 ps    0         0    9,653 um2  SIGNOFF PASS (--release), 30 passed
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.

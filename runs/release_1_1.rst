@@ -147,7 +147,13 @@ Sign-off's setup figure (+25.7 ps) is lower than the flow's; sign-off's own timi
 Revision B
 ----------
 
-The ECO stage (``make eco``, 2,815 s) added 20 cells, moved or resized none, removed none and routed 46 nets again, with setup at +29.3 ps in its own report. ``make views-check`` on revision B's views passed. Its sign-off run with the release bars, which writes its record rows (``--record``), was started on the same build.
+The ECO stage (``make eco``, 2,815 s) added 20 cells, moved or resized none, removed none and routed 46 nets again, with setup at +29.3 ps in its own report. ``make views-check`` on revision B's views passed. Its sign-off run with the release bars cannot write the record (sign-off refuses ``--release`` with ``--record``), so the slack rows of revision B's record were renewed first with ``signoff run signoff/rxfft_eco.toml --record --only slack`` on this build (commit acda39c). ``signoff run signoff/rxfft_eco.toml --release`` at commit acda39c then gave:
+
+::
+
+    SIGNOFF PASS rxfft_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +25.5 ps at SS (+135.1 ps at TT, +380.4 ps in shift mode), hold +3.9 ps at FF, no slew or capacitance pin over at any corner (worst 273.0 ps at SS), port skew 36.6 ps at SS, 37.9 ps at TT and 37.9 ps at FF with 0 of 292 over, 0 router and 0 DRC violations, IR drop 0.93%, power 75.0 mW, 70,856 cells placed, 9,653.4 um2, 479,413 um of wire. The frozen table (clock tree, pins, pin order, outline) found no change, and the goals read 20 cells added and 0 moved.
 
 Revision B's own checks, run one by one after the ECO with the same make targets:
 
@@ -159,3 +165,12 @@ scan-shift-eco             16 chains, 8,250 flops, 1,114 shifts on clk and 190 o
 loop-slack-eco             +113.6 ps (revision B, SS, extracted on revision B's SPEF)
 macros-frozen, mutant      the 14 SRAMs unmoved in revision B; a copy with one moved fails
 =========================  ==================================================================
+
+Not run or not judged
+---------------------
+
+- ``make signoff`` did not run through in one piece on this build. Its steps up to revision A's views ran in it; revision A's plain sign-off run was stopped with it, and the ECO, revision B's views, both revisions' own checks and both ``--release`` runs were run one by one with the same make targets and commands.
+- Antenna rules do not exist for the kit, and DRC judges windows of the layout with stock markers in rules that are broken in the stock cells, as in release 1.0.
+- The continue limit cases run in ``make revb-bench`` only, not in sign-off's bench of revision B.
+
+Version 1.1 is the commit that holds this record with both verdicts.

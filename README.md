@@ -4,41 +4,41 @@
 
 ![Routed layout of revision A from the release 1.1 build (make image-final), signal wires and macros without the supply grid](doc/layout.png)
 
-Revision A is signed off: `signoff run signoff/rxfft.toml --release` gave SIGNOFF PASS (29 checks passed, 5 not applicable with their reasons) on the release 1.1 build (`runs/release_1_1.rst`), rebuilt from an empty build folder in a fresh clone, with its stages' content equal to commit 9bafd7f. Revision B was made from it by the continue-bit ECO in the same build; its sign-off run is recorded in the same record, and the table below gives its verdict. Release 1.0 (commit d4f1c74, `runs/release.rst`) went out not signed off, with port skew open.
+Both revisions are signed off. On the release 1.1 build (`runs/release_1_1.rst`), rebuilt from an empty build folder in a fresh clone with its stages' content equal to commit 9bafd7f, `signoff run signoff/rxfft.toml --release` gave SIGNOFF PASS for revision A (29 checks passed, 5 not applicable with their reasons), and `signoff run signoff/rxfft_eco.toml --release` gave SIGNOFF PASS for revision B, made from it by the continue-bit ECO (30 passed, 4 not applicable). Release 1.1 is the commit that holds that record with both verdicts. Release 1.0 (commit d4f1c74, `runs/release.rst`) went out not signed off, with port skew open.
 
 ## Targets and results
 
-Figures are from the release 1.1 build: revision A's sign-off run with the release bars at commit f9d1b59, its project checks, and the ECO of revision B (`runs/release_1_1.rst`). Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
+Figures are from the release 1.1 build: revision A's sign-off run with the release bars at commit f9d1b59, revision B's at commit acda39c, and the project checks of both (`runs/release_1_1.rst`). Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`--release`) | see `runs/release_1_1.rst` |
-| core clock at SS | 888.8 ps, 27 ps setup uncertainty | WNS +25.7 ps (func, SS); +135.4 ps at TT | WNS +29.3 ps in the ECO stage's own report |
-| hold at FF | 10 ps uncertainty | +4.3 ps (func and shift, FF) | see the record |
-| scan shift | 100 MHz | setup +380.5 ps at SS; 16 chains, 8,249 flops, shift clean | see the record |
-| slew | 320 ps | no pin over at any corner | see the record |
-| port skew | 44.4 ps from the mean at the port registers | 36.1 ps at SS, 37.2 ps at TT, 37.4 ps at FF; 0 of 292 over | clock tree kept |
-| routing | M1 to M7, no overflow, no violation | M2 to M7, no overflow, 0 router violations, 0 DRC violations | 46 nets routed again by the ECO |
-| static IR drop | 2.5% per rail | 0.93% (6.5 mV), both rails fed at their M7 pins | see the record |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`--release`) | SIGNOFF PASS (`--release`) |
+| core clock at SS | 888.8 ps, 27 ps setup uncertainty | WNS +25.7 ps (func, SS); +135.4 ps at TT | WNS +25.5 ps (func, SS); +135.1 ps at TT |
+| hold at FF | 10 ps uncertainty | +4.3 ps (func and shift, FF) | +3.9 ps (func and shift, FF) |
+| scan shift | 100 MHz | setup +380.5 ps at SS; 16 chains, 8,249 flops, shift clean | setup +380.4 ps at SS; chain 10 one flop longer (545), 8,250 flops, shift clean |
+| slew | 320 ps | no pin over at any corner | no pin over at any corner |
+| port skew | 44.4 ps from the mean at the port registers | 36.1 ps at SS, 37.2 ps at TT, 37.4 ps at FF; 0 of 292 over | 36.6 ps at SS, 37.9 ps at TT, 37.9 ps at FF; 0 of 292 over |
+| routing | M1 to M7, no overflow, no violation | M2 to M7, no overflow, 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations; 46 nets routed again by the ECO |
+| static IR drop | 2.5% per rail | 0.93% (6.5 mV), both rails fed at their M7 pins | 0.93% (6.5 mV) |
 | die area | at most 42,000 um2 | 41,780 um2 | the same outline |
 | SRAM clock lead | at least 45 ps at FF | all 14 macros with launch registers other than port registers, 51.9 to 69.1 ps at FF; hold at the macro inputs +11.4 ps or more (extracted) | clock tree kept |
 | clock insertion and skew | recorded | clk 296 to 452 ps at SS (mean 335), skew 156 ps at SS and 84 ps at FF; apb_pclk 67 to 71 ps | clock tree kept |
-| symbol throughput | 4,700 cycles with `NUM_CMUL` = 2 | 4,424 cycles | see the record |
-| ECO size | at most 60 cells added, 200 moved | n/a | 20 added, 0 moved, 0 removed |
-| cells | about 50,000 | 66,355 after synthesis, 70,836 placed and routed | see the record |
-| ramp loop slack | recorded at sign-off | +105.4 ps (SS, extracted) | see the record |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | see the record |
-| power | recorded | 75.0 mW, of it 51.8 mW in the SRAMs | see the record |
+| symbol throughput | 4,700 cycles with `NUM_CMUL` = 2 | 4,424 cycles | 4,424 cycles |
+| ECO size | at most 60 cells added, 200 moved | n/a | 20 added, 0 moved, 0 removed; clock tree, pins, pin order and outline unchanged; the 14 SRAMs unmoved |
+| cells | about 50,000 | 66,355 after synthesis, 70,836 placed and routed | 66,400 after synthesis, 70,856 placed and routed |
+| ramp loop slack | recorded at sign-off | +105.4 ps (SS, extracted) | +113.6 ps (SS, extracted) |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | 99.4% of lines, 99.1% of branches |
+| power | recorded | 75.0 mW, of it 51.8 mW in the SRAMs | 75.0 mW |
 
 ## Status
 
-Closed: specification, interface and review table (`doc/`), the reference model for both revisions, the RTL, the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates, SRAM clock leads, the reset bypass delay, port register leaves and a repair stage on the routed wires, revision B as an ECO with its patch and tests, the hand-off views of both revisions with their load check (`doc/integration.rst`), the project's own checks (scan shift, four-state reset, clock targets, routed loop slack, finished-layout targets and the ECO's macro placement), and revision A's sign-off.
+Closed: specification, interface and review table (`doc/`), the reference model for both revisions, the RTL, the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates, SRAM clock leads, the reset bypass delay, port register leaves and a repair stage on the routed wires, revision B as an ECO with its patch and tests, the hand-off views of both revisions with their load check (`doc/integration.rst`), the project's own checks (scan shift, four-state reset, clock targets, routed loop slack, finished-layout targets and the ECO's macro placement), and the sign-off of both revisions.
 
 RTL: revision A is the RTL of commit d049c5c with one change, four registered copies of the engine's radix-2 select (commit d00394a), made because that register was the worst path at placement and after routing (`runs/closure.rst`). Revision B is `eco/continue.patch` on top of it.
 
 Open:
 
-- Revision B's sign-off on the release 1.1 build: its verdict is recorded in `runs/release_1_1.rst` when its run ends.
+- Nothing of sign-off. The release 1.1 build ran `make signoff`'s steps partly one by one, after its ECO step was killed for memory (`runs/release_1_1.rst`); a single uninterrupted `make signoff` of this commit has not been run.
 - Sign-off's bench for revision B runs the twelve committed runs with revision B's results. The continue limit cases (`continue_limits`, `continue_stalls`, `continue_resets`) exist only in the patch, and run in `make revb-bench`.
 - The weaknesses that the tests and their authors found are listed in `doc/verification.rst`.
 
