@@ -1,10 +1,11 @@
 # REVISION B BENCH
 # The top-level bench from the patched copy, built on revision B and run from the copy's
-# root, so that it reads the copy's cases. Every run of design.json comes first, then the
-# runs that only revision B's bench has.
+# root, so that it reads the copy's cases. Revision A's runs come first, then the continue
+# runs of the copy's design.json, then the runs that only this target has. Revision B's
+# sign-off leaves out three of revision A's runs to stay within twelve, and they run here.
 REVB_BENCH_DIR = $(REVB_DIR)/bench
-REVB_BENCH_RUNS := +test=continue_limits|+test=continue_stalls +seed=1|+test=continue_stalls +seed=2|\
-  +test=continue_stalls +seed=3|+test=continue_resets|+test=stalls +case=continue_limits +seed=3
+REVB_BENCH_RUNS := +test=continue_stalls +seed=2|+test=continue_stalls +seed=3|\
+  +test=stalls +case=continue_limits +seed=3
 
 # Each revision's vectors must fail on the other revision's RTL, at a beat of a continued segment.
 REVB_BENCH_CROSS := +test=split_eco|+test=continue_limits
@@ -25,8 +26,9 @@ endef
 # A run passes when its last line is BENCH PASS and nothing failed on the way. A cross run
 # passes when the bench reports BENCH FAIL on an output beat.
 define revb_bench_runs
-	@{ $(PYTHON) -c "import json; print('\n'.join(json.load(open('$(REVB_SRC)/design.json'))['bench']['plusargs']))"; \
-	  echo "$(REVB_BENCH_RUNS)" | tr '|' '\n' | sed 's/^ *//'; } > $(1)/runs.txt
+	@{ $(PYTHON) -c "import json; print('\n'.join(run for design in ('$(DESIGN_JSON)', '$(REVB_SRC)/design.json') \
+	    for run in json.load(open(design))['bench']['plusargs']))"; \
+	  echo "$(REVB_BENCH_RUNS)" | tr '|' '\n' | sed 's/^ *//'; } | awk '!seen[$$0]++' > $(1)/runs.txt
 	@mkdir -p $(1)/logs; passed=0; failed=0; \
 	while IFS= read -r run; do \
 	  name=$$(echo "$$run" | sed 's/+//g; s/  */,/g'); log=$(CURDIR)/$(1)/logs/$$name.log; \

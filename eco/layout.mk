@@ -7,18 +7,21 @@ ECO_RTL = $(addprefix $(REVB_SRC)/,$(RTL_FILES))
 
 .PHONY: eco eco-synth eco-gds
 
-# Sign-off's design file for revision B: the patched copy's RTL and bench, run from the root
-# on the committed cases with +revision=B, which picks each case's revision B results.
+# Sign-off's design file for revision B: the patched copy's RTL, bench and runs, with
+# +revision=B, which picks each case's revision B results. Sign-off runs the bench from the
+# root, so CASES_FOLDER points it at the copy's cases, where the continue case is.
 REVB_DESIGN = $(REVB_DIR)/design.json
 
 .PHONY: revb-design
 
 revb-design: revb-sources
-	$(PYTHON) -c "import json, sys; \
-	design = json.load(open('$(DESIGN_JSON)')); src = '$(REVB_SRC)'; \
+	$(PYTHON) -c "import json; \
+	src = '$(REVB_SRC)'; design = json.load(open(src + '/design.json')); bench = design['bench']; \
 	design['files'] = [src + '/' + name for name in design['files']]; \
-	design['bench']['files'] = [src + '/' + name for name in design['bench']['files']]; \
-	design['bench']['plusargs'] = [run + ' +revision=B' for run in design['bench']['plusargs']]; \
+	bench['files'] = [src + '/' + name for name in bench['files']]; \
+	bench['data'] = [src + '/' + name for name in bench['data']]; \
+	bench['defines'] = {'CASES_FOLDER': '\"' + src + '/tests/cases/\"'}; \
+	bench['plusargs'] = [run + ' +revision=B' for run in bench['plusargs']]; \
 	json.dump(design, open('$(REVB_DESIGN)', 'w'), indent=2)"
 
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))

@@ -11,7 +11,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 PATCH = os.path.join(ROOT, "eco", "continue.patch")
 HEADER = ("# Revision B of rxfft: descriptor bit 63 becomes continue. Apply with patch -p1 at the root.\n"
           "# The rtl/ sections are written by eco/make_patch.py from a patched copy, and the\n"
-          "# sections for other folders are kept as they stand.\n")
+          "# sections for other files are kept as they stand.\n")
 HUNK = re.compile(r"^@@ -\d+(?:,(\d+))? \+\d+(?:,(\d+))? @@")
 
 
@@ -97,7 +97,8 @@ def main():
         # The result must apply without offset or fuzz to the base's sources.
         check = os.path.join(scratch, "check")
         os.makedirs(check)
-        archive = subprocess.run(["git", "archive", arguments.base, "rtl", "tb", "tests", "models"],
+        archive = subprocess.run(["git", "archive", arguments.base, "rtl", "tb", "tests", "models",
+                                  "design.json"],
                                  cwd=ROOT, capture_output=True, check=True).stdout
         subprocess.run(["tar", "-x", "-C", check], input=archive, check=True)
         result = subprocess.run(["patch", "-p1", "--dry-run", "--fuzz=0", "--force"], cwd=check,
