@@ -228,7 +228,7 @@ symbol   descriptors
 Runs
 ~~~~
 
-``make revb-bench`` applies the patch to ``build/revb/src``, runs the case generator's check there, builds the bench on revision B with Verilator (two threads) and runs from the copy's root every run of ``design.json`` and then these:
+``make revb-bench`` applies the patch to ``build/revb/src``, runs the case generator's check there, builds the bench on revision B with Verilator (two threads) and runs from the copy's root the twelve runs of revision A's ``design.json`` and then these:
 
 ==============================================  ==================================================================================
 plusargs                                        what it covers
@@ -247,6 +247,8 @@ plusargs                                        what it covers
 ==============================================  ==================================================================================
 
 A stall of the output holds the walk only while a beat is offered, and the walk runs ahead of the output by the depth of the ramp's pipeline. The stalls of ``continue_stalls`` therefore meet the walk at a boundary only across gaps shorter than that depth, which is why symbol 8 exists. The specification defines no soft reset, so ``continue_resets`` clears CTRL.RUN instead, which must leave the running phase alone. After a core reset the case's first descriptor, with bit 63 set, must reload.
+
+Sign-off's bench of revision B takes the first three rows, ``continue_stalls`` with seed 1 only (see Sign-off below).
 
 The target fails when any run fails. With two bad runs added through ``REVB_BENCH_RUNS`` (``continue_limits`` with revision A's vectors, and ``split_eco`` with a 20 us watchdog) it ended with ``revision B bench: 14 passed, 2 failed`` and an error.
 
@@ -267,13 +269,38 @@ stall_on_bubbles           the ramp stalls on ``m_axis_tready`` alone, bubbles t
 
 The last mutant passes every vector check, since it changes only when beats leave, and only the timing comparison finds it. The first one also fails the committed ``resets`` run on ``split_eco``. The third fails the three ``continue_stalls`` runs and no other. Before symbol 8 and the stalls on each of the last twelve beats, ``load_phi_ungated`` passed every run.
 
+Sign-off
+~~~~~~~~
+
+``make revb-design`` writes sign-off's design file for revision B (``build/revb/design.json``) from the patched copy's ``design.json``. Sign-off takes at most twelve runs, so the patch replaces three of revision A's runs in the copy with ``+test=continue_limits``, ``+test=continue_stalls +seed=1`` and ``+test=continue_resets``. The runs that leave are the plain runs of ``segments``, ``bfp_tiny`` and ``split_eco``, because each of these cases still runs in sign-off under a procedure (``stalls`` and ``pause`` on ``segments``, ``apb`` on ``bfp_tiny``, ``stalls`` and ``resets`` on ``split_eco``). ``make revb-bench`` still runs all three plainly.
+
+Sign-off runs the bench from the repository root, where ``tests/cases/`` has no ``continue_limits``. The patched bench therefore takes its cases folder from the define ``CASES_FOLDER``, which the design file sets to the copy's ``tests/cases/``. Without the define it reads ``tests/cases/``, which in ``make revb-bench`` is the copy's own folder.
+
+We ran ``signoff run signoff/rxfft_eco.toml --only design,bench,coverage,mutants -j 4`` after ``make revb-design``, once with the old list and once with the new one:
+
+=====================  ============================  ==================================================
+check                  old list                      new list
+=====================  ============================  ==================================================
+design                 pass, 12 runs                 pass, 12 runs
+bench                  12 runs pass                  12 runs pass, the three continue runs among them
+coverage               99.4% of lines (985 of 991),  the same, with the same points missed
+                       99.1% of branches (528 of
+                       533)
+mutants                27 of 30, and 19 of 20 in     the same draw, each mutant caught by the same run
+                       control logic
+wall time of the runs  3.0 s                         4.0 s
+whole command          5 min 20 s                    5 min 1 s
+=====================  ============================  ==================================================
+
+None of the mutants that sign-off draws lies on the continue logic (``load_phi``), so the new runs catch nothing that the others miss. The continue logic's own mutants are those of ``make revb-bench-mutants`` above. Sign-off's gate-level check (gatesim) repeats the same list on revision B's netlists, and has not yet run with the continue runs, since it needs the netlist that ``make eco`` routes.
+
 Results
 ~~~~~~~
 
 ==================================  ==========  ==========  ================
 run                                 revision B  revision A  simulated time
 ==================================  ==========  ==========  ================
-the twelve runs of ``design.json``  pass        pass        46 to 133 us
+revision A's twelve runs            pass        pass        46 to 133 us
 test=continue_limits                pass        pass        69 us
 test=continue_stalls, seeds 1 to 3  pass        pass        70 us
 test=continue_resets                pass        pass        186 us
@@ -287,7 +314,8 @@ Weaknesses
 ~~~~~~~~~~
 
 - The bench cannot see the walk, so the stall sweep of ``continue_stalls`` is aimed blind. A probe build that reads the ramp's state (not part of the bench) counted per seed one to three stalls in the cycle after a segment start, reloaded or continued, and 70 to 230 stalled cycles in gaps before a continued segment.
-- Sign-off's revision B bench takes the twelve runs of ``design.json`` on the committed cases, so it covers ``split_eco`` but not ``continue_limits``, whose vectors exist only in the patch. ``model/gen_cases.py --check`` run inside the patched copy reports that folder as present on one side only.
+- Sign-off's revision B bench leaves out the plain runs of ``segments``, ``bfp_tiny`` and ``split_eco``, which run in ``make revb-bench`` only.
+- ``model/gen_cases.py --check`` run inside the patched copy reports ``continue_limits`` as present on one side only. That case is checked by ``tests/continue/make_cases.py --check`` instead.
 - The port timing digest closes at the first STATUS check, so the later phases of the ``resets``, ``apb`` and ``continue_resets`` runs are not compared between the revisions.
 - A core reset is taken with the walk parked or with the output stalled, not in the cycle in which a continued segment starts.
 - The mutants are ``sed`` edits of the patched ramp's text. If the RTL changes those lines, the target stops at the check that the edit changed the file.

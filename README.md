@@ -39,7 +39,7 @@ RTL: revision A is the RTL of commit d049c5c with one change, four registered co
 Open:
 
 - Nothing of sign-off. The release 1.1 build ran `make signoff`'s steps partly one by one, after its ECO step was killed for memory (`runs/release_1_1.rst`); a single uninterrupted `make signoff` of this commit has not been run.
-- Sign-off's bench for revision B runs the twelve committed runs with revision B's results. The continue limit cases (`continue_limits`, `continue_stalls`, `continue_resets`) exist only in the patch, and run in `make revb-bench`.
+- Sign-off's bench for revision B runs the continue cases (`continue_limits`, `continue_stalls`, `continue_resets`) in place of three plain runs of cases that other runs also take (rxfft verification, section Revision B). Its gate-level runs on revision B's netlists have not been repeated with them yet, and the next `make signoff` does that.
 - The weaknesses that the tests and their authors found are listed in `doc/verification.rst`.
 
 ## Tools
