@@ -75,3 +75,11 @@ max = 4700
 [[goal]]
 figure = "die_area_um2"
 max = 42000
+
+[[goal]]
+figure = "clock_power_mw"
+max = 6.0
+
+[[goal]]
+figure = "power_mw"
+max = 74.0
