@@ -87,7 +87,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
-$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb $(FUNC_SDC) flow/cts.tcl flow/sram_clock.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb $(FUNC_SDC) flow/cts.tcl flow/sram_clock.tcl flow/scan.tcl flow/scan_leaf.tcl flow/port_clock.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
@@ -335,7 +335,7 @@ fourstate-mutant:
 # A shift through every chain of a netlist from the flow, in Icarus on the kit's cell
 # models. The project's own ICG model is left out, since the kit's ICG has the same name.
 NETLIST ?= $(BUILD)/6_final.v
-CHAINS ?= $(BUILD)/scan_chains.txt
+CHAINS ?= $(BUILD)/scan_chains_cts.txt
 SCAN_BUILD ?= build/scan
 SCAN_MUTATIONS ?= skip swap open clock
 

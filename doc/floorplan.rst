@@ -103,6 +103,131 @@ test         ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``   south  M5  
 clock        ``clk``, ``rst_n``                                      south  M5     between the twiddle and sine tables
 ===========  ======================================================  =====  =====  ===================================
 
+Clocking
+--------
+
+``clk`` enters on the south edge between the twiddle and sine tables and ``apb_pclk``
+beside the register pins. The ``apb_pclk`` tree is small (83 registers) and is left to the
+tree builder. The rest of this section is about ``clk``.
+
+Structure
+~~~~~~~~~
+
+The tree builder (``flow/cts.tcl``) makes one tree from the ``clk`` pin to every register
+and to the clock pins of the six gates: buffer A, buffer B, the engine, the window, the
+ramp and the descriptor queue. Each gate starts a branch of its own, and the builder
+balances the branches against each other and against the ungated registers by delay
+buffers ahead of the shallow branches' gates. It adds no dummy loads. The SRAM clock pins
+are taken off before the tree and joined afterwards, as described below.
+
+===============================  =========  ========  ======================================
+branch                           registers  macros    buffers from the clock pin to the gate
+===============================  =========  ========  ======================================
+ungated (control, resets)        377        none      n/a
+``u_buffer.u_clock_gate_a``      556        a0 to a3  8 (five of them balancing delay)
+``u_buffer.u_clock_gate_b``      556        b0 to b3  2
+``u_engine.u_clock_gate``        2,726      twiddles  4
+``u_window.u_clock_gate``        1,291      head, rc  5 (after the branch balance below)
+``u_ramp.u_clock_gate``          1,293      sine      2
+``u_desc_queue.u_clock_gate``    1,371      none      6
+===============================  =========  ========  ======================================
+
+Leaves
+~~~~~~
+
+A leaf is a BUFx8 that drives at most 24 registers within 40 um. At TT a register's clock
+pin takes 0.49 fF and the leaf wire about 0.17 fF/um, so a full leaf spread over its
+whole diameter (about 200 um of wire) loads the buffer with 46 fF, which a BUFx8 drives
+with 52 ps of transition at TT, under the 60 ps clock slew limit. The register density is
+about 0.34 registers per um2 of free rows, so 24 registers sit within about 9 um where the
+datapath is dense, and the size bound, not the diameter, decides most leaves. Smaller
+leaves cost power: 16 registers within 30 um gave 531 leaves and 630 tree buffers against
+360 leaves and 445 buffers, for 17% more clock power in the tree stage's estimate, and
+less skew (98 against 122 ps at SS before the balance steps below).
+
+Branch and leaf balance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder balances the branches on its own delay estimate, and leaves two of them off
+on the flow's: the window's registers arrived 396 to 433 ps at SS, and the ramp's, which
+run from the sine table to the output pins at the east edge, 358 to 443 ps, against 377
+to 409 ps behind the buffers' and the engine's gates. Two steps follow the builder, each
+worth about one buffer at SS:
+
+- A gate whose registers' median arrival is more than 15 ps after the median of all
+  registers takes its clock from one level higher. This moved the window's gate.
+- A leaf whose registers arrive on average more than 25 ps after the mean of all registers
+  is fed from one level up its branch, unless that level is a gate's output. 16 ramp and
+  window leaves moved.
+
+With both, the registers on ``clk`` arrive at 352 to 414 ps at SS (62 ps of skew) and
+180 to 220 ps at FF (40 ps). The port leaf stage does the same for port registers on the
+global routes.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The fakerams need 50 ps of hold at every corner, and each macro's inputs are launched by
+registers behind the same gate as the macro (the bank request registers, the table
+address registers). A macro clocked from its gate's output, even through a buffer at its
+pin, is clocked about as late as those registers, so it gets almost no lead (0 to 3 ps at
+FF for banks a0 to a3 in the first trials of release 1.1).
+
+Each gate that clocks macros therefore has a twin, ``<gate>_sram``, beside its macros.
+The twin has the gate's enable and test enable, so both open and close in the same cycle,
+and clocks only the macros. Its clock is taken from the tree a chosen number of levels
+above the original gate's clock pin, through a BUFx12f beside the tap so that the long
+wire to the twin does not load that branch. Each macro clock pin (25 fF) has a BUFx4 of
+its own beside it. The levels grow one at a time until the macro's lead at FF over its
+launch registers, other than port registers, is at least 55 ps on the placement
+estimates, which leaves 10 ps for the routed wires above the 45 ps that the plan asks.
+
+==========  ==============  ======  ============  =============  ==================  ==================
+twin        macros          levels  lead at FF    lead at SS     macro input setup   enable slack at SS
+                                                                 at SS               (twin, gate)
+==========  ==============  ======  ============  =============  ==================  ==================
+buffer A    a0 to a3        7       58 to 65 ps   106 to 126 ps  +123 to +197 ps     +35, +116 ps
+buffer B    b0 to b3        2       62 to 63 ps   117 to 123 ps  +179 to +200 ps     +8, +12 ps
+engine      twiddle 1 to 3  2       59 ps         108 ps         +373 to +406 ps     +43, +47 ps
+window      head, rc        4       58 ps (rc)    120 ps (rc)    +377, +473 ps       +67, +97 ps
+ramp        sine            0       60 ps         101 ps         +95 ps              +40, +4 ps
+==========  ==============  ======  ============  =============  ==================  ==================
+
+The figures are the tree stage's on the placement estimates, after its repair
+(``4_cts_sram_clock.rpt`` and ``4_cts_gate_enables.rpt`` of the tree stage run recorded in
+``runs/clock_power.rst``). Hold at FF is met at every macro input, +28 ps or more.
+
+Buffer A's gate sits behind the five delay buffers that balance its shallow branch, so its
+twin climbs them. The head RAM is launched by port registers only, which stay at the mean
+arrival for port skew, so it has no lead of its own and its hold is met by hold cells.
+
+A lead at SS is about 1.8 times the lead at FF, since buffers slow down by about that
+ratio. It is the cost on the macro input setup paths at SS, and a gain on the read paths.
+The tightest input is the sine table's address from the ramp, with 95 ps left. The plan's
+600 ps of input slack holds for the tables of the engine and the window only.
+
+Gate enables
+~~~~~~~~~~~~
+
+An enable is launched by a register at the full insertion delay (about 390 ps at SS) and
+captured at the gate's clock pin, 150 to 255 ps after the clock pin, so each enable path
+loses 130 to 250 ps of the 888.8 ps period to skew. A twin sits higher than its gate, or
+level with it, so its enable loses the same or more. The worst enable paths start at the
+core reset synchronizer (``u_core_reset.second``), whose output reaches every gate's
+enable as the plan requires, and at ``u_apb.table_select`` and ``u_buffer.state_b``
+into the gates of the engine and the ramp. The
+flow reports the worst register-launched enable path of every gate, with its skew and
+slack, after the tree and after its repair (``4_cts_gate_enables.rpt``). All met after the
+repair, the ramp's gate with the least margin (+4 ps at the tree stage).
+
+Scan
+~~~~
+
+The twins take ``scan_en`` as test enable, so the macros are clocked during shift as they
+are in capture, and they hold no scan flops. The chains are stitched again by leaf once
+the tree is built (see Scan chains). The ECO's flop joins an existing leaf of the ramp's
+branch, so the tree is unchanged by it.
+
 Power grid
 ----------
 
@@ -137,7 +262,13 @@ serpentine over 10 um bands and cut into 16 chains: chains 0 to 14 hold every fl
 ``apb_pclk`` flops. A chain that would end on a synchronizer's first stage ends one flop
 earlier instead. Each chain's output is buffered to its ``scan_out`` port. SDFH has only an
 inverted output, so every chain inverts at each flop, which the scan simulation must allow
-for. The order of each chain is written to ``build/flow/scan_chains.txt``.
+for. Once the clock tree is built the chains are stitched again, leaf by leaf: the leaves
+follow the serpentine by their centre, and inside a leaf each flop is followed by the
+nearest one left. A shift inside a leaf sees no skew, and in the first tree of this
+structure no such shift took a hold cell, while 1,081 of the 5,459 shifts between leaves
+did. Stitched by leaf, 7,876 shifts stay inside a leaf and 357 cross. The order of each
+chain is written to ``build/flow/scan_chains_cts.txt``, and the first order, from global
+placement, to ``build/flow/scan_chains.txt``.
 
 Checks
 ------

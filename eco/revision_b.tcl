@@ -22,7 +22,7 @@ report_stage 7_start
 # PATCH
 # Only the patch's cells are placed and only the nets that it touches are routed again.
 eco_begin
-continue_patch $eco/reports/7_continue.rpt $build_a/scan_chains.txt $eco/scan_chains.txt
+continue_patch $eco/reports/7_continue.rpt $build_a/scan_chains_cts.txt $eco/scan_chains.txt
 eco_legalize
 lassign [eco_touched] added moved removed nets
 eco_destroy_wires $nets

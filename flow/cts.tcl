@@ -2,6 +2,9 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/sram_clock.tcl
 source flow/repair.tcl
+source flow/scan.tcl
+source flow/scan_leaf.tcl
+source flow/port_clock.tcl
 set ::flow_scan_en_free 1
 
 read_corner_libraries
@@ -15,11 +18,18 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # CLOCK TREE
+# Leaves of up to 24 registers within 40 um keep the leaf slew under 60 ps at TT (see the
+# clocking plan). Levels are balanced by delay buffers on the shallow branches, with no
+# dummy loads.
 set sram_clock_nets [disconnect_sram_clocks]
 set first_vt [lindex [vt_tags] 0]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$first_vt -buf_list "BUFx4_ASAP7_75t_$first_vt BUFx8_ASAP7_75t_$first_vt BUFx12f_ASAP7_75t_$first_vt" \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -balance_levels -dont_use_dummy_load
 detailed_placement
+
+# SCAN CHAINS BY LEAF
+restitch_by_leaf $::env(SCAN_CHAINS_CORE) $::env(SCAN_CHAINS_APB) $::env(SCAN_BAND) $build/scan_chains_cts.txt
 
 # PORT BUDGETS ON THE TREE
 # The SDC takes port delays from the mean register arrival once the tree is built.
@@ -28,17 +38,21 @@ read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# BRANCH AND LEAF BALANCE
+# 15 ps between branch medians and 25 ps for a leaf over the mean are each about one
+# buffer at SS, so a raised gate or leaf lands near the middle.
+raise_late_gates clk 15 $build/reports/4_cts_late_gates.rpt
+raise_late_leaves clk 25 $build/reports/4_cts_late_leaves.rpt
+
 # SRAM CLOCKS
-# At least 45 ps of lead at FF covers the macros' 50 ps hold and the 10 ps uncertainty,
-# and the upper bound keeps the setup cost at SS under about 150 ps.
-connect_sram_clocks $sram_clock_nets BUFx4_ASAP7_75t_$first_vt BUFx2_ASAP7_75t_$first_vt ICGx5 50 80 \
+# 55 ps of lead at FF on placement estimates leaves 10 ps for the routed wires above the
+# 45 ps that the macros' 50 ps hold and the 10 ps uncertainty need.
+set port_pins [port_register_clock_pins {scan_en test_mode rst_n apb_presetn}]
+connect_macro_gates $sram_clock_nets ICGx3_ASAP7_75t_$first_vt BUFx12f_ASAP7_75t_$first_vt BUFx4_ASAP7_75t_$first_vt 55 8 $port_pins \
   $build/reports/4_cts_sram_clock.rpt
 detailed_placement
-set port_pins [port_register_clock_pins {scan_en test_mode rst_n apb_presetn}]
-puts "Port registers: [llength $port_pins]"
-delay_sram_launch [dict keys $sram_clock_nets] 50 BUFx4_ASAP7_75t_$first_vt 4 $port_pins \
-  $build/reports/4_cts_sram_launch.rpt
 estimate_parasitics -placement
+report_gate_enables $build/reports/4_cts_gate_enables_tree.rpt
 report_stage 4_cts_tree
 
 # REPAIR
@@ -52,6 +66,7 @@ global_connect
 estimate_parasitics -placement
 write_db $build/4_cts.odb
 report_stage 4_cts
+report_gate_enables $build/reports/4_cts_gate_enables.rpt
 utl::redirectFileBegin $build/reports/4_cts_clock.rpt
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

@@ -123,3 +123,119 @@ proc set_routing_adjustments {} {
   set_global_routing_layer_adjustment M3 0.4
   set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
 }
+
+# LATE LEAVES
+# The tree builder leaves some branches uneven: the ramp's registers spread over 358 to
+# 443 ps at SS in the first tree of this structure, against 377 to 409 ps behind the
+# buffers' and engine's gates. A leaf whose registers arrive on average more than the
+# bound after the mean of all registers is fed from one level up, as for port registers.
+# A leaf is never moved onto a gate's output: a trial that did so, in two rounds, loaded
+# the window's ICGx1 with extra leaves and missed setup by 135 ps after repair.
+proc raise_late_leaves {clock bound report} {
+  set out [open $report w]
+  set total 0.0
+  set count 0
+  set by_leaf [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    incr count
+    set buffer [leaf_buffer [get_full_name $pin]]
+    if {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+      dict lappend by_leaf [$buffer getName] $arrival
+    }
+  }
+  set mean [expr {$total / $count}]
+  set raised 0
+  dict for {name arrivals} $by_leaf {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$leaf_mean <= $mean + $bound} {
+      continue
+    }
+    set buffer [[ord::get_db_block] findInst $name]
+    set net [net_above $buffer]
+    if {$net ne "" && [$net getFirstOutput] ne "NULL"
+        && ![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      set net ""
+    }
+    if {$net eq ""} {
+      puts $out [format "  %s: %.1f ps, no buffer above it, left" $name $leaf_mean]
+      continue
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    puts $out [format "  %s: %.1f ps against a mean of %.1f ps, input from %s" $name $leaf_mean $mean [$net getName]]
+    incr raised
+  }
+  puts $out [format "mean %.1f ps, %d leaves raised" $mean $raised]
+  puts [format "Late leaves: mean %.1f ps, %d leaves raised" $mean $raised]
+  estimate_parasitics -placement
+  close $out
+}
+
+# LATE BRANCHES
+# The builder balances a gated branch by delay buffers ahead of its gate, on its own
+# estimate. A branch whose registers arrive later than the others by more than the bound
+# (median against median) has its gate fed from one level further up.
+proc register_gate {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst getName]
+  }
+  if {[string match BUF* $master]} {
+    return [register_gate [[$inst findITerm A] getNet]]
+  }
+  return ""
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc raise_late_gates {clock bound report} {
+  set out [open $report w]
+  estimate_parasitics -placement
+  set all {}
+  set by_gate [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend all $arrival
+    set gate [register_gate [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate ne ""} {
+      dict lappend by_gate $gate $arrival
+    }
+  }
+  set overall [median $all]
+  dict for {name arrivals} $by_gate {
+    set branch [median $arrivals]
+    set gate [[ord::get_db_block] findInst $name]
+    set clock_net [[$gate findITerm CLK] getNet]
+    set driver [$clock_net getFirstOutput]
+    if {$branch <= $overall + $bound || $driver eq "NULL"
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts $out [format "%-36s median %.1f ps against %.1f ps, kept" $name $branch $overall]
+      continue
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $above
+    puts $out [format "%-36s median %.1f ps against %.1f ps, clock from %s" $name $branch $overall [$above getName]]
+    puts [format "Late branch %s: median %.1f ps against %.1f ps, raised" $name $branch $overall]
+  }
+  estimate_parasitics -placement
+  close $out
+}

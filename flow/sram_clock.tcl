@@ -92,61 +92,145 @@ proc new_buffer {name master input output xy} {
   return $inst
 }
 
-proc measure_lead {name} {
-  estimate_parasitics -placement
-  return [sram_lead $name]
+# MACRO CLOCK GATES
+# Each gate that clocks macros gets a twin beside them, with the same enable and test
+# enable, whose output clocks the macros alone. Its clock input is taken from the tree a
+# set number of buffer levels above the original gate's clock pin, so that the macros see
+# the clock ahead of the registers behind the original gate, which launch their inputs.
+proc tree_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
 }
 
-# Each macro gets a lead buffer beside its clock pin, fed from its own clock gate's output.
-# Taps deeper in the gate's register branch gave less lead in every case, since the long
-# wire from the tap costs more than the levels it skips. The gate itself is upsized,
-# because an ICGx1 driving the wires to the macros gave 370 ps of slew at SS. Where the
-# gate output gives more than the maximum lead, delay buffers go in series.
-proc connect_sram_clocks {clock_nets buffer_master delay_master gate_size min_lead max_lead report} {
-  set block [ord::get_db_block]
-  foreach net_name [lsort -unique [dict values $clock_nets]] {
-    set gate [[[$block findNet $net_name] getFirstOutput] getInst]
-    set master [[$gate getMaster] getName]
-    if {[string match ICG* $master]} {
-      regsub {^ICGx[0-9p]+(DC)?} $master $gate_size sized
-      $gate swapMaster [[ord::get_db] findMaster $sized]
+proc tree_depth {net} {
+  set depth 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $depth
     }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return $depth
+    }
+    incr depth
   }
-  set out [open $report w]
-  puts $out [format "%-34s %-44s %5s %8s" macro tap delay lead_ff]
-  foreach {name net_name} $clock_nets {
-    set inst [$block findInst $name]
-    set clock_pin [$inst findITerm clk]
-    set xy [iterm_xy $clock_pin]
+}
 
+proc macro_gate_groups {clock_nets} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach {name net_name} $clock_nets {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "$name is not clocked by a clock gate"
+    }
+    dict lappend groups [[$driver getInst] getName] $name
+  }
+  return $groups
+}
+
+proc center_of {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# The tap net carries a tree branch, so the long wire to the twin is driven by a buffer of
+# its own beside the tap's driver. With the twins hung on their branches directly, the
+# latest register arrived at 471 ps at SS, against 443 ps with the buffers.
+proc add_macro_gate {gate_name macros master tap_master buffer_master} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${gate_name}_sram]
+  foreach pin {ENA SE} {
+    [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set tap_net [odb::dbNet_create $block ${gate_name}_sram_tap]
+  $tap_net setSigType CLOCK
+  [$twin findITerm CLK] connect $tap_net
+  new_buffer ${gate_name}_sram_tap_buf $tap_master [[$gate findITerm CLK] getNet] $tap_net \
+    [iterm_xy [$gate findITerm CLK]]
+  set net [odb::dbNet_create $block ${gate_name}_sram_clk]
+  $net setSigType CLOCK
+  [$twin findITerm GCLK] connect $net
+
+  # A macro clock pin takes 25 fF, so each one gets a buffer of its own beside it.
+  set clock_pins {}
+  foreach name $macros {
+    set clock_pin [[$block findInst $name] findITerm clk]
     set lead_net [odb::dbNet_create $block ${name}_clk_lead]
     $lead_net setSigType CLOCK
-    $clock_pin connect $lead_net
-    set tap_net [$block findNet $net_name]
-    set lead_buffer [new_buffer ${name}_clk_lead_buf $buffer_master $tap_net $lead_net $xy]
+    reconnect $clock_pin $lead_net
+    new_buffer ${name}_clk_lead_buf $buffer_master $net $lead_net [iterm_xy $clock_pin]
+    lappend clock_pins $clock_pin
+  }
+  place_at $twin [center_of $clock_pins]
+  return $twin
+}
 
-    set lead [measure_lead $name]
+proc retap_macro_gate {twin levels} {
+  set block [ord::get_db_block]
+  regsub {_sram$} [$twin getName] {} gate_name
+  set gate [$block findInst $gate_name]
+  set tap [tree_net_above [[$gate findITerm CLK] getNet] $levels]
+  set tap_buffer [$block findInst ${gate_name}_sram_tap_buf]
+  reconnect [$tap_buffer findITerm A] $tap
+  set driver [$tap getFirstOutput]
+  if {$driver ne "NULL"} {
+    place_at $tap_buffer [iterm_xy $driver]
+  }
+}
 
-    set delays 0
-    set feed $tap_net
-    while {$lead > $max_lead && $delays < 8} {
-      set delay_net [odb::dbNet_create $block ${name}_clk_delay$delays]
-      $delay_net setSigType CLOCK
-      set delay_buffer [new_buffer ${name}_clk_delay_buf$delays $delay_master $feed $delay_net $xy]
-      reconnect [$lead_buffer findITerm A] $delay_net
-      set next_lead [measure_lead $name]
-      if {$next_lead < $min_lead} {
-        reconnect [$lead_buffer findITerm A] $feed
-        odb::dbInst_destroy $delay_buffer
-        odb::dbNet_destroy $delay_net
+# The levels above the gate grow one at a time until every macro of the group has the
+# minimum lead at FF over its launch registers, or the tap reaches the root. Port
+# registers stay at the tree's mean arrival, so they are left out of the lead, and a macro
+# fed by port registers alone (the head RAM) does not steer the choice.
+proc connect_macro_gates {clock_nets master tap_master buffer_master min_lead max_levels port_pins report} {
+  set out [open $report w]
+  puts $out [format "%-34s %-30s %6s %6s %8s %8s" gate macro levels depth lead_ff with_ports]
+  dict for {gate_name macros} [macro_gate_groups $clock_nets] {
+    set twin [add_macro_gate $gate_name $macros $master $tap_master $buffer_master]
+    for {set levels 0} {$levels <= $max_levels} {incr levels} {
+      retap_macro_gate $twin $levels
+      estimate_parasitics -placement
+      set leads [lmap name $macros {sram_lead $name $port_pins}]
+      set counted [lsearch -all -inline -not -exact $leads ""]
+      if {![llength $counted] || [tcl::mathfunc::min {*}$counted] >= $min_lead} {
         break
       }
-      set feed $delay_net
-      set lead $next_lead
-      incr delays
     }
-    puts $out [format "%-34s %-44s %5d %8.1f" $name [$tap_net getName] $delays $lead]
-    puts [format "SRAM clock %s: tap %s, %d delay buffers, lead %.1f ps at FF" $name [$tap_net getName] $delays $lead]
+    if {$levels > $max_levels} {
+      set levels $max_levels
+    }
+    set depth [tree_depth [[$twin findITerm CLK] getNet]]
+    foreach name $macros lead $leads {
+      set with_ports [sram_lead $name]
+      set lead_text [expr {$lead eq "" ? "none" : [format %.1f $lead]}]
+      puts $out [format "%-34s %-30s %6d %6d %8s %8.1f" $gate_name $name $levels $depth $lead_text $with_ports]
+      puts [format "Macro gate %s: %s, %d levels up, lead %s ps at FF" $gate_name $name $levels $lead_text]
+    }
   }
   close $out
 }
@@ -185,84 +269,42 @@ proc port_register_clock_pins {skip_ports} {
   return [lsort -unique $pins]
 }
 
-# LAUNCH REGISTER DELAY
-# Where the gate output still reaches a macro too late, the registers that launch its
-# inputs are moved behind a delay buffer on their own leaf, one level a round, until the
-# macro has its minimum lead at FF. Those registers then capture later too, so their own
-# inputs take the hold repair that the macro's pins would otherwise need. Port registers
-# are left where they are: four levels took u_ramp.stall 109 ps past the mean at SS,
-# against a port skew bound of 44.4 ps. Their paths into a macro meet its hold through
-# delay cells on the data side instead, from the hold repair that follows.
-proc launch_clock_pins {name min_lead} {
-  set pins {}
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-    if {[get_full_name $pin] ne "$name/clk"} {
-      lappend pins $pin
-    }
-  }
-  set launch_pins {}
-  foreach path_end [find_timing_paths -path_delay min -to $pins -corner FF \
-                      -group_path_count [expr {4 * [llength $pins]}] -endpoint_path_count 4 \
-                      -unique_paths_to_endpoint] {
-    foreach pin [lreverse [[$path_end path] pins]] {
-      if {[get_property $pin is_register_clock]} {
-        lappend launch_pins [get_full_name $pin]
-        break
-      }
-    }
-  }
-  set macro_arrival [get_property [get_pins $name/clk] arrival_min_rise]
-  set late {}
-  foreach pin [lsort -unique $launch_pins] {
-    if {[get_property [get_pins $pin] arrival_min_rise] - $macro_arrival < $min_lead} {
-      lappend late $pin
-    }
-  }
-  return $late
-}
-
-proc delay_sram_launch {macros min_lead delay_master rounds fixed_pins report} {
+# CLOCK GATE ENABLES
+# A gate's enable is launched by registers at the full insertion delay and captured at the
+# gate's own clock pin, which sits higher in the tree, so each enable path loses that skew.
+# The reset port's path is held by a maximum delay of its own and is left out here.
+proc report_gate_enables {report} {
   set out [open $report w]
-  for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
-    set late {}
-    set kept {}
-    foreach name $macros {
-      foreach pin [launch_clock_pins $name $min_lead] {
-        if {$pin in $fixed_pins} {
-          lappend kept $pin
-        } else {
-          lappend late $pin
+  puts $out [format "%-40s %-52s %8s %8s %8s %8s" gate launch launch_ss capture_ss skew slack]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay max -to [get_pins $name/ENA] \
+                        -group_path_count 50 -endpoint_path_count 50] {
+      set launch ""
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_register_clock]} {
+          set launch [get_full_name $pin]
+          break
         }
       }
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {$launch ne "" && ($worst eq "" || $slack < [lindex $worst 1])} {
+        set worst [list $launch $slack]
+      }
     }
-    set late [lsort -unique $late]
-    set kept [lsort -unique $kept]
-    puts $out [format "round %d: %d port registers launch into a macro with less lead, left undelayed" \
-      $round [llength $kept]]
-    if {![llength $late]} {
-      break
+    set capture [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {$worst eq ""} {
+      puts $out [format "%-40s %-52s %8s %8.1f" $name "no register-launched path" - $capture]
+      continue
     }
-    set by_net {}
-    foreach pin $late {
-      dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
-    }
-    set count 0
-    dict for {net pins} $by_net {
-      incr count
-      insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pins] \
-        -buffer_name sram_launch_delay_${round}_$count -net_name sram_launch_clk_${round}_$count
-    }
-    detailed_placement
-    puts $out [format "round %d: %d launch registers on %d leaf nets delayed" $round [llength $late] $count]
-  }
-  estimate_parasitics -placement
-  foreach name $macros {
-    set other [sram_lead $name $fixed_pins]
-    set other [expr {$other eq "" ? "none" : [format "%.1f ps" $other]}]
-    set line [format "%-34s lead %.1f ps at FF, %s without port registers" $name [sram_lead $name] $other]
-    puts $out $line
-    puts "SRAM launch delay: $line"
+    lassign $worst launch slack
+    set launch_arrival [get_property [get_pins $launch] arrival_max_rise]
+    puts $out [format "%-40s %-52s %8.1f %8.1f %8.1f %8.1f" $name $launch $launch_arrival $capture \
+      [expr {$launch_arrival - $capture}] $slack]
   }
   close $out
 }
