@@ -149,15 +149,25 @@ set clock_names [lmap clock [all_clocks] {get_name $clock}]
 set macro_pins {}
 set arrival [dict create]
 set gate_of_register [dict create]
+set net_of_register [dict create]
+set sink_nets [dict create]
+set unconnected {}
 set unmeasured {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set name [get_full_name $pin]
+  if {$net eq "NULL"} {
+    lappend unconnected $name
+    continue
+  }
+  dict incr sink_nets [$net getName]
   if {[[$inst getMaster] isBlock]} {
     dict set macro_pins [$inst getName] $pin
     continue
   }
-  set name [get_full_name $pin]
-  dict set gate_of_register $name [clock_gate [[sta::sta_to_db_pin $pin] getNet]]
+  dict set net_of_register $name $net
+  dict set gate_of_register $name [clock_gate $net]
   set complete 0
   dict for {clock corners} [clock_arrivals $pin] {
     if {[dict exists $corners SS] && [dict exists $corners FF]} {
@@ -170,6 +180,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 set problems {}
+if {[llength $unconnected]} {
+  lappend problems "[llength $unconnected] register or macro clock pins are on no net"
+  lappend problems {*}[lrange $unconnected 0 9]
+}
 if {[llength $unmeasured]} {
   lappend problems "[llength $unmeasured] register clock pins have no propagated rising arrival at SS and FF"
   lappend problems {*}[lrange $unmeasured 0 9]
@@ -183,6 +197,7 @@ result "clock arrivals at [dict size $gate_of_register] registers" $problems
 
 # INSERTION DELAY AND SKEW
 note "arrivals are midway between the early and late clock paths, without the derate"
+set judged_clock clk
 dict for {clock pins} $arrival {
   set values [dict create]
   set groups [dict create]
@@ -198,9 +213,11 @@ dict for {clock pins} $arrival {
     note [format "%s insertion at %s: min %.1f, mean %.1f, max %.1f ps over %d registers" \
       $clock $corner $low $mean $high [dict size $pins]]
   }
-  foreach corner {SS FF} {
-    lassign [summary [dict get $values $corner]] low mean high
-    note "$clock skew at $corner: [ps [expr {$high - $low}]]"
+  if {$clock ne $judged_clock} {
+    foreach corner {SS FF} {
+      lassign [summary [dict get $values $corner]] low mean high
+      note "$clock skew at $corner: [ps [expr {$high - $low}]]"
+    }
   }
   foreach gate [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
     set skews {}
@@ -214,7 +231,128 @@ dict for {clock pins} $arrival {
   }
 }
 
-# SRAM CLOCK LEAD AND HOLD
+# CLOCK SKEW AND INSERTION LIMITS
+# Skew is taken over every register on the clock, port registers and gated branches
+# included, since the limits are for the tree as a whole.
+set skew_limits [dict create SS 80.0 FF 60.0]  ;# ps
+set insertion_limit 400.0                      ;# ps at SS, latest register
+if {![dict exists $arrival $judged_clock]} {
+  foreach corner {SS FF} {
+    result "$judged_clock skew at $corner" [list "no register on $judged_clock has an arrival"]
+  }
+  result "$judged_clock insertion at SS" [list "no register on $judged_clock has an arrival"]
+} else {
+  set pins [dict get $arrival $judged_clock]
+  set latest_register [dict create]
+  foreach corner {SS FF} {
+    set earliest ""
+    set latest ""
+    dict for {name corners} $pins {
+      set time [dict get $corners $corner]
+      if {$earliest eq "" || $time < [lindex $earliest 1]} {
+        set earliest [list $name $time]
+      }
+      if {$latest eq "" || $time > [lindex $latest 1]} {
+        set latest [list $name $time]
+      }
+    }
+    set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+    set limit [dict get $skew_limits $corner]
+    set problems {}
+    if {$skew > $limit} {
+      lappend problems [format "latest %s at %.1f ps, earliest %s at %.1f ps" \
+        {*}$latest {*}$earliest]
+    }
+    result [format "%s skew at %s: %.1f ps over %d registers, limit %.1f ps" \
+      $judged_clock $corner $skew [dict size $pins] $limit] $problems
+    dict set latest_register $corner $latest
+  }
+  lassign [dict get $latest_register SS] name insertion
+  set problems {}
+  if {$insertion > $insertion_limit} {
+    lappend problems [format "%s is %.1f ps past the limit" $name [expr {$insertion - $insertion_limit}]]
+  }
+  result [format "%s insertion at SS: %.1f ps at %s, limit %.1f ps" \
+    $judged_clock $insertion $name $insertion_limit] $problems
+}
+
+# REGISTERS BELOW ANOTHER LEAF
+# A register is delayed when its clock net is driven by a buffer, or a chain of buffers,
+# whose input net is itself a leaf: a net that clocks at least as many registers and macros
+# directly as it feeds buffers. The tree builder can hang a stray register on one of its
+# levels beside ten buffers or so, which is not a leaf. The tree builder's dummy loads
+# drive nothing and are not counted as buffers.
+proc is_leaf {net} {
+  global sink_nets
+  set name [$net getName]
+  if {![dict exists $sink_nets $name]} {
+    return 0
+  }
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+        incr buffers
+      }
+    }
+  }
+  return [expr {[dict get $sink_nets $name] >= $buffers}]
+}
+
+proc leaf_above {net} {
+  global leaf_of_net
+  set name [$net getName]
+  if {[info exists leaf_of_net($name)]} {
+    return $leaf_of_net($name)
+  }
+  set leaf {}
+  set driver [$net getFirstOutput]
+  set input NULL
+  if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set input [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$input ne "NULL"} {
+    if {[is_leaf $input]} {
+      set leaf [list [$input getName] 1]
+    } else {
+      set above [leaf_above $input]
+      if {[llength $above]} {
+        set leaf [list [lindex $above 0] [expr {[lindex $above 1] + 1}]]
+      }
+    }
+  }
+  set leaf_of_net($name) $leaf
+  return $leaf
+}
+
+set delayed_limit 0
+set delayed {}
+set delayed_nets [dict create]
+dict for {name net} $net_of_register {
+  set leaf [leaf_above $net]
+  if {[llength $leaf]} {
+    lassign $leaf above depth
+    lappend delayed [list $name [$net getName] $above $depth]
+    dict set delayed_nets [$net getName] 1
+  }
+}
+set delayed [lsort -index 0 $delayed]
+set delayed [lsort -integer -decreasing -index 3 $delayed]
+set problems {}
+if {[llength $delayed] > $delayed_limit} {
+  foreach entry [lrange $delayed 0 4] {
+    lassign $entry name net above depth
+    lappend problems "$name on $net, $depth buffers below $above"
+  }
+  if {[llength $delayed] > 5} {
+    lappend problems "... [expr {[llength $delayed] - 5}] more, on [dict size $delayed_nets] leaf nets in all"
+  }
+}
+result [format "registers delayed below another leaf: %d, limit %d" [llength $delayed] $delayed_limit] $problems
+
+# SRAM CLOCK LEAD, HOLD AND SETUP
 # The macros need 50 ps of hold at every corner, and their clock pins are tapped ahead of
 # the registers that launch their inputs. The lead is held at FF, where buffers are
 # fastest, so that SS has more. Port registers stay at the tree's mean arrival for port
@@ -299,6 +437,14 @@ foreach name [lsort $srams] {
     }
   }
 
+  set setup ""
+  foreach path [find_timing_paths -path_delay max -corner SS -to $inputs -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$setup eq "" || $slack < $setup} {
+      set setup $slack
+    }
+  }
+
   if {[llength $launch] && [lindex [dict get $lead FF] 0] < $lead_minimum} {
     lappend problems "lead at FF [dict get $lead FF] is below [ps $lead_minimum]"
   }
@@ -311,9 +457,18 @@ foreach name [lsort $srams] {
     }
     set hold_text "worst hold at FF [ps $hold]"
   }
-  result [format "SRAM %s: clock at FF %s, SS %s, lead at FF %s, SS %s over %d launch registers (%d port registers besides), %s" \
+  if {$setup eq ""} {
+    lappend problems "no setup path reaches its [llength $inputs] inputs"
+    set setup_text "setup not timed"
+  } else {
+    if {$setup < 0} {
+      lappend problems "setup at SS fails by [ps [expr {-$setup}]]"
+    }
+    set setup_text "worst setup at SS [ps $setup]"
+  }
+  result [format "SRAM %s: clock at FF %s, SS %s, lead at FF %s, SS %s over %d launch registers (%d port registers besides), %s, %s" \
     $name [ps [dict get $macro_arrival FF]] [ps [dict get $macro_arrival SS]] \
-    [dict get $lead FF] [dict get $lead SS] [llength $launch] $port_launch $hold_text] $problems
+    [dict get $lead FF] [dict get $lead SS] [llength $launch] $port_launch $hold_text $setup_text] $problems
 }
 
 # THRESHOLD VOLTAGES
