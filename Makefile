@@ -391,12 +391,37 @@ TARGETS_DB ?= $(BUILD)/6_final.odb
 CHECK_SPEF_SS ?=
 CHECK_SPEF_FF ?=
 
-.PHONY: clock-targets loop-slack-final scan-netlist check-final signoff
+.PHONY: clock-targets clock-targets-mutant loop-slack-final scan-netlist check-final signoff
 
 clock-targets: $(TARGETS_DB)
 	@mkdir -p $(BUILD)/logs
 	CHECK_DB=$(TARGETS_DB) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF) \
 	  $(OPENROAD) scripts/clock_targets.tcl 2>&1 | tee $(BUILD)/logs/clock_targets.log | $(VERDICTS)
+
+# A copy with some launch registers of one SRAM behind a long buffer chain on their leaf,
+# and with a bank's clock pin behind a shorter one, must fail skew, insertion, the registers
+# below another leaf, that SRAM's setup and the bank's lead and hold. Each FAIL must name a
+# moved register or the SRAM, so that a miss of the input itself does not count. The copy
+# is timed on placement estimates, since its new nets are not in the extracted parasitics.
+CLOCK_MUTANT ?= build/clock/mutant
+
+clock-targets-mutant: $(TARGETS_DB)
+	rm -rf $(CLOCK_MUTANT) && mkdir -p $(CLOCK_MUTANT)
+	MUTANT_DB=$(TARGETS_DB) MUTANT_DIR=$(CLOCK_MUTANT) $(OPENROAD) tests/clock/delay_clocks.tcl \
+	  > $(CLOCK_MUTANT)/delay_clocks.log 2>&1
+	! CHECK_DB=$(CLOCK_MUTANT)/delayed.odb CHECK_SPEF_SS= CHECK_SPEF_FF= \
+	  $(OPENROAD) scripts/clock_targets.tcl > $(CLOCK_MUTANT)/clock_targets.log 2>&1
+	$(VERDICTS) $(CLOCK_MUTANT)/clock_targets.log | grep -v '^NOTE'
+	for item in "clk skew at SS" "clk skew at FF" "clk insertion at SS" "registers delayed below another leaf"; do \
+	  grep -A1 "^FAIL $$item" $(CLOCK_MUTANT)/clock_targets.log | grep -qF -f $(CLOCK_MUTANT)/registers.txt \
+	    || { echo "no FAIL $$item on a moved register"; exit 1; }; \
+	done
+	setup=$$(sed -n 's/^setup //p' $(CLOCK_MUTANT)/srams.txt); lead=$$(sed -n 's/^lead //p' $(CLOCK_MUTANT)/srams.txt); \
+	for item in "$$setup:setup at SS fails" "$$lead:lead at FF .* is below" "$$lead:hold at FF fails"; do \
+	  awk -v head="FAIL SRAM $${item%%:*}:" 'index($$0, head) == 1 {inside = 1; next} /^  / && inside {print; next} {inside = 0}' \
+	    $(CLOCK_MUTANT)/clock_targets.log | grep -q "^  $${item#*:}" \
+	    || { echo "no FAIL SRAM $${item%%:*} with $${item#*:}"; exit 1; }; \
+	done
 
 loop-slack-final: $(TARGETS_DB)
 	@mkdir -p $(BUILD)/logs
@@ -420,7 +445,7 @@ SIGNOFF_LOGS ?= build/signoff-logs
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_SPEF = CHECK_SPEF_SS=$(VIEWS_ROOT)/A/$(TOP)_SS.spef CHECK_SPEF_FF=$(VIEWS_ROOT)/A/$(TOP)_FF.spef
 SIGNOFF_CHECKS ?= scan-shift scan-shift-mutant scan-shift-eco fourstate fourstate-mutant clock-targets \
-  loop-slack-final loop-slack-eco check-final macros-frozen macros-frozen-mutant views-check-mutant \
+  clock-targets-mutant loop-slack-final loop-slack-eco check-final macros-frozen macros-frozen-mutant views-check-mutant \
   revb-bench revb-units unit-mutants report-paths
 
 check-final:
