@@ -399,9 +399,9 @@ clock-targets: $(TARGETS_DB)
 	  $(OPENROAD) scripts/clock_targets.tcl 2>&1 | tee $(BUILD)/logs/clock_targets.log | $(VERDICTS)
 
 # A copy with some launch registers of one SRAM behind a long buffer chain on their leaf,
-# and with a bank's clock pin behind a shorter one, must fail skew, insertion, the registers
-# below another leaf, that SRAM's setup and the bank's lead and hold. Each FAIL must name a
-# moved register or the SRAM, so that a miss of the input itself does not count. The copy
+# and with a bank's clock pin behind a shorter one, must fail skew, insertion, delayed
+# registers, that SRAM's setup and the bank's lead and hold. The first four must name a
+# moved register, so that a miss of the input's own tree does not count for them. The copy
 # is timed on placement estimates, since its new nets are not in the extracted parasitics.
 CLOCK_MUTANT ?= build/clock/mutant
 
@@ -412,7 +412,7 @@ clock-targets-mutant: $(TARGETS_DB)
 	! CHECK_DB=$(CLOCK_MUTANT)/delayed.odb CHECK_SPEF_SS= CHECK_SPEF_FF= \
 	  $(OPENROAD) scripts/clock_targets.tcl > $(CLOCK_MUTANT)/clock_targets.log 2>&1
 	$(VERDICTS) $(CLOCK_MUTANT)/clock_targets.log | grep -v '^NOTE'
-	for item in "clk skew at SS" "clk skew at FF" "clk insertion at SS" "registers delayed below another leaf"; do \
+	for item in "clk skew at SS" "clk skew at FF" "clk insertion at SS" "delayed registers"; do \
 	  grep -A1 "^FAIL $$item" $(CLOCK_MUTANT)/clock_targets.log | grep -qF -f $(CLOCK_MUTANT)/registers.txt \
 	    || { echo "no FAIL $$item on a moved register"; exit 1; }; \
 	done

@@ -276,81 +276,85 @@ if {![dict exists $arrival $judged_clock]} {
     $judged_clock $insertion $name $insertion_limit] $problems
 }
 
-# REGISTERS BELOW ANOTHER LEAF
-# A register is delayed when its clock net is driven by a buffer, or a chain of buffers,
-# whose input net is itself a leaf: a net that clocks at least as many registers and macros
-# directly as it feeds buffers. The tree builder can hang a stray register on one of its
-# levels beside ten buffers or so, which is not a leaf. The tree builder's dummy loads
-# drive nothing and are not counted as buffers.
-proc is_leaf {net} {
-  global sink_nets
-  set name [$net getName]
-  if {![dict exists $sink_nets $name]} {
-    return 0
+# DELAYED REGISTERS
+# A register is delayed when a buffer, or a chain of buffers, hangs it below another leaf:
+# a net that clocks at least as many registers and macros directly as it feeds buffers.
+# The tree builder can hang a stray register on one of its levels beside ten buffers or
+# so, which is not a leaf, and its dummy loads drive nothing, so they are not counted.
+# Where every register of a leaf was moved behind the chain, none stays above it, so two or
+# more buffers in series below a level of the tree count too. The tree builder's own delay
+# buffers stand above its levels.
+proc buffer_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    return NULL
   }
-  set buffers 0
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc fed_buffers {net} {
+  set count 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
-        incr buffers
+        incr count
       }
     }
   }
-  return [expr {[dict get $sink_nets $name] >= $buffers}]
+  return $count
 }
 
-proc leaf_above {net} {
-  global leaf_of_net
-  set name [$net getName]
-  if {[info exists leaf_of_net($name)]} {
-    return $leaf_of_net($name)
-  }
-  set leaf {}
-  set driver [$net getFirstOutput]
-  set input NULL
-  if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-    set input [[[$driver getInst] findITerm A] getNet]
-  }
-  if {$input ne "NULL"} {
-    if {[is_leaf $input]} {
-      set leaf [list [$input getName] 1]
-    } else {
-      set above [leaf_above $input]
-      if {[llength $above]} {
-        set leaf [list [lindex $above 0] [expr {[lindex $above 1] + 1}]]
-      }
+proc delay_above {net} {
+  global sink_nets
+  set buffers 0
+  while {[set input [buffer_input $net]] ne "NULL"} {
+    incr buffers
+    set name [$input getName]
+    set sinks [expr {[dict exists $sink_nets $name] ? [dict get $sink_nets $name] : 0}]
+    set fed [fed_buffers $input]
+    if {$sinks && $sinks >= $fed} {
+      return [list leaf $name $buffers]
     }
+    if {$sinks || $fed > 1} {
+      if {$buffers > 1 && [buffer_input $input] ne "NULL"} {
+        return [list "tree level" $name $buffers]
+      }
+      return {}
+    }
+    set net $input
   }
-  set leaf_of_net($name) $leaf
-  return $leaf
+  return {}
 }
 
 set delayed_limit 0
+set delay_of_net [dict create]
 set delayed {}
-set delayed_nets [dict create]
 dict for {name net} $net_of_register {
-  set leaf [leaf_above $net]
-  if {[llength $leaf]} {
-    lassign $leaf above depth
-    lappend delayed [list $name [$net getName] $above $depth]
-    dict set delayed_nets [$net getName] 1
+  set net_name [$net getName]
+  if {![dict exists $delay_of_net $net_name]} {
+    dict set delay_of_net $net_name [delay_above $net]
+  }
+  set delay [dict get $delay_of_net $net_name]
+  if {[llength $delay]} {
+    lassign $delay kind above buffers
+    lappend delayed [list $name $buffers "$name on $net_name, $buffers buffers below $kind $above" $net_name]
   }
 }
 set delayed [lsort -index 0 $delayed]
-set delayed [lsort -integer -decreasing -index 3 $delayed]
+set delayed [lsort -integer -decreasing -index 1 $delayed]
 set problems {}
 if {[llength $delayed] > $delayed_limit} {
   foreach entry [lrange $delayed 0 4] {
-    lassign $entry name net above depth
-    lappend problems "$name on $net, $depth buffers below $above"
+    lappend problems [lindex $entry 2]
   }
   if {[llength $delayed] > 5} {
-    lappend problems "... [expr {[llength $delayed] - 5}] more, on [dict size $delayed_nets] leaf nets in all"
+    set nets [llength [lsort -unique [lmap entry $delayed {lindex $entry 3}]]]
+    lappend problems "... [expr {[llength $delayed] - 5}] more, on $nets nets in all"
   }
 }
-result [format "registers delayed below another leaf: %d, limit %d" [llength $delayed] $delayed_limit] $problems
+result [format "delayed registers: %d, limit %d" [llength $delayed] $delayed_limit] $problems
 
 # SRAM CLOCK LEAD, HOLD AND SETUP
 # The macros need 50 ps of hold at every corner, and their clock pins are tapped ahead of
