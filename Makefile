@@ -443,6 +443,7 @@ SIGNOFF_OUT ?= build/signoff/rxfft
 SIGNOFF_ECO_OUT ?= build/signoff/rxfft_eco
 SIGNOFF_LOGS ?= build/signoff-logs
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+SIGNOFF_RUN_ARGS ?=
 SIGNOFF_SPEF = CHECK_SPEF_SS=$(VIEWS_ROOT)/A/$(TOP)_SS.spef CHECK_SPEF_FF=$(VIEWS_ROOT)/A/$(TOP)_FF.spef
 SIGNOFF_CHECKS ?= scan-shift scan-shift-mutant scan-shift-eco fourstate fourstate-mutant clock-targets \
   clock-targets-mutant loop-slack-final loop-slack-eco check-final macros-frozen macros-frozen-mutant views-check-mutant \
@@ -487,13 +488,13 @@ signoff:
 	  echo "== $$step"; $(call signoff_step,$$step,$$step); \
 	done; \
 	echo "== views A"; $(call signoff_step,views-check BUILD=$(VIEWS_A_BUILD) VIEWS_DIR=$(VIEWS_ROOT)/A,views_A); \
-	signoff run signoff/rxfft.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_rxfft.log 2>&1 & \
+	signoff run signoff/rxfft.toml $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_rxfft.log 2>&1 & \
 	run_a=$$!; \
 	for step in eco revb-design; do \
 	  echo "== $$step"; $(call signoff_step,$$step,$$step); \
 	done; \
 	echo "== views B"; $(call signoff_step,views-check BUILD=$(VIEWS_B_BUILD) VIEWS_DIR=$(VIEWS_ROOT)/B,views_B); \
-	signoff run signoff/rxfft_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_rxfft_eco.log 2>&1 & \
+	signoff run signoff/rxfft_eco.toml $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_rxfft_eco.log 2>&1 & \
 	run_b=$$!; \
 	for run in rxfft:$$run_a rxfft_eco:$$run_b; do \
 	  name=$${run%%:*}; \

@@ -28,7 +28,7 @@ model = ["models/fakeram7_256x32.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Plain flops become scan flops after the floorplan, and the chains are stitched to scan_in and scan_out after global placement."
+reason = "Plain flops become scan flops after the floorplan, and the chains are stitched to scan_in and scan_out after global placement and again by clock leaf after the clock tree."
 
 [[allow]]
 what = "unread_input"

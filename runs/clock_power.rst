@@ -1,0 +1,56 @@
+Clock structure and power
+=========================
+
+Release 1.1 bought the SRAMs' clock lead on the register side. The tree stage moved the registers that launch each macro's inputs behind up to four BUFx4 on leaves of their own (597, 409, 308 and 301 registers in four rounds, 283 delay buffers), so the macros looked early. That cost skew (156.0 ps at SS and 83.9 ps at FF over all registers), insertion (296 to 452 ps at SS), 3,578 hold cells after the post-route repair, and clock power (7.26 mW of 75.04 mW on sign-off's workload). The tree also drove about 8.5 registers from each BUFx8 leaf and balanced its levels with 827 dummy loads.
+
+This release clocks the macros early from their own side of the tree and balances the registers (plan, section Clocking). The trials below ran the tree stage on the placed database of commit fbb373f (placement is unchanged by the later commits), each in a folder of its own at four threads, with ``make clock-targets``-style figures read on the placement estimates.
+
+Trials at the tree stage
+------------------------
+
+=====  ===============================================  ==========  ==============  ==============  ==============  ========================
+run    change                                           hold cells  skew SS / FF    insertion SS    leaves          result
+=====  ===============================================  ==========  ==============  ==============  ==============  ========================
+T0     release 1.1's tree settings, no SRAM steps       n/a         105.1 / n/a     325 to 430 ps   982, 8.4 each   803 loads that drive nothing
+T1     no dummy loads                                   n/a         104.4 / n/a     325 to 430 ps   982, 8.4 each   the same arrivals, kept
+T2     leaves of 24 registers within 40 um              n/a         84.3 / n/a      347 to 431 ps   364, 22.7 each  440 tree buffers, kept
+C1     twins, T2's leaves, gates moved to their flops   1,853       n/a             n/a             364             leads 58 to 78 ps at FF
+C2     C1 without moving the gates to their registers   1,854       n/a             n/a             364             the same tree: moving dropped
+C3     C1 with leaves of 16 within 30 um                1,592       n/a             n/a             531
+R1     C2 with chains stitched by leaf                  646         122.2 / 85.5    349 to 471 ps   360
+R2     R1 with leaves of 16 within 30 um                547         98.5 / 65.4     353 to 451 ps   531             17% more clock power
+R3     R1 with a tap buffer for each twin               526         90.6 / 67.0     352 to 443 ps   360
+R4     R3, late leaves raised twice, onto gates too     2,938       n/a             n/a             360             setup -134.8 ps, dropped
+R5     R3, late leaves raised once, not onto gates      469         94.6 / 51.8     352 to 447 ps   360             window 405 to 447 ps
+R6     R5 with late branches raised                     413         62.2 / 40.3     352 to 414 ps   360             committed (305558d)
+=====  ===============================================  ==========  ==============  ==============  ==============  ========================
+
+Skew and insertion in this table are the latest arrival at SS (and earliest at FF) over the registers on ``clk``, from a diagnostic script. ``make clock-targets`` takes each register midway between its early and late clock paths and reads R6 at 53.1 ps of skew at SS, 46.7 ps at FF and 330 to 383 ps of insertion at SS.
+
+What decided each step:
+
+- T0 and T1. 803 of the tree builder's cells drove nothing (307 BUFx4, 223 BUFx8, the rest inverters). Without them (``-dont_use_dummy_load``) no branch moved by more than 4 ps.
+- T2. The leaf bound of 24 registers within 40 um cut the leaves from 982 to 364 and the tree buffers from 1,145 to 440. The sizing is derived in the plan.
+- Twin drive. A twin of the gate driving four bank clock pins itself (25 fF each) gave 450 ps of transition at SS. Each pin now has a BUFx4 beside it, and the twin's output transition is 61 ps.
+- Twin tap. On T1's tree, a twin on the same net as buffer A's gate gave 0 to 2 ps of lead at FF, 42 to 44 ps five levels up and 65 to 67 ps six levels up. The levels above that gate are the delay buffers that balance its shallow branch, so they cost no wire.
+- C1 and C3. 1,031 of C3's 1,592 hold cells drove scan inputs. Of the shifts between flops, 1,081 of 5,459 between leaves took hold cells and none of 2,774 inside a leaf, which led to the chains being stitched again by leaf (R1, R2).
+- R1 against R2. Leaves of 16 gave less skew but 17% more clock power on the tree stage's estimate (5.59 against 4.76 mW, default activity), so the leaves of 24 stay and the skew is taken by the balance steps.
+- R3. With the twins' long wires on trunk nets, every register below them arrived later (insertion up to 471 ps); a BUFx12f beside each tap took it to 443 ps and the skew from 122 to 91 ps.
+- R4. Raising late leaves in two rounds put leaves onto the window gate's output (an ICGx1), which then drove them, and the repaired tree missed setup by 134.8 ps with 2,938 hold cells.
+- R5 and R6. One round of late leaves, never onto a gate, fixed the ramp (358 to 412 ps) but left the window's whole branch late (405 to 447 ps). Raising the window's gate one level (R6) balanced it.
+
+Global route
+------------
+
+R6 taken through the reset bypass, port leaf and global route stages in its own folder:
+
+::
+
+    round 1, before: 293 port registers, worst at SS +51.2 ps (u_ramp.m_axis_tuser[17]$_DFFE_PP_/CLK)
+    round 1, before: 293 port registers, worst at FF +46.3 ps (u_ramp.m_axis_tuser[17]$_DFFE_PP_/CLK)
+    after: 293 port registers, worst at SS -38.6 ps (u_ramp.m_axis_tuser[7]$_DFFE_PP_/CLK)
+    after: 293 port registers, worst at FF +27.9 ps (u_ramp.m_axis_tuser[17]$_DFFE_PP_/CLK)
+    5_grt: hold cells 413 before, 618 after (610 delay cells)
+    5_grt: WNS 1.4 ps, TNS 0.0 ps
+
+On the global routes the output stream registers at the east edge come 46 to 51 ps late, where the placement estimates had them balanced, so the port leaf stage is still needed. It moves whole leaves one level up, which overshoots: the ramp's leaves land up to 39 ps early at SS. R3's tree in the main build folder ended the same stage at -53.9 ps at SS, beyond the 44.4 ps bound, and R6 at -38.6 ps.
