@@ -114,7 +114,7 @@ $(BUILD)/5_port.odb: $(BUILD)/5_port.stamp
 port_leaves: $(BUILD)/5_port.odb
 
 # GLOBAL ROUTE
-$(BUILD)/5_grt.stamp: $(BUILD)/5_port.odb $(FUNC_SDC) flow/global_route.tcl flow/port_clock.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
+$(BUILD)/5_grt.stamp: $(BUILD)/5_port.odb $(FUNC_SDC) flow/global_route.tcl flow/port_clock.tcl flow/sram_clock.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
 
 $(BUILD)/5_grt.odb: $(BUILD)/5_grt.stamp

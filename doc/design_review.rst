@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each fault below was shown by a concrete case. A second review of the plan added S1 to S4. The table keeps the case, its severity, the fix now in the specification, and the test or run that covers it. Status says whether that test or run has passed on the current design.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each fault below was shown by a concrete case. A second review of the plan added S1 to S4. The clock structure of release 1.2 (plan, section Clocking) was reviewed in the same way before its first full run, which added C1 to C6. The table keeps the case, its severity, the fix now in the specification, and the test or run that covers it. Status says whether that test or run has passed on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +85,39 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Each end of the handshake is held in reset while either reset is asserted. Accesses during a core reset end with PSLVERR.
      - APB unit test and bench run ``resets``, after odd and even transfer counts
      - passed (APB unit test, bench run ``resets``)
+   * - C1
+     - On global routes the ramp's branch spreads over 123 ps at SS. Its upper buffers sit beside the sine table at x 131 to 138 um and its registers at x 187 to 242 um, so leaves hang on 80 to 110 um stems with up to 190 ps of slew at TT. The tree's skew reads 136.1 ps at SS and 105.0 ps at FF with the latest register at 472.4 ps, and 15 port registers lie beyond 44.4 ps of the mean. The balance steps decide on placement estimates, which read the ramp 40 to 90 ps early.
+     - high
+     - Open. Moving every branch buffer to the middle of its loads, alone and with the gates, was tried and made the window's and buffer B's branches worse (``runs/clock_power.rst``). The branch needs its upper buffers inside the ramp region, with the balance decided on global-route parasitics.
+     - ``make clock-targets`` on the routed layout; sign-off clocks (port skew)
+     - open
+   * - C2
+     - The enable paths of the ramp's gate and of buffer B's gate and twin lose 230 to 300 ps to skew. Repaired to +1.4 ps on global routes, a fresh global route read -5.3 ps at the ramp's gate (``u_ramp.m_axis_tvalid`` at 475.6 ps into 171.3 ps) and at buffer B's twin, whose tap had climbed onto the clock port's own net.
+     - high
+     - The global route stage repairs setup to a 10 ps margin and reports every gate's worst enable path on the global routes. A twin's tap stops at the root buffer.
+     - ``5_grt_gate_enables.rpt``; sign-off slack
+     - open until a routed build with the fix
+   * - C3
+     - The integration notes named ``scan_chains.txt`` as the chain order, which no longer matches the netlist once the chains are stitched again by leaf.
+     - medium
+     - The notes name ``scan_chains_cts.txt`` for revision A and the ECO folder's list for revision B.
+     - ``make scan-shift`` reads ``scan_chains_cts.txt``
+     - fixed in the text; scan shift passed on the tree-stage netlist with that list
+   * - C4
+     - The lead is a difference of mean arrivals, while a macro's hold check takes the early launch against the late capture with 5% derate each way. Bank b0's 59.5 ps of lead at FF is 34.2 ps in its hold check, so a 45 ps lead could leave a direct register-to-pin path 2 to 6 ps short.
+     - low
+     - The plan states the floor as hold at FF at every macro input, which ``make clock-targets`` checks. The twin shares the root buffer with its registers.
+     - ``make clock-targets``
+     - passed at the tree stage (+28.2 ps or more) and on global routes (+44.4 ps or more)
+   * - C5
+     - Stitched by leaf, chains 0 to 5 have 545 flops and 6 to 14 have 544. If ``u_ramp.reload`` fell in a 545-flop chain, revision B's flop would make it 546 and the chains would differ by two, unchecked. ``reload``'s leaf already drives 24 registers, so the ECO flop makes 25.
+     - low
+     - The ECO stops when the chain that takes the new flop would be more than one flop longer than the shortest core chain. The 25th register on one leaf is allowed (34.6 ps of slew at SS).
+     - ECO chain check, seen to fail on a chain list with the target in the long chain
+     - passed (``reload`` is in a 544-flop chain in this build)
+   * - C6
+     - The plan named the sine table's address as its tightest input (it is the read enable from ``u_ramp.stall``), and ten leaves span more than the 40 um bound, up to 50 um.
+     - low
+     - Text corrected.
+     - none
+     - fixed in the text

@@ -140,7 +140,9 @@ pin takes 0.49 fF and the leaf wire about 0.17 fF/um, so a full leaf spread over
 whole diameter (about 200 um of wire) loads the buffer with 46 fF, which a BUFx8 drives
 with 52 ps of transition at TT, under the 60 ps clock slew limit. The register density is
 about 0.34 registers per um2 of free rows, so 24 registers sit within about 9 um where the
-datapath is dense, and the size bound, not the diameter, decides most leaves. Smaller
+datapath is dense, and the size bound, not the diameter, decides most leaves. The tree
+builder takes the diameter as a guide: ten leaves of the first trees spanned more than
+40 um, up to 50 um. Smaller
 leaves cost power: 16 registers within 30 um gave 531 leaves and 630 tree buffers against
 360 leaves and 445 buffers, for 17% more clock power in the tree stage's estimate, and
 less skew (98 against 122 ps at SS before the balance steps below).
@@ -161,8 +163,17 @@ worth about one buffer at SS:
   window leaves moved.
 
 With both, the registers on ``clk`` arrive at 352 to 414 ps at SS (62 ps of skew) and
-180 to 220 ps at FF (40 ps). The port leaf stage does the same for port registers on the
-global routes.
+180 to 220 ps at FF (40 ps) by the latest arrival, and ``make clock-targets`` reads 53.1
+ps and 46.7 ps with 383 ps of insertion at SS, on the placement estimates.
+
+The ramp's branch does not hold this on the global routes. Its upper buffers stand beside
+the sine table, at x 131 to 138 um, while most of its registers lie at x 187 to 242 um,
+so its leaves hang on stems of 80 to 110 um. On the global routes that branch alone
+spreads over 123 ps at SS, the tree's skew reads 136 ps at SS and 105 ps at FF, and the
+output stream registers come 46 to 51 ps late. The port leaf stage, which moves a leaf
+holding a late port register one level up on the global routes, is therefore kept. Its
+moves overshoot, since a whole leaf moves by one buffer and a long wire. This is open
+(review C1).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -180,7 +191,13 @@ above the original gate's clock pin, through a BUFx12f beside the tap so that th
 wire to the twin does not load that branch. Each macro clock pin (25 fF) has a BUFx4 of
 its own beside it. The levels grow one at a time until the macro's lead at FF over its
 launch registers, other than port registers, is at least 55 ps on the placement
-estimates, which leaves 10 ps for the routed wires above the 45 ps that the plan asks.
+estimates, 10 ps above the 45 ps that the plan asks. The lead is a difference of mean
+arrivals, while the hold check at a macro input takes the early launch against the late
+capture with 5% derate each way, and gets back only the clock path the two share. Bank
+b0's 59.5 ps of lead at FF is 34.2 ps in its hold check. The floor that counts is
+therefore hold at FF at every macro input, which ``make clock-targets`` checks beside the
+lead, and the twin's tap never climbs past the root buffer, so that each twin shares the
+root with its registers.
 
 ==========  ==============  ======  ============  =============  ==================  ==================
 twin        macros          levels  lead at FF    lead at SS     macro input setup   enable slack at SS
@@ -203,7 +220,8 @@ arrival for port skew, so it has no lead of its own and its hold is met by hold 
 
 A lead at SS is about 1.8 times the lead at FF, since buffers slow down by about that
 ratio. It is the cost on the macro input setup paths at SS, and a gain on the read paths.
-The tightest input is the sine table's address from the ramp, with 95 ps left. The plan's
+The tightest input is the sine table's read enable, which comes from ``u_ramp.stall``
+through the ramp's run logic, with 95 ps left. The plan's
 600 ps of input slack holds for the tables of the engine and the window only.
 
 Gate enables

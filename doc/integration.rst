@@ -174,7 +174,7 @@ An access in progress when either reset falls may or may not take effect, and no
 Scan and test
 -------------
 
-Every flop is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, except the asynchronous-reset flops of the reset synchronizers. The chains were cut from the placed flops by position, so their order is written by the flow beside each database (``scan_chains.txt``) and is not yet part of the views. The ECO flop of revision B joins a chain of the ramp, whose length and polarity must then be read from revision B's chain list.
+Every flop is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, except the asynchronous-reset flops of the reset synchronizers. The chains are cut by position after global placement and stitched again by clock leaf once the tree is built, so their order is written by the flow beside each database and is not yet part of the views. Revision A's final order is ``scan_chains_cts.txt`` (``scan_chains.txt`` holds the first stitching, which no longer matches the netlist), and revision B's is the ECO folder's ``scan_chains.txt``. The ECO flop of revision B joins a chain of the ramp, whose length and polarity must then be read from revision B's chain list.
 
 =======  ==============  ==============================  =====================
 chains   clock           length in revision A            output against input

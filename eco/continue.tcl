@@ -281,6 +281,20 @@ proc continue_chains {chains_a chains_b inserted before} {
   if {$found < 0} {
     error "continue: $before is in no chain of $chains_a"
   }
+
+  # The core chains differ by one flop at most, so the one that takes the new flop must be
+  # one of the short ones. The last chain is the APB clock's and is left out.
+  set lengths [dict create]
+  foreach line $lines {
+    if {[regexp {^chain (\d+) (\d+)$} $line -> number length]} {
+      dict set lengths $number $length
+    }
+  }
+  set core [lrange [dict values $lengths] 0 end-1]
+  set longest [expr {[dict get $lengths $found] + 1}]
+  if {$longest > [tcl::mathfunc::min {*}$core] + 1} {
+    error "continue: chain $found would hold $longest flops against [tcl::mathfunc::min {*}$core] in the shortest core chain"
+  }
   set output [open $chains_b w]
   foreach line $lines {
     if {[regexp {^chain (\d+) (\d+)$} $line -> number length] && $number == $found} {

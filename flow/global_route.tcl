@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/repair.tcl
 source flow/port_clock.tcl
+source flow/sram_clock.tcl
 set ::flow_scan_en_free 1
 
 read_corner_libraries
@@ -19,8 +20,10 @@ estimate_parasitics -global_routing
 report_stage 5_grt_first
 
 # REPAIR
+# Setup is repaired to a 10 ps margin: a fresh global route of a database repaired to zero
+# read the ramp gate's enable at -5.3 ps, and the post-route repair only resizes.
 repair_electrical
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 10
 repair_hold 5_grt 5 10
 detailed_placement
 check_placement
@@ -30,6 +33,7 @@ estimate_parasitics -global_routing
 global_connect
 write_db $build/5_grt.odb
 report_stage 5_grt
+report_gate_enables $build/reports/5_grt_gate_enables.rpt
 utl::redirectFileBegin $build/reports/5_grt_hold.rpt
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1

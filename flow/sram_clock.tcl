@@ -97,6 +97,9 @@ proc new_buffer {name master input output xy} {
 # enable, whose output clocks the macros alone. Its clock input is taken from the tree a
 # set number of buffer levels above the original gate's clock pin, so that the macros see
 # the clock ahead of the registers behind the original gate, which launch their inputs.
+# The tap stops at the root buffer's output: on the port's own net a twin shares no clock
+# path with its registers, so hold at its macros gets no reconvergence credit, and its
+# enable is captured earliest of all.
 proc tree_net_above {net levels} {
   for {set level 0} {$level < $levels} {incr level} {
     set driver [$net getFirstOutput]
@@ -104,10 +107,11 @@ proc tree_net_above {net levels} {
       break
     }
     set inst [$driver getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    set input [[$inst findITerm A] getNet]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$input getFirstOutput] eq "NULL"} {
       break
     }
-    set net [[$inst findITerm A] getNet]
+    set net $input
   }
   return $net
 }

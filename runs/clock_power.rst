@@ -54,3 +54,21 @@ R6 taken through the reset bypass, port leaf and global route stages in its own 
     5_grt: WNS 1.4 ps, TNS 0.0 ps
 
 On the global routes the output stream registers at the east edge come 46 to 51 ps late, where the placement estimates had them balanced, so the port leaf stage is still needed. It moves whole leaves one level up, which overshoots: the ramp's leaves land up to 39 ps early at SS. R3's tree in the main build folder ended the same stage at -53.9 ps at SS, beyond the 44.4 ps bound, and R6 at -38.6 ps.
+
+The review of the clocking plan (review C1 and C2) took R6's databases further with ``make clock-targets`` on the global routes:
+
+=================================  ===========  ===========  ====================  ========================
+database                           skew SS      skew FF      latest register SS    ramp branch SS / FF
+=================================  ===========  ===========  ====================  ========================
+tree stage, placement estimates    53.1 ps      46.7 ps      383.2 ps              49.4 / 43.9 ps
+reset bypass, global routes        95.5 ps      75.7 ps      431.7 ps              76.5 / 64.8 ps
+port leaves, global routes         105.5 ps     77.5 ps      433.6 ps              105.5 / 72.8 ps
+fresh global route of 5_grt        136.1 ps     105.0 ps     472.4 ps              123.0 / 88.6 ps
+=================================  ===========  ===========  ====================  ========================
+
+The ramp's upper buffers stand at x 131 to 138 um and its registers at x 187 to 242 um, so its leaves hang on 80 to 110 um stems, with up to 190 ps of slew at TT on the global routes. On the same fresh global route the ramp gate's enable read -5.3 ps (``u_ramp.m_axis_tvalid`` at 475.6 ps into the gate at 171.3 ps), as did buffer B's twin, whose tap had climbed onto the clock port's net. The global route stage now repairs setup to a 10 ps margin and reports every gate's enable path, and a twin's tap stops at the root buffer.
+
+Two attempts at the ramp's branch, each taken through the global route stage:
+
+- R7. Every buffer that drives buffers moved to the middle of its loads, the lowest first. The gates stayed, so each gate then drove a long wire to its first buffer. The window's branch came out late enough for the port leaf stage to end at +252.8 ps at SS (``u_window.u_input.data[39]``), and setup at -331.9 ps before the global route repair. Dropped.
+- R8. R7 with the gates moved to the middle of their loads as well. Buffer B's gate then sat two levels below the root, and its twin reached only 8.6 ps of lead at FF at the root. Dropped before global routing.
