@@ -193,6 +193,8 @@ The scan runs above were first made on the final netlist and chain list of the `
 
 ``make clock-targets`` judges the clock tree of the finished layout: skew and insertion of ``clk``, registers delayed by buffers below another leaf or a level of the tree, and each SRAM's lead, hold at FF and setup at SS. ``make clock-targets-mutant`` runs it on a copy with some launch registers of one SRAM behind a chain of buffers and a bank's clock pin behind another, and each of those items must fail there, naming a moved register or the SRAM.
 
+The ECO's scan insertion (``continue_chains`` in ``eco/continue.tcl``) stops when the chain that takes the new flop would hold more than one flop over the shortest core chain. Run in ``tclsh`` on a three-chain list with the target in the longest chain, it stopped with ``continue: chain 0 would hold 4 flops against 2 in the shortest core chain``, and with the target in the short chain it wrote the new list.
+
 Running
 -------
 
