@@ -72,3 +72,6 @@ Two attempts at the ramp's branch, each taken through the global route stage:
 
 - R7. Every buffer that drives buffers moved to the middle of its loads, the lowest first. The gates stayed, so each gate then drove a long wire to its first buffer. The window's branch came out late enough for the port leaf stage to end at +252.8 ps at SS (``u_window.u_input.data[39]``), and setup at -331.9 ps before the global route repair. Dropped.
 - R8. R7 with the gates moved to the middle of their loads as well. Buffer B's gate then sat two levels below the root, and its twin reached only 8.6 ps of lead at FF at the root. Dropped before global routing.
+- R9. R6 with the tree builder buffering every tree wire longer than 60 um (``-distance_between_buffers 60``), and the review's fixes in. The tree stage left 372 hold cells and the mean insertion at 370 ps, but on the global routes the output stream registers still came 58.9 ps late at SS and 59.8 ps at FF, and the port leaf stage, moving leaves onto the new wire buffers' nets, ended at +343.7 ps at SS. Dropped.
+
+None of the three fixed the branch, and all three changed the whole tree to fix one branch. The ramp's gated net needs a tree of its own, built from a gate placed inside the ramp region, with the port and leaf balance decided on global routes.
