@@ -124,6 +124,19 @@ proc set_routing_adjustments {} {
   set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
 }
 
+# LATE LEAVES AND BRANCHES
+# Late arrival at SS of every register clock pin on the clock, macros aside.
+proc register_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend arrivals $pin [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
 # LATE LEAVES
 # The tree builder leaves some branches uneven: the ramp's registers spread over 358 to
 # 443 ps at SS in the first tree of this structure, against 377 to 409 ps behind the
@@ -136,12 +149,7 @@ proc raise_late_leaves {clock bound report} {
   set total 0.0
   set count 0
   set by_leaf [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
+  foreach {pin arrival} [register_arrivals $clock] {
     set total [expr {$total + $arrival}]
     incr count
     set buffer [leaf_buffer [get_full_name $pin]]
@@ -207,12 +215,7 @@ proc raise_late_gates {clock bound report} {
   estimate_parasitics -placement
   set all {}
   set by_gate [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
+  foreach {pin arrival} [register_arrivals $clock] {
     lappend all $arrival
     set gate [register_gate [[sta::sta_to_db_pin $pin] getNet]]
     if {$gate ne ""} {
