@@ -68,10 +68,12 @@ fresh global route of 5_grt        136.1 ps     105.0 ps     472.4 ps           
 
 The ramp's upper buffers stand at x 131 to 138 um and its registers at x 187 to 242 um, so its leaves hang on 80 to 110 um stems, with up to 190 ps of slew at TT on the global routes. On the same fresh global route the ramp gate's enable read -5.3 ps (``u_ramp.m_axis_tvalid`` at 475.6 ps into the gate at 171.3 ps), as did buffer B's twin, whose tap had climbed onto the clock port's net. The global route stage now repairs setup to a 10 ps margin and reports every gate's enable path, and a twin's tap stops at the root buffer.
 
-Two attempts at the ramp's branch, each taken through the global route stage:
+Attempts at the ramp's branch, each run in a folder of its own:
 
 - R7. Every buffer that drives buffers moved to the middle of its loads, the lowest first. The gates stayed, so each gate then drove a long wire to its first buffer. The window's branch came out late enough for the port leaf stage to end at +252.8 ps at SS (``u_window.u_input.data[39]``), and setup at -331.9 ps before the global route repair. Dropped.
 - R8. R7 with the gates moved to the middle of their loads as well. Buffer B's gate then sat two levels below the root, and its twin reached only 8.6 ps of lead at FF at the root. Dropped before global routing.
 - R9. R6 with the tree builder buffering every tree wire longer than 60 um (``-distance_between_buffers 60``), and the review's fixes in. The tree stage left 372 hold cells and the mean insertion at 370 ps, but on the global routes the output stream registers still came 58.9 ps late at SS and 59.8 ps at FF, and the port leaf stage, moving leaves onto the new wire buffers' nets, ended at +343.7 ps at SS. Dropped.
 
-None of the three fixed the branch, and all three changed the whole tree to fix one branch. The ramp's gated net needs a tree of its own, built from a gate placed inside the ramp region, with the port and leaf balance decided on global routes.
+- R10. R6 with the ramp's branch taken apart, its gate moved to the middle of its 1,293 registers and the branch built again by the tree builder for that net alone, in a session of its own (a second build in the same session stopped with CTS-0065). Every figure of the tree stage came out equal to R6's to the tenth of a ps, so the builder places a gated branch from its sinks alone, wherever the gate stands. Dropped.
+
+None of the four fixed the branch. The ramp's registers form two groups, beside the sine table and at the east edge under buffer B. The middle of the branch lies at the foot of bank b0 (172, 37 um), and the builder's upper buffers stand at x 131 to 138 um. The next step is to build the east group's leaves from a buffer of their own inside the ramp region, with the port and leaf balance decided on global routes.
