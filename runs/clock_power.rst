@@ -77,3 +77,69 @@ Attempts at the ramp's branch, each run in a folder of its own:
 - R10. R6 with the ramp's branch taken apart, its gate moved to the middle of its 1,293 registers and the branch built again by the tree builder for that net alone, in a session of its own (a second build in the same session stopped with CTS-0065). Every figure of the tree stage came out equal to R6's to the tenth of a ps, so the builder places a gated branch from its sinks alone, wherever the gate stands. Dropped.
 
 None of the four fixed the branch. The ramp's registers form two groups, beside the sine table and at the east edge under buffer B. The middle of the branch lies at the foot of bank b0 (172, 37 um), and the builder's upper buffers stand at x 131 to 138 um. The next step is to build the east group's leaves from a buffer of their own inside the ramp region, with the port and leaf balance decided on global routes.
+
+Routed trial
+------------
+
+The flow of commit eb1d7e1 (R6's tree, before the review's fixes) was taken from an empty build folder in a fresh clone to the finished layout with ``make gds`` at eight threads, and judged by ``make clock-targets`` on the flow's own extraction and by parts of sign-off (``--only slack,clocks,electrical,parasitics``, ``--only power,goals,ir`` and ``--only equiv``). ``make signoff`` was not run, and revision B was not made.
+
+======================  =======  ====================================================================
+stage                   time     result
+======================  =======  ====================================================================
+synthesis to placement  511 s    as before
+tree                    419 s    413 hold cells, WNS +3.7 ps
+reset bypass            131 s
+port leaves             260 s    worst port register -38.6 ps at SS and +27.9 ps at FF after the moves
+global route            286 s    618 hold cells, WNS +1.4 ps, no overflow
+detailed route          2,146 s  0 violations
+repair, final           1,418 s  648 hold cells, 52 cells added, 103 nets routed again, WNS +23.9 ps
+======================  =======  ====================================================================
+
+::
+
+    NOTE clk insertion at SS: min 281.6, mean 336.2, max 385.1 ps over 8170 registers
+    FAIL clk skew at SS: 103.5 ps over 8170 registers, limit 80.0 ps
+    FAIL clk skew at FF: 72.0 ps over 8170 registers, limit 60.0 ps
+    PASS clk insertion at SS: 385.1 ps at u_ramp.u_rotator.re_cos_high[13]$_DFFE_PP_/CLK, limit 400.0 ps
+    PASS delayed registers: 0, limit 0
+    NOTE clk skew behind u_ramp.u_clock_gate.u_icg, 1293 registers: SS 103.5 ps, FF 72.0 ps
+    18 passed, 2 failed
+
+Every other branch stays within 38 ps at SS. All 14 SRAMs pass: 58.5 to 75.8 ps of lead at FF over launch registers other than port registers, hold at FF +34.4 ps or more at every macro input, and setup at SS +124.9 ps or more.
+
+::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        45 of 45 items passed
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.048071 ns (at most 0.04444), u_ramp.m_axis_tuser[7]$_DFFE_PP_/CLK at 0.2882, mean 0.3362; 27 of 293 port registers over
+    figures: period_ns=0.8888 setup_slack_ns=0.020813 hold_slack_ns=0.004005
+
+Equivalence of the final netlist with the synthesized one passed with the twin gates in it. Port skew fails on the early side: the port leaf stage raised the output stream registers' leaves by a whole level and a long wire.
+
+=========================================  =========================================  ==========================================
+figure                                     release 1.1                                routed trial (flow of eb1d7e1)
+=========================================  =========================================  ==========================================
+SRAM lead at FF (launch registers other    51.9 to 69.1 ps                            58.5 to 75.8 ps, hold met at every macro
+than port registers)                                                                  input at FF, setup at SS +124.9 ps or more
+launch registers delayed for a macro       1,615 moves in four rounds                 none
+clk skew over all registers                156.0 ps SS, 83.9 ps FF                    103.5 ps SS, 72.0 ps FF (the ramp's branch)
+clk insertion at SS                        296 to 452 ps                              282 to 385 ps
+hold cells after the post-route repair     3,578                                      648
+setup at SS, sign-off                      +25.7 ps                                   +20.8 ps
+hold at FF, sign-off                       +4.3 ps                                    +4.0 ps
+port skew, sign-off                        37.4 ps worst                              48.1 ps at SS, 27 of 293 over
+power, sign-off's workload                 75.04 mW                                   71.12 mW
+clock                                      7.26 mW                                    3.50 mW
+sequential                                 7.85 mW                                    7.85 mW
+combinational                              8.09 mW                                    7.93 mW
+SRAMs                                      51.84 mW                                   51.84 mW
+static IR drop                             0.93%                                      0.93%
+tree buffers and dummy loads               1,129 tree buffers, 283 launch delay       445 tree buffers (352 BUFx8 leaves of
+                                           BUFx4, 827 dummy loads                     22.9 registers, 93 BUFx12f), 5 twin
+                                                                                      gates, 5 tap BUFx12f, 14 lead BUFx4, no
+                                                                                      dummy loads (tree stage)
+=========================================  =========================================  ==========================================
+
+The buffer counts are the tree stage's. The release 1.1 figures are those of its record (``runs/release_1_1.rst``), except the power split, which was read from its sign-off report and is not in that record. The clock wire length and the clock tree picture of a release build are not recorded yet.

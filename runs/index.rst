@@ -37,10 +37,20 @@ variant  closure       ECO route, trial    n/a        n/a           n/a        n
 f9d1b59  release_1_1   sign-off A          +25.7 ps   0             +4.3 ps    0         0    9,651 um2  SIGNOFF PASS (--release), 29 passed
 f9d1b59  release_1_1   ECO, revision B     +29.3 ps   0             n/a        0         n/a  n/a        20 cells added, 0 moved, 46 nets
 acda39c  release_1_1   sign-off B          +25.5 ps   0             +3.9 ps    0         0    9,653 um2  SIGNOFF PASS (--release), 30 passed
+variant  clock_power   clock tree          +3.0 ps    0             n/a        n/a       n/a  n/a        twins, chains by leaf, 646 hold cells
+variant  clock_power   clock tree          +2.3 ps    0             n/a        n/a       n/a  n/a        tap buffers, skew 90.6 ps SS
+variant  clock_power   clock tree          -134.8 ps  -1,884.6 ps   n/a        n/a       n/a  n/a        leaves onto a gate's output, dropped
+305558d  clock_power   clock tree          +3.7 ps    0             n/a        n/a       n/a  n/a        branch and leaf balance, 413 hold cells
+305558d  clock_power   global route        +1.4 ps    0             n/a        0         n/a  n/a        618 hold cells, port -38.6 ps SS
+variant  clock_power   port leaves         -331.9 ps  -61,450.6 ps  n/a        n/a       n/a  n/a        branch buffers centred, dropped
+variant  clock_power   port leaves         -447.7 ps  -246,015 ps   n/a        n/a       n/a  n/a        wires buffered every 60 um, dropped
+eb1d7e1  clock_power   post-route repair   +23.9 ps   0             n/a        0         0    n/a        routed trial, 648 hold cells
+eb1d7e1  clock_power   sign-off A, part    +20.8 ps   0             +4.0 ps    n/a       n/a  n/a        port skew 48.1 ps, power 71.12 mW
+eb1d7e1  flow_signoff  sign-off A, part    +20.8 ps   0             +4.0 ps    n/a       n/a  n/a        gap is the input delay reference
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
-Records: ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, and the closure rows on the way to commits 27333ca and b9aeca7. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
+Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.
