@@ -1,15 +1,15 @@
 # PORT REGISTER LEAVES
 # Port registers must stay near the mean clock arrival of all registers at every corner.
-# The tree builder balances the tree as a whole, and the global routes put the output
-# stream registers, on the ramp's gated branch, 46 ps past the mean at SS and 53 ps at FF,
-# where placement estimates had them early. A leaf that holds a port register later than
-# the bound is fed from one level further up its branch: its buffer's input moves from the
-# net of the buffer that drives it to that buffer's own input net. The whole leaf moves,
-# so the other registers on it come earlier too, and the repair that follows takes them in.
-# Arrivals are read from the global routes, midway between early and late as the port
-# budgets take them. The stage runs in a session of its own ahead of the global route
-# stage: in one session, the resizer stopped on the edited clock nets with EST-0104
-# (inconsistent parasitics state), and a second full route left pins unrouted.
+# On the global routes the output stream registers, at the east end of the ramp's branch,
+# come 46 to 51 ps past the mean, where the placement estimates had them balanced. A leaf
+# that holds a port register later than the bound takes its input from the tree net of its
+# own branch whose arrival, with the new wire counted, brings it nearest the mean. Moving
+# a whole leaf one level up instead gained a buffer and a long wire at once, and left
+# u_ramp.m_axis_tuser[7] 48.1 ps early at sign-off. Arrivals are read from the global
+# routes, midway between early and late as the port budgets take them. The stage runs in
+# a session of its own ahead of the global route stage: in one session, the resizer
+# stopped on the edited clock nets with EST-0104 (inconsistent parasitics state), and a
+# second full route left pins unrouted.
 
 proc leaf_buffer {pin_name} {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
@@ -69,49 +69,91 @@ proc report_port_deviations {out label deviations} {
   }
 }
 
-proc raise_port_leaves {clock port_pins bound rounds report} {
-  set out [open $report w]
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set deviations [port_deviations $clock $port_pins]
-    report_port_deviations $out "round $round, before" $deviations
-    set leaves [dict create]
-    dict for {pin corners} $deviations {
-      set late 0
-      dict for {corner value} $corners {
-        if {$value > $bound} {
-          set late 1
+proc tree_nets_of_branch {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend found $output
+          lappend nets $output
         }
       }
-      if {!$late} {
-        continue
-      }
-      set buffer [leaf_buffer $pin]
-      if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-        puts $out "  $pin: its leaf is not driven by a buffer, left"
-        continue
-      }
-      dict lappend leaves [$buffer getName] $pin
     }
-    if {![dict size $leaves]} {
-      break
-    }
-    global_route -start_incremental
-    set block [ord::get_db_block]
-    dict for {name pins} $leaves {
-      set buffer [$block findInst $name]
-      set net [net_above $buffer]
-      if {$net eq ""} {
-        puts $out "  $name: no buffer above it, left ([llength $pins] port registers)"
-        continue
-      }
-      set from [[[$buffer findITerm A] getNet] getName]
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $net
-      puts $out "  $name: input from [$net getName], was $from ([llength $pins] port registers)"
-    }
-    global_route -end_incremental
-    estimate_parasitics -global_routing
   }
+  return $found
+}
+
+# The net at the top of a gated branch, below its gate, or the root net.
+proc branch_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# The new wire is counted as an Elmore delay at the platform's clock wire rc (0.0514 ohm
+# and 0.1445 fF a um) behind about 300 ohm of driver.
+proc retap_port_leaves {clock port_pins bound report} {
+  set out [open $report w]
+  set deviations [port_deviations $clock $port_pins]
+  report_port_deviations $out "before" $deviations
+  set leaves [dict create]
+  dict for {pin corners} $deviations {
+    set buffer [leaf_buffer $pin]
+    if {[dict get $corners SS] > $bound && $buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+      dict lappend leaves [$buffer getName] [dict get $corners SS]
+    }
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set moves {}
+  dict for {name late} $leaves {
+    set buffer [$block findInst $name]
+    set late [tcl::mathfunc::max {*}$late]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set here [get_property [get_pins $name/A] arrival_max_rise]
+    lassign [$buffer getLocation] x y
+    set best ""
+    foreach net [tree_nets_of_branch [branch_root $input]] {
+      set driver [[$net getFirstOutput] getInst]
+      if {$net eq $input || $net eq $output || $driver eq $buffer} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
+      set wire [expr {0.5 * 0.0514 * 0.1445 * $length * $length + 0.3 * 0.1445 * $length}]
+      set there [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+      set landing [expr {$late - ($here - $there) + $wire}]
+      if {$best eq "" || abs($landing) < abs([lindex $best 1])} {
+        set best [list $net $landing]
+      }
+    }
+    if {$best eq "" || abs([lindex $best 1]) >= $late} {
+      puts $out [format "  %s: %+.1f ps, no better tap" $name $late]
+      continue
+    }
+    lappend moves $buffer {*}$best $late
+  }
+  global_route -start_incremental
+  foreach {buffer net landing late} $moves {
+    set from [[[$buffer findITerm A] getNet] getName]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    puts $out [format "  %s: %+.1f ps, input from %s (estimate %+.1f ps), was %s" \
+      [$buffer getName] $late [$net getName] $landing $from]
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
   report_port_deviations $out "after" [port_deviations $clock $port_pins]
   close $out
 }

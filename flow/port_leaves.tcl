@@ -22,6 +22,6 @@ estimate_parasitics -global_routing
 # extracted wires, which moved port registers by up to 11 ps in the first release build.
 file mkdir $build/reports
 set port_pins [port_register_clock_pins {scan_en test_mode rst_n apb_presetn}]
-raise_port_leaves clk $port_pins 28 3 $build/reports/5_port_clock.rpt
+retap_port_leaves clk $port_pins 28 $build/reports/5_port_clock.rpt
 write_db $build/5_port.odb
 report_stage 5_port
