@@ -88,7 +88,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - C1
      - On global routes the ramp's branch spreads over 123 ps at SS. Its upper buffers sit beside the sine table at x 131 to 138 um and its registers at x 187 to 242 um, so leaves hang on 80 to 110 um stems with up to 190 ps of slew at TT. The tree's skew reads 136.1 ps at SS and 105.0 ps at FF with the latest register at 472.4 ps, and 15 port registers lie beyond 44.4 ps of the mean. The balance steps decide on placement estimates, which read the ramp 40 to 90 ps early.
      - high
-     - Open. Four attempts failed (``runs/clock_power.rst``): every branch buffer moved to the middle of its loads, the same with the gates moved too, the tree wires buffered every 60 um, and the branch built again alone from a gate among its registers, which gave the same tree. The east group of the ramp's registers needs leaves fed from a buffer of its own inside the ramp region, with the balance decided on global-route parasitics.
+     - Open. Four attempts failed (``runs/clock_power.rst``): every branch buffer moved to the middle of its loads, the same with the gates moved too, the tree wires buffered every 60 um, and the branch built again alone from a gate among its registers, which gave the same tree. The east group of the ramp's registers needs leaves fed from a buffer of its own inside the ramp region, with the balance decided on global-route parasitics. The port leaf stage now retaps a late leaf to land near the mean instead of moving it a whole level, which kept the ramp's port registers within the bound on global routes (-38.8 and +37.3 ps).
      - ``make clock-targets`` on the routed layout; sign-off clocks (port skew)
      - open
    * - C2

@@ -170,10 +170,11 @@ The ramp's branch does not hold this on the global routes. Its upper buffers sta
 the sine table, at x 131 to 138 um, while most of its registers lie at x 187 to 242 um,
 so its leaves hang on stems of 80 to 110 um. On the global routes that branch alone
 spreads over 123 ps at SS, the tree's skew reads 136 ps at SS and 105 ps at FF, and the
-output stream registers come 46 to 51 ps late. The port leaf stage, which moves a leaf
-holding a late port register one level up on the global routes, is therefore kept. Its
-moves overshoot, since a whole leaf moves by one buffer and a long wire. This is open
-(review C1).
+output stream registers come 46 to 51 ps late. The port leaf stage is therefore kept. On
+the global routes it moves each leaf that holds a port register more than 28 ps late onto
+the tree net of its own branch that lands it nearest the mean, with the new wire counted.
+Its first form moved a whole leaf one level up, which overshot to 48.1 ps early at
+sign-off. The branch itself is open (review C1).
 
 SRAM clocks
 ~~~~~~~~~~~
