@@ -205,7 +205,7 @@ twin        macros          levels  lead at FF    lead at SS     macro input set
                                                                  at SS               (twin, gate)
 ==========  ==============  ======  ============  =============  ==================  ==================
 buffer A    a0 to a3        7       58 to 65 ps   106 to 126 ps  +123 to +197 ps     +35, +116 ps
-buffer B    b0 to b3        2       62 to 63 ps   117 to 123 ps  +179 to +200 ps     +8, +12 ps
+buffer B    b0 to b3        root    48 to 49 ps   n/a            n/a                 +32, +11 ps
 engine      twiddle 1 to 3  2       59 ps         108 ps         +373 to +406 ps     +43, +47 ps
 window      head, rc        4       58 ps (rc)    120 ps (rc)    +377, +473 ps       +67, +97 ps
 ramp        sine            0       60 ps         101 ps         +95 ps              +40, +4 ps
@@ -216,7 +216,13 @@ The figures are the tree stage's on the placement estimates, after its repair
 ``runs/clock_power.rst``). Hold at FF is met at every macro input, +28 ps or more.
 
 Buffer A's gate sits behind the five delay buffers that balance its shallow branch, so its
-twin climbs them. The head RAM is launched by port registers only, which stay at the mean
+twin climbs them. Buffer B's gate sits two levels below the root, and its twin stops at
+the root buffer's output (review C2 and C4), where it gets 48 to 49 ps at FF on the
+placement estimates, short of the 55 ps aim but above the plan's 45 ps. Its row is from
+the tree stage of commit 9c87c4e; the other rows are from the trial before the tap was
+stopped at the root buffer, when buffer B's twin hung on the clock port's net with 62 to
+63 ps and +8 ps on its enable. On the routed trial's wires the banks' leads rose by 5 to
+10 ps. The head RAM is launched by port registers only, which stay at the mean
 arrival for port skew, so it has no lead of its own and its hold is met by hold cells.
 
 A lead at SS is about 1.8 times the lead at FF, since buffers slow down by about that
