@@ -145,3 +145,20 @@ tree buffers and dummy loads               1,129 tree buffers, 283 launch delay 
 =========================================  =========================================  ==========================================
 
 The buffer counts are the tree stage's. The release 1.1 figures are those of its record (``runs/release_1_1.rst``), except the power split, which was read from its sign-off report and is not in that record. The clock wire length and the clock tree picture of a release build are not recorded yet.
+
+Second trial, current flow
+--------------------------
+
+The flow of commit 9c87c4e (the review's fixes and the new port leaf stage) was taken from the routed trial's placed database through ``make gds`` at twelve threads in the same clone. The run was stopped inside the post-route repair's incremental routing, before the final extraction, so it has no sign-off figures.
+
+======================  =======  ====================================================================
+stage                   time     result
+======================  =======  ====================================================================
+tree                    473 s    401 hold cells, WNS +2.7 ps; buffer B's twin at the root buffer, 48.4 to 49.3 ps at FF
+reset bypass            118 s
+port leaves             216 s    four ramp leaves retapped; -36.9 ps at SS and +37.9 ps at FF after, from +73.1 and +66.0 ps
+global route            294 s    781 hold cells, WNS +12.4 ps (10 ps margin), every gate enable +12.4 ps or more
+detailed route          1,593 s  0 violations
+repair                  n/a      WNS -5.2 ps on the routed wires before it; 811 hold cells, 55 cells added, 114 nets to route again
+======================  =======  ====================================================================
+
