@@ -76,6 +76,7 @@ Attempts at the ramp's branch, each run in a folder of its own:
 
 - R10. R6 with the ramp's branch taken apart, its gate moved to the middle of its 1,293 registers and the branch built again by the tree builder for that net alone, in a session of its own (a second build in the same session stopped with CTS-0065). Every figure of the tree stage came out equal to R6's to the tenth of a ps, so the builder places a gated branch from its sinks alone, wherever the gate stands. Dropped.
 
+- R11 and R12. R6 with each group of two or more leaves standing more than 60 um from their driver moved onto a new BUFx12f among them. Fed from a gate's output where the level above was a gate (R11), buffer B's and the window's branches came 80 and 177 ps late and the tree stage left 1,734 hold cells. Fed only from buffers (R12), the branch balance then raised buffer B's gate so high that its twin reached 24.7 ps of lead at FF. Both dropped.
 - R13, at the port leaf stage. Sign-off's port skew failure named a ramp register 48.1 ps early, where the stage had moved its leaf a whole level up. On the routed trial's reset bypass database, a stage that moves each late leaf onto the tree net of its own branch whose arrival, with the new wire counted, lands it nearest the mean, moved four ramp leaves (estimates -13.8 to +11.1 ps) and ended at -38.8 ps at SS (``u_desc_queue.desc_ready``, which no move touched) and +37.3 ps at FF, against -38.6 and +27.9 ps before; the global route stage after it ended at +11.7 ps of setup with 553 hold cells and every gate enable +17 ps or more. This stage is now the flow's port leaf stage (commit 6faf7ff). It has not been through detailed routing and sign-off.
 
 None of the four tree attempts fixed the branch. The ramp's registers form two groups, beside the sine table and at the east edge under buffer B. The middle of the branch lies at the foot of bank b0 (172, 37 um), and the builder's upper buffers stand at x 131 to 138 um. The next step is to build the east group's leaves from a buffer of their own inside the ramp region, with the port and leaf balance decided on global routes.
