@@ -33,7 +33,7 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.log
 endef
 
-.PHONY: all synth floorplan pdn global_place place cts reset_bypass port_leaves global_route route gds views views-check image ci-flow check-flow check-targets signoff-early clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place cts reset_bypass port_leaves global_route route gds views views-check image image-final image-clock ci-flow check-flow check-targets signoff-early clean-flow FORCE
 .PHONY: ci model-check units lockstep lockstep-short fourstate fourstate-mutant loop-slack signoff-bench
 FORCE:
 
@@ -257,6 +257,12 @@ LAYOUT_IMAGE ?= doc/layout.png
 image-final: $(BUILD)/6_final.odb
 	IMAGE=$(LAYOUT_IMAGE) IMAGE_DB=$(BUILD)/6_final.odb QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
 	  $(OPENROAD) flow/image.tcl > $(BUILD)/logs/image_final.log 2>&1
+
+CLOCK_IMAGE ?= doc/clock_tree.png
+
+image-clock: $(BUILD)/6_final.odb
+	IMAGE=$(CLOCK_IMAGE) IMAGE_DB=$(BUILD)/6_final.odb IMAGE_CLOCK=1 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	  $(OPENROAD) flow/image.tcl > $(BUILD)/logs/image_clock.log 2>&1
 
 # CHECKS
 # Each check prints its verdicts and keeps its full log. The CHECK_ variables can point at
