@@ -7,16 +7,17 @@ set eco $::env(ECO_BUILD)
 
 read_corner_libraries
 read_db $build/6_final.odb
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 set_flow_options
 
 # START
-# Revision A's routed database, timed on its own extracted wires.
+# Revision A's routed database, timed on its own extracted wires, with the constraints read
+# after them as sign-off reads them.
 set build_a $build
 set build $eco
 eco_extract $build_a/6_final.odb $eco/7_start.spef
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 report_stage 7_start
 
 # PATCH

@@ -31,10 +31,8 @@ detailed_placement
 # SCAN CHAINS BY LEAF
 restitch_by_leaf $::env(SCAN_CHAINS_CORE) $::env(SCAN_CHAINS_APB) $::env(SCAN_BAND) $build/scan_chains_cts.txt
 
-# PORT BUDGETS ON THE TREE
-# The SDC takes port delays from the mean register arrival once the tree is built.
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+# PROPAGATED CLOCKS
+# The tree's own balancing below times the built tree. Port budgets wait for the finished tree.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -53,6 +51,15 @@ connect_macro_gates $sram_clock_nets ICGx3_ASAP7_75t_$first_vt BUFx12f_ASAP7_75t
 detailed_placement
 estimate_parasitics -placement
 report_gate_enables $build/reports/4_cts_gate_enables_tree.rpt
+
+# PORT BUDGETS ON THE TREE
+# The SDC takes port delays from the register whose clock arrives nearest the mean, chosen
+# when it is read. Sign-off reads it on its parasitics, so it is read here on the finished tree
+# with its wire estimates, not before them.
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_stage 4_cts_tree
 
 # REPAIR

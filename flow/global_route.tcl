@@ -7,15 +7,19 @@ set ::flow_scan_en_free 1
 
 read_corner_libraries
 read_db $build/5_port.odb
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 set_flow_options
 set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
+# The constraints are read on the global routes' estimates, as sign-off reads them on its
+# parasitics: the port budgets' reference register is the one whose clock arrives nearest the
+# mean when they are read, and with no wires at all it is another register than sign-off's.
 set_routing_adjustments
 global_route -congestion_report_file $build/reports/5_grt_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage 5_grt_first
 

@@ -6,15 +6,18 @@ set ::flow_scan_en_free 1
 
 read_corner_libraries
 read_db $build/4_bypass.odb
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 set_flow_options
 set_wire_rc -clock -layer M5
 
 # ARRIVALS ON GLOBAL ROUTES
+# The constraints are read on the estimates, as sign-off reads them on its parasitics, since
+# the port budgets' reference register is chosen when they are read.
 set_routing_adjustments
 global_route -allow_congestion
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # PORT REGISTER LEAVES

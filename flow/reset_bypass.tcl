@@ -9,11 +9,14 @@ source flow/corners.tcl
 # fanout, so that every bypass gets its delay once instead of a buffer at each endpoint.
 read_corner_libraries
 read_db $build/4_cts.odb
+set_flow_options
+set_wire_rc -clock -layer M5
+# The constraints are read on the wire estimates, as sign-off reads them on its parasitics,
+# since the port budgets' reference register is chosen when they are read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-set_flow_options
-set_wire_rc -clock -layer M5
 set sta_recovery_removal_checks_enabled 1
 estimate_parasitics -placement
 

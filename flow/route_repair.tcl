@@ -6,14 +6,16 @@ set ::flow_scan_en_free 1
 
 read_corner_libraries
 read_db $build/5_route.odb
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 set_flow_options
 
 # ROUTED PARASITICS
 # The last repair ran on global route estimates, and detailed routing changes every net.
+# The constraints are read on the extracted wires, in sign-off's order, since the port
+# budgets' reference register is chosen when they are read.
 eco_extract $build/5_route.odb $build/5_route.spef
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 report_stage 6_routed
 utl::redirectFileBegin $build/reports/6_routed_hold.rpt
 report_worst_slack -min -digits 1

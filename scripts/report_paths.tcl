@@ -15,11 +15,11 @@ foreach file [list $db_file $spef] {
 
 read_timing_libraries $corner
 read_db $db_file
+set_flow_options
+read_spef $spef
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-set_flow_options
-read_spef $spef
 
 set delay [expr {$corner eq "FF" ? "min" : "max"}]
 puts "PATHS $corner worst $delay"
