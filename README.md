@@ -42,7 +42,7 @@ Open:
 
 - Release 1.2's flow has not been through `make signoff`. Its routed trial (`runs/clock_power.rst`, section Routed trial) was judged by parts of sign-off only: slack, electrical and parasitics passed, equivalence passed with the twin gates, clocks failed on port skew, and the power goals passed. Revision B was not made from it.
 - The phase ramp's clock branch: 103.5 ps of skew at SS and 72.0 ps at FF on the routed wires, against the project's 80 ps and 60 ps, and the port skew above. Four attempts failed; `signoff/pending` holds the rows with their figures and cause. The port leaf stage has since been changed to retap a late leaf near the mean, which kept the port registers within the bound on global routes but has not been through routing and sign-off.
-- The flow times input port paths up to 45 ps more optimistically than sign-off, because the two pick different reference registers for the port budgets (`runs/flow_signoff.rst`). The cause of the different choice is not traced yet.
+- Until commit f1dd48c the flow timed input port paths up to 45 ps more optimistically than sign-off, because its stages read the constraints before any wire timing and so picked another reference register for the port budgets (`runs/flow_signoff.rst`). The stages now read them in sign-off's order; the release 1.2 build is the first full run of that order.
 - The release 1.1 build ran `make signoff`'s steps partly one by one, after its ECO step was killed for memory (`runs/release_1_1.rst`).
 - Sign-off's bench for revision B runs the continue cases (`continue_limits`, `continue_stalls`, `continue_resets`) in place of three plain runs of cases that other runs also take (rxfft verification, section Revision B). Its gate-level runs on revision B's netlists have not been repeated with them yet, and the next `make signoff` does that.
 - The weaknesses that the tests and their authors found are listed in `doc/verification.rst`.
@@ -72,6 +72,6 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 
 | `make units`, `make unit-mutants`, `make model-check` | unit tests, the mutants that only unit tests kill, and the reference model's own checks |
 | `make revb-bench`, `make revb-units` | revision B's bench runs, and its unit test and ramp comparison |
 | `make lockstep`, `make loop-slack` | ramp comparison, loop slack at the trial netlist |
-| `make image`, `make image-final` | the placement density and the routed layout pictures |
+| `make image`, `make image-final`, `make image-clock` | the placement density, the routed layout and the routed clock nets pictures |
 
 Test command: `make ci`
