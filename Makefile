@@ -404,6 +404,22 @@ clock-targets: $(TARGETS_DB)
 	CHECK_DB=$(TARGETS_DB) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF) \
 	  $(OPENROAD) scripts/clock_targets.tcl 2>&1 | tee $(BUILD)/logs/clock_targets.log | $(VERDICTS)
 
+# The clock network's routed wire length and its cells by master, for the records. A database
+# without routed wires must fail.
+CLOCK_PORTS ?= clk apb_pclk
+
+.PHONY: clock-wire clock-wire-mutant
+
+clock-wire: $(TARGETS_DB)
+	@mkdir -p $(BUILD)/logs
+	openroad -python -exit scripts/clock_wire.py $(TARGETS_DB) $(CLOCK_PORTS) 2>&1 \
+	  | tee $(BUILD)/logs/clock_wire.log | grep -E '^(NOTE|CLOCK|FAIL)'
+
+clock-wire-mutant: $(BUILD)/4_cts.odb
+	@mkdir -p $(BUILD)/logs
+	! openroad -python -exit scripts/clock_wire.py $(BUILD)/4_cts.odb $(CLOCK_PORTS) > $(BUILD)/logs/clock_wire_mutant.log 2>&1
+	grep -q '^FAIL clock wire: .* no routed wire' $(BUILD)/logs/clock_wire_mutant.log
+
 # A copy with some launch registers of one SRAM behind a long buffer chain on their leaf,
 # and with a bank's clock pin behind a shorter one, must fail skew, insertion, delayed
 # registers, that SRAM's setup and the bank's lead and hold. The first four must name a
