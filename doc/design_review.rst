@@ -90,13 +90,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - Open. Four attempts failed (``runs/clock_power.rst``): every branch buffer moved to the middle of its loads, the same with the gates moved too, the tree wires buffered every 60 um, and the branch built again alone from a gate among its registers, which gave the same tree. The east group of the ramp's registers needs leaves fed from a buffer of its own inside the ramp region, with the balance decided on global-route parasitics. The port leaf stage now retaps a late leaf to land near the mean instead of moving it a whole level, which kept the ramp's port registers within the bound on global routes (-38.8 and +37.3 ps).
      - ``make clock-targets`` on the routed layout; sign-off clocks (port skew)
-     - open
+     - port skew passed at sign-off in release 1.2 (38.1 ps at SS, 30.2 ps at TT, 26.8 ps at FF); the project's clock skew target is still missed there (95.8 ps at SS and 76.4 ps at FF, the ramp's branch 82.3 and 70.3 ps) and stays open
    * - C2
      - The enable paths of the ramp's gate and of buffer B's gate and twin lose 230 to 300 ps to skew. Repaired to +1.4 ps on global routes, a fresh global route read -5.3 ps at the ramp's gate (``u_ramp.m_axis_tvalid`` at 475.6 ps into 171.3 ps) and at buffer B's twin, whose tap had climbed onto the clock port's own net.
      - high
      - The global route stage repairs setup to a 10 ps margin and reports every gate's worst enable path on the global routes. A twin's tap stops at the root buffer.
      - ``5_grt_gate_enables.rpt``; sign-off slack
-     - open until a routed build with the fix
+     - passed in release 1.2: every gate enable +10.4 ps or more on the global routes, and sign-off setup +31.3 ps at SS
    * - C3
      - The integration notes named ``scan_chains.txt`` as the chain order, which no longer matches the netlist once the chains are stitched again by leaf.
      - medium
@@ -108,13 +108,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The plan states the floor as hold at FF at every macro input, which ``make clock-targets`` checks. The twin shares the root buffer with its registers.
      - ``make clock-targets``
-     - passed at the tree stage (+28.2 ps or more) and on global routes (+44.4 ps or more)
+     - passed at the tree stage (+28.2 ps or more), on global routes (+44.4 ps or more) and on the extracted release 1.2 layout (+31.8 ps or more)
    * - C5
      - Stitched by leaf, chains 0 to 5 have 545 flops and 6 to 14 have 544. If ``u_ramp.reload`` fell in a 545-flop chain, revision B's flop would make it 546 and the chains would differ by two, unchecked. ``reload``'s leaf already drives 24 registers, so the ECO flop makes 25.
      - low
      - The ECO stops when the chain that takes the new flop would be more than one flop longer than the shortest core chain. The 25th register on one leaf is allowed (34.6 ps of slew at SS).
      - ECO chain check, seen to fail on a chain list with the target in the long chain
-     - passed (``reload`` is in a 544-flop chain in this build)
+     - passed in the release 1.2 build (``reload`` in chain 10, which the new flop takes to one flop over the shortest)
    * - C6
      - The plan named the sine table's address as its tightest input (it is the read enable from ``u_ramp.stall``), and ten leaves span more than the 40 um bound, up to 50 um.
      - low

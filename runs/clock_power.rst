@@ -163,3 +163,78 @@ detailed route          1,593 s  0 violations
 repair                  n/a      WNS -5.2 ps on the routed wires before it; 811 hold cells, 55 cells added, 114 nets to route again
 ======================  =======  ====================================================================
 
+
+Release build
+-------------
+
+The release 1.2 build (``runs/release_1_2.rst``, commit f4834e7, eight threads from an empty build folder) is the flow of the second trial with the constraints read after the wires are timed in every stage (``runs/flow_signoff.rst``). Its port leaf stage retapped six leaves and left the port registers at +39.5 ps at SS and +42.2 ps at FF on the global routes; on the extracted layout sign-off reads 38.1 ps at SS, 30.2 ps at TT and 26.8 ps at FF. The port leaf stage stays in the flow: before it, the output stream registers stood +63.8 ps at SS and +57.2 ps at FF from the mean on the global routes, beyond the 44.4 ps bound, because the ramp's branch spreads as the tree stage's placement estimates did not show.
+
+``make clock-targets`` on the release build's extracted layout (SPEF of revision A's views):
+
+::
+
+    NOTE clk insertion at SS: min 296.9, mean 335.0, max 392.7 ps over 8170 registers
+    NOTE clk skew behind u_buffer.u_clock_gate_a.u_icg, 556 registers: SS 23.3 ps, FF 14.7 ps
+    NOTE clk skew behind u_buffer.u_clock_gate_b.u_icg, 556 registers: SS 58.7 ps, FF 44.0 ps
+    NOTE clk skew behind u_desc_queue.u_clock_gate.u_icg, 1371 registers: SS 15.8 ps, FF 14.5 ps
+    NOTE clk skew behind u_engine.u_clock_gate.u_icg, 2726 registers: SS 49.7 ps, FF 38.7 ps
+    NOTE clk skew behind u_ramp.u_clock_gate.u_icg, 1293 registers: SS 82.3 ps, FF 70.3 ps
+    NOTE clk skew behind u_window.u_clock_gate.u_icg, 1291 registers: SS 36.3 ps, FF 31.3 ps
+    NOTE clk skew ungated, 377 registers: SS 37.5 ps, FF 30.9 ps
+    FAIL clk skew at SS: 95.8 ps over 8170 registers, limit 80.0 ps
+    FAIL clk skew at FF: 76.4 ps over 8170 registers, limit 60.0 ps
+    PASS clk insertion at SS: 392.7 ps at u_ramp.u_rotator.re_cos_high[13]$_DFFE_PP_/CLK, limit 400.0 ps
+    PASS delayed registers: 0, limit 0
+    18 passed, 2 failed
+
+All 14 SRAMs pass: 51.0 to 83.1 ps of lead at FF over their launch registers other than port registers (bank b1 lowest), hold at FF +31.8 ps or more at every macro input (the window's roll-off table lowest) and setup at SS +134.5 ps or more (bank a0 lowest). The window's head buffer has only port registers among its launch registers.
+
+``make clock-wire`` on the release build's revision A:
+
+::
+
+    NOTE clock cells BUFx12f_ASAP7_75t_L: 93
+    NOTE clock cells BUFx4_ASAP7_75t_L: 14
+    NOTE clock cells BUFx8_ASAP7_75t_L: 352
+    NOTE clock cells ICGx1_ASAP7_75t_R: 6
+    NOTE clock cells ICGx3_ASAP7_75t_L: 5
+    NOTE clock cells: 470 on 472 nets
+    CLOCK WIRE 16667 um on 472 nets from clk apb_pclk
+
+Revision B reads 16,669 um on the same 472 nets: the ECO's flop joins an existing leaf net.
+=========================================  =========================================  ==========================================
+figure                                     release 1.1                                release 1.2
+=========================================  =========================================  ==========================================
+SRAM lead at FF (launch registers other    51.9 to 69.1 ps                            51.0 to 83.1 ps, hold met at every macro
+than port registers)                                                                  input at FF (+31.8 ps or more), setup at
+                                                                                      SS +134.5 ps or more
+launch registers delayed for a macro       597 in the first round, 1,615 moves in     none
+                                           four rounds
+clk skew over all registers                156.0 ps SS, 83.9 ps FF                    95.8 ps SS, 76.4 ps FF (ramp branch 82.3
+                                                                                      and 70.3 ps)
+clk insertion at SS                        296 to 452 ps                              296.9 to 392.7 ps
+hold cells after the post-route repair     3,578                                      1,259
+worst setup skew into a clock gate's       312 ps at the tree                         239.1 ps at the tree (bank group A's twin,
+enable                                                                                +33.6 ps of slack), least slack +2.7 ps
+                                                                                      (the ramp's gate); 255.2 ps on the global
+                                                                                      routes (the ramp's twin, +48.9 ps), least
+                                                                                      slack +10.4 ps (the ramp's gate)
+setup at SS, sign-off                      +25.7 ps                                   +31.3 ps
+hold at FF, sign-off                       +4.3 ps                                    +4.6 ps
+port skew, sign-off                        37.4 ps worst                              38.1 ps worst (SS)
+power, sign-off's workload                 75.04 mW                                   71.18 mW
+clock                                      7.26 mW                                    3.51 mW
+sequential                                 7.85 mW                                    7.85 mW
+combinational                              8.09 mW                                    7.97 mW
+SRAMs                                      51.84 mW                                   51.84 mW
+clock buffers and dummy loads              1,129 tree buffers (968 BUFx8 leaves,      445 tree buffers (352 BUFx8 leaves, about
+                                           161 BUFx12f), 283 launch delay BUFx4,      23.2 registers each, and 93 BUFx12f, the
+                                           827 dummy loads                            5 twins' tap buffers among them), 14 lead
+                                                                                      BUFx4 at the SRAM clock pins, 6 gates and
+                                                                                      5 twin gates; no launch delay buffer, no
+                                                                                      dummy load
+clock wire length                          not measured (build folder lost)           16,667 um on 472 nets
+routed wire length, all nets               481,355 um                                 464,342 um
+=========================================  =========================================  ==========================================
+
+The release 1.1 figures are those of its record (``runs/release_1_1.rst``), except the power split, which was read from its sign-off report. Release 1.1's clock wire length was not measured before its build folder was lost; the routed trial of commit eb1d7e1, with the same tree structure as release 1.2, reads 16,498 um on 472 clock nets. Every register of a gated branch hangs below its gate at the tree's own balance, with no dummy load: the tree stage runs with ``-dont_use_dummy_load`` and balances levels by buffers on the shallow branches.

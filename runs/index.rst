@@ -47,10 +47,17 @@ variant  clock_power   port leaves         -447.7 ps  -246,015 ps   n/a        n
 eb1d7e1  clock_power   post-route repair   +23.9 ps   0             n/a        0         0    n/a        routed trial, 648 hold cells
 eb1d7e1  clock_power   sign-off A, part    +20.8 ps   0             +4.0 ps    n/a       n/a  n/a        port skew 48.1 ps, power 71.12 mW
 eb1d7e1  flow_signoff  sign-off A, part    +20.8 ps   0             +4.0 ps    n/a       n/a  n/a        gap is the input delay reference
+f4834e7  release_1_2   global route        +10.4 ps   0             n/a        0         n/a  n/a        1,241 hold cells, port +39.5/+42.2 ps
+f4834e7  release_1_2   post-route repair   +30.2 ps   0             +4.6 ps    0         0    n/a        1,259 hold cells, 123 nets again
+f4834e7  release_1_2   sign-off A          +31.3 ps   0             +4.6 ps    0         0    9,225 um2  SIGNOFF PASS (--record), 28 passed
+f4834e7  release_1_2   ECO, revision B     +30.8 ps   0             n/a        0         n/a  n/a        20 cells added, 0 moved, 45 nets
+f4834e7  release_1_2   sign-off B          +31.3 ps   0             +4.7 ps    0         0    9,227 um2  SIGNOFF PASS (--record), 29 passed
+c07c75e  release_1_2   sign-off A          +31.3 ps   0             +4.6 ps    0         0    9,225 um2  SIGNOFF PASS (--release), 29 passed
+c07c75e  release_1_2   sign-off B          +31.3 ps   0             +4.7 ps    0         0    9,227 um2  SIGNOFF PASS (--release), 30 passed
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
-Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
+Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.
