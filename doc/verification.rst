@@ -296,7 +296,7 @@ wall time of the runs  3.0 s                         4.0 s
 whole command          5 min 20 s                    5 min 1 s
 =====================  ============================  ==================================================
 
-None of the mutants that sign-off draws lies on the continue logic (``load_phi``), so the new runs catch nothing that the others miss. The continue logic's own mutants are those of ``make revb-bench-mutants`` above. Sign-off's gate-level check (gatesim) repeats the same list on revision B's netlists, and has not yet run with the continue runs, since it needs the netlist that ``make eco`` routes.
+None of the mutants that sign-off draws lies on the continue logic (``load_phi``), so the new runs catch nothing that the others miss. The continue logic's own mutants are those of ``make revb-bench-mutants`` above. Sign-off's gate-level check (gatesim) repeats the same list on revision B's netlists. In the release 1.2 build (``runs/release_1_2.rst``) all twelve runs, the three continue runs among them, passed on the synthesized and the final netlist of revision B from three random starts and from all ones.
 
 Results
 ~~~~~~~
