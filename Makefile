@@ -19,6 +19,7 @@ SHIFT_SDC := constraints/rxfft_shift.sdc $(CROSSING_SDC)
 export PLATFORM_DIR SITE CLOCK_PERIOD VT_LIST DONT_USE SLVT_MAX_PERCENT
 export CORE_UTILIZATION ASPECT_RATIO NOTCH_WIDTH NOTCH_HEIGHT CORE_MARGIN MACRO_HALO PIN_LAYER_SIDES PIN_LAYER_SOUTH
 export GRID_PIN_LAYER PLACE_DENSITY PLACE_TIMING_OVERFLOW SCAN_CHAINS_CORE SCAN_CHAINS_APB SCAN_BAND
+export SPARE_DISTANCE SPARE_REGISTERS SPARE_MARGIN
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 export BUILD THREADS NUM_CMUL TOP RTL_FILES FUNC_SDC SHIFT_SDC
 
@@ -33,7 +34,7 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.log
 endef
 
-.PHONY: all synth floorplan pdn global_place place cts reset_bypass port_leaves global_route route gds views views-check image image-final image-clock ci-flow check-flow check-targets signoff-early clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place cts reset_bypass port_leaves global_route route gds views views-check image image-final image-clock image-spares ci-flow check-flow check-targets signoff-early clean-flow FORCE
 .PHONY: ci model-check units lockstep lockstep-short fourstate fourstate-mutant loop-slack signoff-bench
 FORCE:
 
@@ -68,8 +69,9 @@ $(BUILD)/2_pdn.odb: $(BUILD)/2_pdn.stamp
 pdn: $(BUILD)/2_pdn.odb
 
 # GLOBAL PLACEMENT AND SCAN CHAINS
-$(BUILD)/3_gpl.stamp: $(BUILD)/2_pdn.odb $(FUNC_SDC) flow/global_place.tcl flow/scan.tcl flow/common.tcl FORCE
+$(BUILD)/3_gpl.stamp: $(BUILD)/2_pdn.odb $(FUNC_SDC) flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(PLACE_DENSITY) $(PLACE_TIMING_OVERFLOW) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_APB) $(SCAN_BAND) \
+	  $(SPARE_DISTANCE) $(SPARE_REGISTERS) $(SPARE_MARGIN) \
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
 
 $(BUILD)/3_gpl.odb: $(BUILD)/3_gpl.stamp
@@ -263,6 +265,12 @@ CLOCK_IMAGE ?= doc/clock_tree.png
 image-clock: $(BUILD)/6_final.odb
 	IMAGE=$(CLOCK_IMAGE) IMAGE_DB=$(BUILD)/6_final.odb IMAGE_CLOCK=1 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
 	  $(OPENROAD) flow/image.tcl > $(BUILD)/logs/image_clock.log 2>&1
+
+SPARE_IMAGE ?= doc/spare_cells.png
+
+image-spares: $(BUILD)/6_final.odb
+	IMAGE=$(SPARE_IMAGE) IMAGE_DB=$(BUILD)/6_final.odb IMAGE_SPARES=1 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	  $(OPENROAD) flow/image.tcl > $(BUILD)/logs/image_spares.log 2>&1
 
 # CHECKS
 # Each check prints its verdicts and keeps its full log. The CHECK_ variables can point at

@@ -295,6 +295,117 @@ did. Stitched by leaf, 7,876 shifts stay inside a leaf and 357 cross. The order 
 chain is written to ``build/flow/scan_chains_cts.txt``, and the first order, from global
 placement, to ``build/flow/scan_chains.txt``.
 
+Spare cells
+-----------
+
+Revision A carries groups of spare cells in its base layers, so that a late functional change
+such as the continue bit can be made in metal alone. A spare is an ordinary library cell with
+its inputs tied and its outputs open. A change connects the spares it needs by new wiring on
+M2 to M4, and leaves M1, M5 to M7 and every cell and fill in place.
+
+We took the kinds from the changes this block is likely to need. The continue change itself
+is the first case. Release 1.2 made it with 20 new cells, counted from its ECO database:
+
+========  ======  =====================================================
+cell      count   use in the continue change
+========  ======  =====================================================
+SDFHx1    1       ``load_phi``
+NAND2x1   2       continue term of ``load_phi``, one copy in the fan-in
+INVx1     3       hold and stall terms of ``load_phi``, one copy
+AO33x2    1       next state of ``load_phi``
+AND2x2    2       step term of ``phase``, one copy
+BUFx2     4       copies in the fan-in of ``phase``
+BUFx5     1       copy in the fan-in of ``phase``
+BUFx6f    2       copies in the fan-in of ``phase``
+OA21x2    1       copy in the fan-in of ``phase``
+AO21x1    1       copy in the fan-in of ``phase``
+TIEHIx1   1       ties off ``RSVD_SEEN``
+========  ======  =====================================================
+
+A change in the engine's control, the descriptor queue or the window adds a state bit or a
+count, a compare, a select and an enable. Those need flops, NAND, NOR, XOR and a
+multiplexer. The library has no two-input multiplexer, so AO22 with an inverter on its select
+stands in for it. AO33 has no place in a group, since the next state of ``load_phi`` maps
+onto one OAI22 with NAND2 and INV around it. Each group holds the following cells, all in
+the flow's first Vt:
+
+========  ==========  =======  ================================================
+kind      cell        count    purpose
+========  ==========  =======  ================================================
+sdfh      SDFHx1      2        scan flop, the kind every register of the block uses
+nand2     NAND2x1     2        general logic
+nor2      NOR2x1      2        general logic
+inv       INVx1       2        general logic and the multiplexer's select
+xor2      XOR2x1      1        counts and compares
+ao22      AO22x1      1        two-input multiplexer
+aoi22     AOI22x1     1        inverted select, and-or terms
+oai22     OAI22x1     1        or-and terms, the next state of ``load_phi``
+ao21      AO21x1      1        copies in the fan-in of ``phase``
+oa21      OA21x2      1        copies in the fan-in of ``phase``
+and2      AND2x2      1        enables, the step term of ``phase``
+buf       BUFx2       2        local buffering and copies of small buffers
+bufs      BUFx6f      1        drives across a region, copies of strong buffers
+hold      HB2xp67     1        hold repair, the flow's own hold cell
+tielo     TIELOx1     1        ties every input of the group low
+tiehi     TIEHIx1     1        output open, for an input that a use must hold high
+========  ==========  =======  ================================================
+
+A group has 21 cells and 2.49 um2. Spare cells take the name
+``spare_gNNN_KIND_I``, which the check, the ECO and the hand-off list read back.
+
+Distance
+~~~~~~~~
+
+A metal-only change pays for a spare's distance in wire. The tightest place is the ramp's
+one-cycle loop, which had +109.8 ps at SS at sign-off in release 1.2. We keep 25 ps of that
+as the setup floor of a release and 35 ps for one spare gate level (AND2x2 at SS, 40 ps input
+slew, light load), which leaves 49.8 ps for the two wire legs to the spare and back. On M2 to
+M4 the mean wire has 34.3 ohm and 0.176 fF per um. The leg into the spare is driven by a
+gate of about 5.1 kohm (NAND2x1, rising) and the leg out by the spare, about 2.6 kohm
+(AND2x2). A route on three layers in the ramp's crowded region runs about 1.5 times the
+Manhattan distance ``d``, so with ``L = 1.5 d`` the two legs take
+``(0.90 + 0.46) L + 0.006 L^2`` ps. That meets 49.8 ps at ``L`` = 33.5 um, or ``d`` = 22 um.
+We place every register within 18 um (Manhattan) of a complete group, which keeps about a
+fifth of the budget for slew and a second level.
+
+Groups are placed on a checkerboard lattice of pitch ``d`` less a 2 um allowance for
+legalization, since the diamonds of that radius about its points tile the core. A lattice
+point keeps its group when a register lies in its diamond. A point with more than 300
+registers takes one more group for each further 300, at the centroids of equal parts of its
+registers, so that groups follow register density. A group is put on the nearest spot where
+about 8 x 3 um of rows are free of blockages. Where that move leaves a register uncovered,
+the register gets a group of its own.
+
+Connection
+~~~~~~~~~~
+
+The groups are made right after global placement, before the chains are stitched, and the
+detailed placer legalizes them with the rest. Every input goes to the group's tie-low cell,
+which sits in the group, and every output is left open. The tie-high cell's output is open
+as well. A spare flop is the exception:
+
+- its clock pin joins the clock net of the register nearest to it, so that the tree builder
+  takes it as a sink of the gated branch of the logic around it;
+- its scan enable joins ``scan_en``, and the chains take its scan input and output in the
+  serpentine and again by leaf after the tree, like any other flop;
+- its data input goes to the tie.
+
+The combinational spares, the ties and the tie nets are ``dont_touch``, so that repair
+neither resizes nor buffers them. The flops are left free, because a ``dont_touch`` flop
+stops the tree builder. When a change uses a spare, it disconnects the used inputs from the
+tie and connects them to the new nets. An input left unused stays on its tie, and the tie
+keeps its other loads. A used spare flop keeps its clock leaf and its place in its chain, so
+that neither the tree nor the chain order changes.
+
+Hand-off list
+~~~~~~~~~~~~~
+
+``scripts/spare_list.tcl`` (``make spare-list``) writes every spare with its kind, place,
+group, region and whether a change uses it, from a revision's final database.
+``doc/spare_cells.csv`` is that list for the release build's revision B, and
+``doc/integration.rst`` says how to use it. The region is the unit that owns most of the
+registers within 18 um of the group.
+
 Checks
 ------
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set ::flow_scan_en_free 1
 
 load_stage $build/2_pdn.odb
@@ -9,6 +10,9 @@ load_stage $build/2_pdn.odb
 # reweighted once, at an overflow late enough for the wire estimates to be useful.
 global_placement -timing_driven -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW) \
   -density $::env(PLACE_DENSITY)
+
+# SPARE CELLS
+insert_spares $::env(SPARE_DISTANCE) $::env(SPARE_REGISTERS) $::env(SPARE_MARGIN)
 
 # SCAN CHAINS
 stitch_scan_chains $::env(SCAN_CHAINS_CORE) $::env(SCAN_CHAINS_APB) $::env(SCAN_BAND) $build/scan_chains.txt

@@ -99,14 +99,14 @@ proc leaf_order {flops band} {
 }
 
 # Repair before the tree may have buffered the scan paths. Buffers left without a load
-# once the chains have moved are removed.
+# once the chains have moved are removed, but not the spares, which are dont_touch.
 proc remove_unloaded_buffers {} {
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]
