@@ -268,9 +268,9 @@ image-clock: $(BUILD)/6_final.odb
 
 SPARE_IMAGE ?= doc/spare_cells.png
 
-image-spares: $(BUILD)/6_final.odb
-	IMAGE=$(SPARE_IMAGE) IMAGE_DB=$(BUILD)/6_final.odb IMAGE_SPARES=1 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
-	  $(OPENROAD) flow/image.tcl > $(BUILD)/logs/image_spares.log 2>&1
+# The viewer cannot highlight cells without its window, so KLayout draws this one.
+image-spares: $(BUILD)/6_final.def
+	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD)/6_final.def $(SPARE_IMAGE) > $(BUILD)/logs/image_spares.log 2>&1
 
 # CHECKS
 # Each check prints its verdicts and keeps its full log. The CHECK_ variables can point at

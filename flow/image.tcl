@@ -15,17 +15,6 @@ if {![info exists ::env(IMAGE_DB)]} {
   save_image -width 1000 -display_option {Nets/* false} -display_option {Nets/Clock true} \
     -display_option {Instances/Physical/* false} -display_option {Instances/StdCells/* false} \
     -display_option [list {Instances/StdCells/Clock tree/*} true] $::env(IMAGE)
-} elseif {[info exists ::env(IMAGE_SPARES)] && $::env(IMAGE_SPARES)} {
-  # SPARE CELLS
-  # The spare groups highlighted over the cells and macros, without wires.
-  read_db $::env(IMAGE_DB)
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_g* [$inst getName]]} {
-      gui::highlight_inst [$inst getName] 0
-    }
-  }
-  save_image -width 1000 -display_option {Nets/* false} -display_option {Instances/Physical/* false} \
-    $::env(IMAGE)
 } else {
   # ROUTED LAYOUT
   # Signal wires and macros, with the supply grid left out so that the routing shows.
