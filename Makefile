@@ -80,8 +80,8 @@ $(BUILD)/3_gpl.odb: $(BUILD)/3_gpl.stamp
 global_place: $(BUILD)/3_gpl.odb
 
 # PLACEMENT
-$(BUILD)/3_place.stamp: $(BUILD)/3_gpl.odb $(FUNC_SDC) flow/place.tcl flow/common.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+$(BUILD)/3_place.stamp: $(BUILD)/3_gpl.odb $(FUNC_SDC) flow/place.tcl flow/spares.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(SPARE_DISTANCE)
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(call run_stage,3_place,$(OPENROAD) flow/place.tcl)

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each fault below was shown by a concrete case. A second review of the plan added S1 to S4. The clock structure of release 1.2 (plan, section Clocking) was reviewed in the same way before its first full run, which added C1 to C6. The table keeps the case, its severity, the fix now in the specification, and the test or run that covers it. Status says whether that test or run has passed on the current design.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each fault below was shown by a concrete case. A second review of the plan added S1 to S4. The clock structure of release 1.2 (plan, section Clocking) was reviewed in the same way before its first full run, which added C1 to C6. The spare-cell plan of release 1.3 (plan, section Spare cells) was reviewed in the same way before its first full run, which added E1 to E10. The table keeps the case, its severity, the fix now in the specification, and the test or run that covers it. Status says whether that test or run has passed on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +121,63 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Text corrected.
      - none
      - fixed in the text
+   * - E1
+     - The ECO disconnects a used spare's inputs from the tie, but the spares and the tie nets are ``dont_touch`` and ODB refuses the change (ODB-0370, ODB-0369 and ODB-0372 on the tree-stage database).
+     - high
+     - The ECO lifts ``dont_touch`` from each spare it uses, and from the tie net only while a pin leaves it. Free spares keep the flag.
+     - revision B patch step on revision A's final database; ``make spare-check`` on revision B
+     - fixed in ``eco/continue.tcl``; patch step not yet run on a routed database with spares
+   * - E2
+     - The plan froze M1 and M5 to M7 but gave no way to route only the changed nets on M2 to M4 with every other wire held, and said nothing of a touched net's own M5 wiring. Three of the 45 nets that release 1.2's ECO routed again had M5 wire or V4 vias, and its router put 138 of 1,201 um on M5 and M6.
+     - high
+     - A routing step of its own holds every other net and routes only the nets whose pins changed, on M2 to M4. Each attempt at holding the upper layers is recorded.
+     - sign-off ``[frozen]`` with ``base_layers`` and ``layers`` on revision B
+     - open: the routing step is not yet through a revision B
+   * - E3
+     - Measured to a group's farthest cell, 155 of 8,249 registers were beyond the 18 um of the plan, the worst 21.9 um, since a group spreads by up to 7 um in legalization and two registers stand in SRAM pin channels.
+     - high
+     - The distance is 21 um, from the corrected budget (E7). The lattice keeps 5 um for the group's extent, and after detailed placement any register beyond 21 um of every cell of a complete group gets a group of its own, inside a pin channel if need be.
+     - ``make spare-check``, register cover
+     - passed on release 1.2's global placement (77 groups, farthest register 19.1 um); not yet on a full build
+   * - E4
+     - A new descriptor field bit is a whole column of the queue (23 flops and about 100 gates for bit 5 in release 1.2), since synthesis removes the unread bits 62:60, so the groups near the queue cannot implement it.
+     - medium
+     - The plan states that a new descriptor field is a base-layer change, beyond the spares.
+     - none
+     - fixed in the text
+   * - E5
+     - A spare flop is clocked from the register nearest to it, so only some groups near ``u_ramp.reload`` have a flop behind the ramp's gate, and the plan set no rule for a change.
+     - medium
+     - A change takes a spare flop behind the same gate as the register it stands for, and stops when none is free within 21 um.
+     - ECO report; ``make spare-check`` clock item and its mutant
+     - rule in the text and the ECO; not yet run on a routed database
+   * - E6
+     - The continue change takes 24 spares from three groups, not one, and the plan did not say that a change may span groups.
+     - medium
+     - The plan says so, and the ECO reports each spare with its distance.
+     - ECO report
+     - fixed in the text
+   * - E7
+     - The budget allowed one spare level, while three spare levels stand ahead of ``load_phi``, and ``L`` = 33.5 um gives 52.3 ps, not 49.8 ps.
+     - low
+     - Arithmetic corrected (49.8 ps at 32.1 um, ``d`` = 21.4 um). A change with more than one level in the loop is timed on its own.
+     - sign-off setup on revision B
+     - fixed in the text; revision B not yet timed
+   * - E8
+     - The table of the continue change's cells counted three INVx1 where the ECO report lists four.
+     - low
+     - Table corrected.
+     - none
+     - fixed in the text
+   * - E9
+     - The cost was unstated, and the spares serve no function in revision A without a written reason.
+     - low
+     - The plan gives the reason, and the release record gives the area, power and hold cells with and without spares.
+     - ``runs/spare_cells.rst``; sign-off power
+     - reason in the text; power not yet measured
+   * - E10
+     - The loop that sets the distance stands between the window, the queue and the engine, not in the southeast ramp region. The integration notes still gave the chain lengths and chain 10 of release 1.2.
+     - low
+     - Text corrected. The chain table is renewed from the release build.
+     - ``make scan-shift``
+     - loop place fixed in the text; chain table open

@@ -301,7 +301,10 @@ Spare cells
 Revision A carries groups of spare cells in its base layers, so that a late functional change
 such as the continue bit can be made in metal alone. A spare is an ordinary library cell with
 its inputs tied and its outputs open. A change connects the spares it needs by new wiring on
-M2 to M4, and leaves M1, M5 to M7 and every cell and fill in place.
+M2 to M4, and leaves M1, M5 to M7 and every cell and fill in place. The spares serve no
+function in revision A. They are there because the continue change may come after revision
+A's base layers have gone to the mask shop, and a change made in metal alone then costs only
+the masks from V1 to M4 instead of a full set.
 
 We took the kinds from the changes this block is likely to need. The continue change itself
 is the first case. Release 1.2 made it with 20 new cells, counted from its ECO database:
@@ -311,7 +314,7 @@ cell      count   use in the continue change
 ========  ======  =====================================================
 SDFHx1    1       ``load_phi``
 NAND2x1   2       continue term of ``load_phi``, one copy in the fan-in
-INVx1     3       hold and stall terms of ``load_phi``, one copy
+INVx1     4       hold and stall terms of ``load_phi``, two copies
 AO33x2    1       next state of ``load_phi``
 AND2x2    2       step term of ``phase``, one copy
 BUFx2     4       copies in the fan-in of ``phase``
@@ -324,7 +327,9 @@ TIEHIx1   1       ties off ``RSVD_SEEN``
 
 A change in the engine's control, the descriptor queue or the window adds a state bit or a
 count, a compare, a select and an enable. Those need flops, NAND, NOR, XOR and a
-multiplexer. The library has no two-input multiplexer, so AO22 with an inverter on its select
+multiplexer. A new descriptor field is beyond the spares. Synthesis removes the unread bits
+62:60, so a field made of them needs a whole column of the queue (23 flops and about 100
+gates for one bit in release 1.2), which is a base-layer change. The library has no two-input multiplexer, so AO22 with an inverter on its select
 stands in for it. AO33 has no place in a group, since the next state of ``load_phi`` maps
 onto one OAI22 with NAND2 and INV around it. Each group holds the following cells, all in
 the flow's first Vt:
@@ -357,24 +362,33 @@ Distance
 ~~~~~~~~
 
 A metal-only change pays for a spare's distance in wire. The tightest place is the ramp's
-one-cycle loop, which had +109.8 ps at SS at sign-off in release 1.2. We keep 25 ps of that
+one-cycle loop, which had +109.8 ps at SS at sign-off in release 1.2. Its registers stand
+at x 60 to 82 um and y 97 to 105 um, between the window, the queue and the engine. We keep 25 ps of that
 as the setup floor of a release and 35 ps for one spare gate level (AND2x2 at SS, 40 ps input
 slew, light load), which leaves 49.8 ps for the two wire legs to the spare and back. On M2 to
 M4 the mean wire has 34.3 ohm and 0.176 fF per um. The leg into the spare is driven by a
 gate of about 5.1 kohm (NAND2x1, rising) and the leg out by the spare, about 2.6 kohm
 (AND2x2). A route on three layers in the ramp's crowded region runs about 1.5 times the
 Manhattan distance ``d``, so with ``L = 1.5 d`` the two legs take
-``(0.90 + 0.46) L + 0.006 L^2`` ps. That meets 49.8 ps at ``L`` = 33.5 um, or ``d`` = 22 um.
-We place every register within 18 um (Manhattan) of a complete group, which keeps about a
-fifth of the budget for slew and a second level.
+``(0.90 + 0.46) L + 0.006 L^2`` ps. That meets 49.8 ps at ``L`` = 32.1 um, or ``d`` = 21.4 um.
+Every register must lie within 21 um (Manhattan) of every cell of some complete group. A
+change that puts more than one spare level in the loop spends slack that the budget does not
+hold, and its timing must be checked on its own (the continue change puts three levels ahead
+of ``load_phi``, outside the loop, where release 1.2 had +111.2 ps).
 
-Groups are placed on a checkerboard lattice of pitch ``d`` less a 2 um allowance for
-legalization, since the diamonds of that radius about its points tile the core. A lattice
+Groups are placed on a checkerboard lattice of pitch ``d`` less 5 um for the group's own
+extent and for legalization, since the diamonds of that radius about its points tile the
+core. A lattice
 point keeps its group when a register lies in its diamond. A point with more than 300
 registers takes one more group for each further 300, at the centroids of equal parts of its
 registers, so that groups follow register density. A group is put on the nearest spot where
 about 8 x 3 um of rows are free of blockages. Where that move leaves a register uncovered,
-the register gets a group of its own.
+the register gets a group of its own. After detailed placement the distance is measured
+again to each group's farthest cell, and a register still beyond 21 um gets a group at its
+own place, inside an SRAM pin channel if it stands in one, before a last legalization. On
+release 1.2's global placement this gives 77 groups (60 on the lattice, 7 for density, 8 for
+cover before legalization and 2 after), 1,617 cells and 192 um2, which is 2.1% of the
+9,225 um2 of cell area, and the farthest register is 19.1 um from its group.
 
 Connection
 ~~~~~~~~~~
@@ -392,10 +406,15 @@ as well. A spare flop is the exception:
 
 The combinational spares, the ties and the tie nets are ``dont_touch``, so that repair
 neither resizes nor buffers them. The flops are left free, because a ``dont_touch`` flop
-stops the tree builder. When a change uses a spare, it disconnects the used inputs from the
-tie and connects them to the new nets. An input left unused stays on its tie, and the tie
+stops the tree builder, and the step that removes unloaded buffers after the tree leaves
+``dont_touch`` cells alone. When a change uses a spare, it lifts ``dont_touch`` from that
+spare, which ODB requires before a pin can move, disconnects the used inputs from the tie
+(lifting the tie net's flag only for that step) and connects them to the new nets. An input left unused stays on its tie, and the tie
 keeps its other loads. A used spare flop keeps its clock leaf and its place in its chain, so
-that neither the tree nor the chain order changes.
+that neither the tree nor the chain order changes. A change must take a spare flop behind the
+same clock gate as the register it stands for, and a change stops when no free spare of a kind
+it needs lies within 21 um of its place. A change may take spares from several groups: the
+continue change takes 24 spares, from three groups around ``u_ramp.reload``.
 
 Hand-off list
 ~~~~~~~~~~~~~
@@ -404,7 +423,7 @@ Hand-off list
 group, region and whether a change uses it, from a revision's final database.
 ``doc/spare_cells.csv`` is that list for the release build's revision B, and
 ``doc/integration.rst`` says how to use it. The region is the unit that owns most of the
-registers within 18 um of the group.
+registers within 21 um of the group.
 
 Checks
 ------

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/spares.tcl
 set ::flow_scan_en_free 1
 
 load_stage $build/3_gpl.odb
@@ -22,6 +23,11 @@ report_stage 3_resized
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100
 detailed_placement
+
+# SPARE COVER
+if {[cover_spares $::env(SPARE_DISTANCE)]} {
+  detailed_placement
+}
 check_placement
 estimate_parasitics -placement
 report_stage 3_place

@@ -33,7 +33,7 @@ proc spare_name {group kind index} {
 # LEGAL SPOTS
 # A 1 um grid of the places where a group fits: inside a row, and clear of placement
 # blockages. Rows already stop short of the macros' halos and follow the notched core.
-proc spare_free_grid {} {
+proc spare_free_grid {{soft 1}} {
   global spare_grid spare_grid_nx spare_grid_ny
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -52,6 +52,9 @@ proc spare_free_grid {} {
     }
   }
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] && !$soft} {
+      continue
+    }
     set box [$blockage getBBox]
     for {set x [expr {int(floor([$box xMin] / double($dbu)))}]} {$x <= int(ceil([$box xMax] / double($dbu)))} {incr x} {
       for {set y [expr {int(floor([$box yMin] / double($dbu)))}]} {$y <= int(ceil([$box yMax] / double($dbu)))} {incr y} {
@@ -98,7 +101,7 @@ proc spare_registers {} {
   set dbu [$block getDbUnitsPerMicron]
   set registers {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -284,11 +287,16 @@ proc spare_dont_touch {cells} {
 }
 
 proc insert_spares {distance per_group margin} {
-  set suffix _ASAP7_75t_[lindex [vt_tags] 0]
   spare_free_grid
-  set registers [spare_registers]
   set centres [spare_centres $distance $per_group $margin]
-  set group 0
+  spare_groups 0 $centres
+  puts "spares: [llength $centres] groups, [llength $centres] x 21 cells, within $distance um"
+}
+
+proc spare_groups {first centres} {
+  set suffix _ASAP7_75t_[lindex [vt_tags] 0]
+  set registers [spare_registers]
+  set group $first
   set cells {}
   foreach centre $centres {
     lassign $centre cx cy
@@ -297,6 +305,61 @@ proc insert_spares {distance per_group margin} {
   }
   global_connect
   spare_dont_touch $cells
-  set count [llength $cells]
-  puts "spares: $group groups, $count cells, [llength $registers] registers, within $distance um"
+}
+
+# COVER AFTER LEGALIZATION
+# The legalizer can spread a group by up to about 7 um where rows are crowded, and the
+# registers that stand in the SRAM pin channels are far from any spot outside them. A
+# register that no complete group reaches within the distance, measured to the group's
+# farthest cell, gets a group of its own, inside a channel if need be, and the caller
+# legalizes again. The new spare flops join the chains when they are stitched by leaf.
+proc spare_far_registers {distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+      lassign [$inst getLocation] x y
+      dict lappend groups $group [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  set far {}
+  foreach register [spare_registers] {
+    lassign $register x y
+    set covered 0
+    dict for {group cells} $groups {
+      set reach 0.0
+      foreach cell $cells {
+        set reach [expr {max($reach, [spare_distance $x $y {*}$cell])}]
+      }
+      if {$reach <= $distance} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend far $register
+    }
+  }
+  return [list [dict size $groups] $far]
+}
+
+proc cover_spares {distance} {
+  lassign [spare_far_registers $distance] groups far
+  spare_free_grid 0
+  set centres {}
+  foreach register $far {
+    lassign $register x y
+    set near 0
+    foreach centre $centres {
+      if {[spare_distance $x $y {*}$centre] <= $distance / 2.0} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      lappend centres [spare_legal_spot $x $y]
+    }
+  }
+  spare_groups $groups $centres
+  puts "spares: [llength $far] registers beyond $distance um after legalization, [llength $centres] groups added"
+  return [llength $centres]
 }
