@@ -565,5 +565,6 @@ ci:
 	[ $$failed -eq 0 ]
 
 # REVISION B
+include flow/spares.mk
 include $(wildcard eco/*.mk)
 include tests/tests.mk

@@ -361,5 +361,29 @@ proc cover_spares {distance} {
   }
   spare_groups $groups $centres
   puts "spares: [llength $far] registers beyond $distance um after legalization, [llength $centres] groups added"
+  spare_clocks
   return [llength $centres]
+}
+
+# Legalization moves the flops away from the group's centre, where their clock was chosen, so
+# each spare flop takes the clock net of the register now nearest to it, before the tree.
+proc spare_clocks {} {
+  set registers [spare_registers]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_g\d+_sdfh_} [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set nearest [spare_nearest_register $registers [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set net [[$nearest findITerm CLK] getNet]
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] ne $net} {
+      $clock disconnect
+      $clock connect $net
+      incr moved
+    }
+  }
+  puts "spares: $moved spare flops moved to the clock of the register now nearest"
 }

@@ -1,0 +1,69 @@
+Spare cells
+===========
+
+Release 1.3 puts groups of spare cells into revision A's base (*rxfft floorplan*, section
+*Spare cells*). This record covers the runs that decided the plan's figures and what the
+spares cost against release 1.2.
+
+Placement of the groups
+-----------------------
+
+The group placement was tried in scratch sessions on release 1.2's global placement
+(``build/flow/3_gpl.odb`` of the release 1.2 build, whose netlist and settings equal the
+current ones up to the spares), followed by detailed placement, with the distance measured
+from each register to the farthest cell of its nearest complete group:
+
+=========  ======  =======  ==========  ==========================  =========  ============
+distance   margin  lattice  density     cover (before, after        groups     farthest
+                                        legalization)                          register
+=========  ======  =======  ==========  ==========================  =========  ============
+18 um      2 um    60       7           8, none                     75         21.9 um, 155 over 18 um
+21 um      5 um    60       7           8, none                     75         21.9 um, 2 over 21 um
+21 um      6 um    63       5           13, none                    81         21.9 um, 2 over 21 um
+21 um      5 um    60       7           8, 2                        77         19.1 um
+=========  ======  =======  ==========  ==========================  =========  ============
+
+The first row is the plan as it stood at commit 5c22fca. The two registers that stayed out
+of reach with any margin are ``u_engine.table_value[3]`` and ``u_engine.table_value[9]``,
+which stand in the pin channels between the twiddle tables. The group search kept clear of
+the channels' soft blockages, so their nearest groups landed 16 to 20 um away. The last row
+is the flow of commit 4af9a7e, which measures again after detailed placement and puts a
+group at each register still out of reach, in the channel if need be. A density threshold
+of 150 registers a lattice point gave 101 groups (2.7% of cell area), and 300 gives 75 on the
+lattice, which is the setting kept. The same flow at four threads from the synthesized
+netlist (``build/t13b``) reported 75 groups from global placement and 2 more after
+legalization.
+
+Trial to global route
+---------------------
+
+A trial of the flow of commit 5c22fca (distance 18 um, 75 groups, no cover after
+legalization) ran from release 1.2's synthesized netlist at eight threads in ``build/flow``.
+Release 1.2's figures are from its release build.
+
+=============================  =====================  =====================
+figure                         release 1.2            trial with spares
+=============================  =====================  =====================
+cell area after placement      16,894 um2, 42%        17,084 um2, 43%
+setup after placement          +28.3 ps               +28.3 ps
+tree, before repair            -112.3 ps, -256.2 ps   -92.0 ps, -140.5 ps
+tree, repaired                 +2.7 ps                +4.0 ps
+hold cells after the tree      421                    452
+port leaves, global routes     -13.3 ps, -30.6 ps     -13.3 ps, -110.3 ps
+global route, first            -15.0 ps, -29.0 ps     -10.6 ps, -112.7 ps
+global route, repaired         +10.4 ps               +10.6 ps
+hold cells after global route  1,241                  798
+overflow                       0                      0
+global route wire              582,114 um             586,131 um
+M2, M3, M4 usage               40.65, 32.84, 27.73%   40.72, 32.81, 28.07%
+M5, M6, M7 usage               12.99, 14.54, 1.99%    13.32, 14.68, 2.06%
+flops on chains                8,249                  8,399
+shifts inside a leaf, across   7,876, 357             8,018, 365
+=============================  =====================  =====================
+
+The spares cost 190 um2 of placed area and about 0.7% of global route wire, and the lower
+layers are no more crowded than before. Hold cells fell, but the hold repair's count moves by
+hundreds between runs of the same flow (650 to 1,259 in release 1.2's trials), so the fall is
+not a figure of the spares. Every spare flop sits on a leaf of the gate of the register
+nearest to it, and the chains took the 150 spare flops (chains 0 to 3 at 555 flops, 4 to 14
+at 554, and 15 at 85).
