@@ -64,6 +64,30 @@ shifts inside a leaf, across   7,876, 357             8,018, 365
 The spares cost 190 um2 of placed area and about 0.7% of global route wire, and the lower
 layers are no more crowded than before. Hold cells fell, but the hold repair's count moves by
 hundreds between runs of the same flow (650 to 1,259 in release 1.2's trials), so the fall is
-not a figure of the spares. Every spare flop sits on a leaf of the gate of the register
-nearest to it, and the chains took the 150 spare flops (chains 0 to 3 at 555 flops, 4 to 14
-at 554, and 15 at 85).
+not a figure of the spares. The chains took the 150 spare flops (chains 0 to 3 at 555
+flops, 4 to 14 at 554, and 15 at 85).
+
+``make spare-check`` on the trial's tree-stage and final databases passed names, complete
+groups, ties, scan enable and chains, and failed two items. Two registers in the twiddle
+tables' pin channels were 21.4 and 21.9 um from their groups, which the cover after
+legalization of commit 4af9a7e addresses. 14 of the 150 spare flops sat behind another gate
+than the register now nearest to them (one on the ungated ``clk`` beside an ``apb_pclk``
+register), since their clock was chosen at the group's centre before legalization moved
+them. The placement stage now chooses each spare flop's clock again after legalization. On
+the same flow from the synthesized netlist at four threads (``build/t13b``, commit 5d73c2b),
+14 flops moved, and ``make spare-check`` on the placed database passed every item but the
+chains, which the tree stage stitches again for the two groups added after legalization:
+
+::
+
+    PASS groups complete (77 of 77)
+    PASS register cover within 21.00 um (8249 registers)
+    PASS spare flop clocks (154 flops)
+    NOTE spare area 192.0 um2, 2.08% of 9210.0 um2 of standard cells without fill, tap, decap cells and macros
+    NOTE largest register-to-group distance 19.12 um at u_desc_queue.entry\[6\]\[24\]$_DFFE_PP_, limit 21.00 um
+    NOTE groups by region: u_apb 4, u_buffer 9, u_desc_queue 13, u_engine 28, u_ramp 14, u_window 9
+
+``make spare-check-mutant`` on the trial's final database failed each broken copy for its
+own reason: with group g000 removed, 63 registers lost their cover; a flop moved to a leaf of
+another gate failed the clock item; a flop with its scan input cut, and a chain list without a
+flop, failed the chain item.
