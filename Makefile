@@ -477,7 +477,7 @@ SIGNOFF_RUN_ARGS ?=
 SIGNOFF_SPEF = CHECK_SPEF_SS=$(VIEWS_ROOT)/A/$(TOP)_SS.spef CHECK_SPEF_FF=$(VIEWS_ROOT)/A/$(TOP)_FF.spef
 SIGNOFF_CHECKS ?= scan-shift scan-shift-mutant scan-shift-eco fourstate fourstate-mutant clock-targets \
   clock-targets-mutant loop-slack-final loop-slack-eco check-final macros-frozen macros-frozen-mutant views-check-mutant \
-  revb-bench revb-units unit-mutants report-paths
+  revb-bench revb-units unit-mutants report-paths spare-check spare-check-mutant spare-list-eco
 
 check-final:
 	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD)/6_final.odb

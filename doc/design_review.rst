@@ -126,13 +126,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The ECO lifts ``dont_touch`` from each spare it uses, and from the tie net only while a pin leaves it. Free spares keep the flag.
      - revision B patch step on revision A's final database; ``make spare-check`` on revision B
-     - fixed in ``eco/continue.tcl``; patch step not yet run on a routed database with spares
+     - fixed in ``eco/continue.tcl``; the patch step ran on the spare trial's routed database (23 spares used, no cell added, moved or removed); ``make spare-check`` on revision B not yet run
    * - E2
      - The plan froze M1 and M5 to M7 but gave no way to route only the changed nets on M2 to M4 with every other wire held, and said nothing of a touched net's own M5 wiring. Three of the 45 nets that release 1.2's ECO routed again had M5 wire or V4 vias, and its router put 138 of 1,201 um on M5 and M6.
      - high
      - A routing step of its own holds every other net and routes only the nets whose pins changed, on M2 to M4. Each attempt at holding the upper layers is recorded.
      - sign-off ``[frozen]`` with ``base_layers`` and ``layers`` on revision B
-     - open: the routing step is not yet through a revision B
+     - open: on the spare trial the routing step stopped before its first route (DRT-0155, a guide of ``net3118`` on M5), so no revision B exists yet
    * - E3
      - Measured to a group's farthest cell, 155 of 8,249 registers were beyond the 18 um of the plan, the worst 21.9 um, since a group spreads by up to 7 um in legalization and two registers stand in SRAM pin channels.
      - high

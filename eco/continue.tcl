@@ -48,26 +48,168 @@ proc continue_pin_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# A new cell goes to the mean place of the cells that it drives, and the caller legalizes it.
-proc continue_place {inst} {
-  set x 0
-  set y 0
-  set count 0
-  foreach output [continue_signal_iterms $inst out] {
-    foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] getPlacementStatus] ne "NONE"} {
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        incr x $load_x
-        incr y $load_y
-        incr count
-      }
+# SPARES
+# Every new gate and register of revision B is a spare of revision A's base. The kind follows
+# the function of the cell it stands for; pin names agree between drives of one function.
+proc continue_spare_kind {master} {
+  set kinds {
+    {^SDFH} sdfh {^NAND2x} nand2 {^NOR2x} nor2 {^INVx} inv {^XOR2x} xor2 {^AO22x} ao22
+    {^AOI22x} aoi22 {^OAI22x} oai22 {^AO21x} ao21 {^OA21x} oa21 {^AND2x} and2
+    {^BUFx[23]_} buf {^BUFx} bufs {^HB} hold {^TIEHI} tiehi
+  }
+  foreach {pattern kind} $kinds {
+    if {[regexp $pattern $master]} {
+      return $kind
     }
   }
-  if {$count == 0} {
-    error "continue: [$inst getName] drives no placed cell"
+  error "continue: no spare kind stands for $master"
+}
+
+# A spare is free while every input is on its group's tie-low net.
+proc continue_free_spares {} {
+  global continue_free
+  set continue_free [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_g\d+)_(\w+)_\d+$} [$inst getName] -> group kind]} {
+      continue
+    }
+    set free 1
+    foreach iterm [continue_signal_iterms $inst in] {
+      if {[[$iterm getNet] getName] ne "${group}_tielo_0_L" && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        set free 0
+      }
+    }
+    if {$kind eq "tiehi" && [[$inst findITerm H] getNet] ne "NULL"} {
+      set free 0
+    }
+    if {$free} {
+      dict lappend continue_free $kind $inst
+    }
   }
-  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $inst setPlacementStatus PLACED
+}
+
+proc continue_distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+# The free spare of a kind nearest to a point, optionally only those that a filter accepts.
+proc continue_take {kind x y {filter ""}} {
+  global continue_free
+  set best ""
+  set best_distance ""
+  foreach inst [expr {[dict exists $continue_free $kind] ? [dict get $continue_free $kind] : {}}] {
+    if {$filter ne "" && ![{*}$filter $inst]} {
+      continue
+    }
+    set distance [continue_distance $inst $x $y]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set reach [expr {$::env(SPARE_DISTANCE) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$best eq "" || $best_distance > $reach} {
+    error "continue: no free $kind spare within $::env(SPARE_DISTANCE) um of ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+  }
+  set left [dict get $continue_free $kind]
+  dict set continue_free $kind [lsearch -all -inline -not -exact $left $best]
+  return $best
+}
+
+# Used inputs leave the tie for their nets, unused ones stay on it; an empty net makes a
+# new one named after the gate. A used spare is no longer dont_touch, and its tie net is
+# released only while the pin leaves it, since ODB refuses to change either otherwise.
+proc continue_use {spare name connections} {
+  global continue_added
+  set block [ord::get_db_block]
+  $spare setDoNotTouch 0
+  foreach {pin net} $connections {
+    if {$net eq ""} {
+      set net [odb::dbNet_create $block ${name}_$pin]
+    }
+    set iterm [$spare findITerm $pin]
+    set tie [$iterm getNet]
+    if {$tie ne "NULL"} {
+      set held [$tie isDoNotTouch]
+      $tie setDoNotTouch 0
+      $iterm disconnect
+      $tie setDoNotTouch $held
+    }
+    $iterm connect $net
+  }
+  lappend continue_added [list $name $spare]
+  return $spare
+}
+
+proc continue_gate {kind name x y connections} {
+  return [continue_use [continue_take $kind $x $y] $name $connections]
+}
+
+proc continue_mean {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+# Clock gate or port that a clock net comes from, through the tree's buffers and inverters.
+proc continue_clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# The core reset is the output of its synchronizer: the first net after the second stage
+# that leaves the synchronizer's own cells.
+proc continue_reset_net {} {
+  set second [continue_register {^u_core_reset\.second(\$|$)}]
+  set found {}
+  set stack [list [continue_pin_net $second QN]]
+  set seen [dict create]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set outside 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match u_core_reset.* [$inst getName]]} {
+        if {![continue_is_register $inst]} {
+          foreach output [continue_signal_iterms $inst out] {
+            lappend stack [$output getNet]
+          }
+        }
+      } else {
+        set outside 1
+      }
+    }
+    if {$outside} {
+      lappend found $net
+    }
+  }
+  if {[llength $found] != 1} {
+    error "continue: the core reset synchronizer has [llength $found] outputs"
+  }
+  return [lindex $found 0]
 }
 
 # The copy of a buffered net whose buffer lies closest to a point, so that a new load far
@@ -96,28 +238,6 @@ proc continue_nearest {net x y} {
     }
   }
   return $best
-}
-
-proc continue_cell {master name connections} {
-  global continue_added
-  set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block [continue_master $master] $name]
-  foreach {pin net} $connections {
-    if {$net eq ""} {
-      set net [odb::dbNet_create $block ${name}_$pin]
-    }
-    [$cell findITerm $pin] connect $net
-  }
-  lappend continue_added $cell
-  return $cell
-}
-
-proc continue_master {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    error "continue: no cell $name"
-  }
-  return $master
 }
 
 proc continue_output {cell pin} {
@@ -254,58 +374,11 @@ proc continue_rewire {inst} {
   foreach iterm [continue_signal_iterms $inst out] {
     lappend connections [[$iterm getMTerm] getName] ""
   }
-  set copy [continue_cell [[$inst getMaster] getName] $copy_name $connections]
   lassign [$inst getLocation] x y
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
+  set copy [continue_gate [continue_spare_kind [[$inst getMaster] getName]] $copy_name $x $y $connections]
   foreach iterm [continue_signal_iterms $inst out] {
     dict set continue_map [[$iterm getNet] getName] [continue_output $copy [[$iterm getMTerm] getName]]
   }
-}
-
-# CHAIN LIST
-# The revision A list with load_phi ahead of reload.
-proc continue_chains {chains_a chains_b inserted before} {
-  set input [open $chains_a]
-  set lines [split [string trimright [read $input] \n] \n]
-  close $input
-  set chain -1
-  set found -1
-  foreach line $lines {
-    if {[regexp {^chain (\d+) \d+$} $line -> number]} {
-      set chain $number
-    } elseif {[string trim $line] eq $before} {
-      set found $chain
-    }
-  }
-  if {$found < 0} {
-    error "continue: $before is in no chain of $chains_a"
-  }
-
-  # The core chains differ by one flop at most, so the one that takes the new flop must be
-  # one of the short ones. The last chain is the APB clock's and is left out.
-  set lengths [dict create]
-  foreach line $lines {
-    if {[regexp {^chain (\d+) (\d+)$} $line -> number length]} {
-      dict set lengths $number $length
-    }
-  }
-  set core [lrange [dict values $lengths] 0 end-1]
-  set longest [expr {[dict get $lengths $found] + 1}]
-  if {$longest > [tcl::mathfunc::min {*}$core] + 1} {
-    error "continue: chain $found would hold $longest flops against [tcl::mathfunc::min {*}$core] in the shortest core chain"
-  }
-  set output [open $chains_b w]
-  foreach line $lines {
-    if {[regexp {^chain (\d+) (\d+)$} $line -> number length] && $number == $found} {
-      set line "chain $number [expr {$length + 1}]"
-    } elseif {[string trim $line] eq $before} {
-      puts $output "  $inserted"
-    }
-    puts $output $line
-  }
-  close $output
-  return $found
 }
 
 # REVISION B
@@ -314,7 +387,8 @@ proc continue_patch {report chains_a chains_b} {
   global continue_map continue_done continue_copies
   set block [ord::get_db_block]
   set continue_added {}
-  set continue_moved [dict create phase {} scan {} tie {}]
+  set continue_moved [dict create phase {} tie {}]
+  continue_free_spares
 
   set reload [continue_register {^u_ramp\.reload(\$|$)}]
   set plan_step [continue_register {^u_ramp\.plan_step(\$|$)}]
@@ -332,53 +406,42 @@ proc continue_patch {report chains_a chains_b} {
   if {[llength $phase] != 20} {
     error "continue: [llength $phase] phase registers, 20 expected"
   }
-  # The core reset is the output wire of reset_sync, which keeps its RTL name.
-  set reset [$block findNet core_rst_n]
-  if {$reset eq "NULL"} {
-    error "continue: no net core_rst_n"
-  }
-
-  # New gates take the flops' Vt, which is the flow's first.
-  set flop_master [[$reload getMaster] getName]
-  regexp {_ASAP7_75t_\w+$} $flop_master suffix
+  set reset [continue_reset_net]
 
   # LOAD_PHI REGISTER
+  # The spare flop nearest to reload on a leaf of the same clock gate. It keeps its clock,
+  # its scan enable and its place in its chain, and its QN is already the chain's next net.
+  set ::continue_gate_root [continue_clock_root [continue_pin_net $reload CLK]]
+  lassign [$reload getLocation] x y
+  set load_phi [continue_take sdfh $x $y continue_same_gate]
+  set load_phi_qn [continue_pin_net $load_phi QN]
+
   # Revision A merged plan_start into reload, so reload stands for plan_start here. The
   # next state comes from the D pins of reload, next_reserved and walking, which already
-  # hold the reset and the stall:
-  #   load_phi <= run ? D(reload) & !(D(next_reserved) & D(walking)) : core_rst_n & load_phi
+  # hold the reset and the stall, and maps onto the spare kinds as
+  #   load_phi <= OAI22(!run, !(D(reload) & continued), run, !(core_rst_n & load_phi))
+  #   continued = !(D(next_reserved) & D(walking))
   # run is the QN of stall. Like the other flops, load_phi is kept inverted on QN.
-  set load_phi_qn [odb::dbNet_create $block eco_load_phi_qn]
-  set load_phi [continue_cell $flop_master {u_ramp.load_phi$_SDFFE_PN0N_} \
-                  [list CLK [continue_pin_net $reload CLK] SE [continue_pin_net $reload SE] \
-                     SI [continue_pin_net $reload SI] QN $load_phi_qn]]
-  lassign [$reload getLocation] x y
-  $load_phi setLocation $x $y
-  $load_phi setPlacementStatus PLACED
-
-  # run and the reset come from the buffers of their trees nearest to load_phi.
+  lassign [$load_phi getLocation] x y
   set run [continue_nearest [continue_pin_net $stall QN] $x $y]
   set reset [continue_nearest $reset $x $y]
-  set continued [continue_cell NAND2x1$suffix eco_load_phi_continue \
+  set continued [continue_gate nand2 eco_load_phi_continue $x $y \
                    [list A [continue_pin_net $next_reserved D] B [continue_pin_net $walking D] Y ""]]
-  set held [continue_cell INVx1$suffix eco_load_phi_held [list A $load_phi_qn Y ""]]
-  set stalled [continue_cell INVx1$suffix eco_load_phi_stalled [list A $run Y ""]]
-  set next [continue_cell AO33x2$suffix eco_load_phi_next \
-              [list A1 $run A2 [continue_pin_net $reload D] A3 [continue_output $continued Y] \
-                 B1 [continue_output $stalled Y] B2 $reset B3 [continue_output $held Y] Y ""]]
-  [$load_phi findITerm D] connect [continue_output $next Y]
-  foreach cell [list $next $continued $held $stalled] {
-    continue_place $cell
-  }
-
-  # SCAN CHAIN
-  # load_phi takes the scan input of reload, and reload shifts from load_phi.
-  continue_move [$reload findITerm SI] $load_phi_qn scan
-  set chain [continue_chains $chains_a $chains_b [$load_phi getName] [$reload getName]]
+  set loaded [continue_gate nand2 eco_load_phi_load $x $y \
+                [list A [continue_pin_net $reload D] B [continue_output $continued Y] Y ""]]
+  set stalled [continue_gate inv eco_load_phi_stalled $x $y [list A $run Y ""]]
+  set held [continue_gate inv eco_load_phi_held $x $y [list A $load_phi_qn Y ""]]
+  set kept [continue_gate nand2 eco_load_phi_kept $x $y \
+              [list A $reset B [continue_output $held Y] Y ""]]
+  set next [continue_gate oai22 eco_load_phi_next $x $y \
+              [list A1 [continue_output $stalled Y] A2 [continue_output $loaded Y] \
+                 B1 $run B2 [continue_output $kept Y] Y ""]]
+  continue_use $load_phi u_ramp.load_phi [list D [continue_output $next Y]]
 
   # PHASE STEP
   # Both QN, so the AND gives the inverted plan_step | plan_start.
-  set step [continue_cell AND2x2$suffix eco_phase_step \
+  lassign [continue_mean [list $plan_step $reload]] x y
+  set step [continue_gate and2 eco_phase_step $x $y \
               [list A [continue_pin_net $plan_step QN] B [continue_pin_net $reload QN] Y ""]]
 
   # PHASE FAN-IN
@@ -407,13 +470,12 @@ proc continue_patch {report chains_a chains_b} {
       continue_move $iterm $net phase
     }
   }
-  continue_place $step
 
   # RSVD_SEEN
-  # rsvd_pending and rsvd_event stay in their chain, but their function is gone: the tie
-  # holds the QN of rsvd_event high, so the APB status bit and the ramp's clock gate enable
-  # see no event. Buffers on the way are followed to their loads, scan inputs are left.
-  set tie [continue_cell TIEHIx1$suffix eco_rsvd_seen_tie [list H ""]]
+  # rsvd_pending and rsvd_event stay in their chain, but their function is gone: each load of
+  # the QN of rsvd_event moves to the nearest spare tie-high, so the APB status bit and the
+  # ramp's clock gate enable see no event. Buffers on the way are followed to their loads,
+  # scan inputs are left.
   set stack [list [continue_pin_net $rsvd_event QN]]
   while {[llength $stack]} {
     set net [lindex $stack end]
@@ -426,25 +488,30 @@ proc continue_patch {report chains_a chains_b} {
       if {[continue_is_buffer $inst]} {
         lappend stack [continue_output $inst Y]
       } else {
-        continue_move $iterm [continue_output $tie H] tie
+        continue_move $iterm [continue_tie_high $inst] tie
       }
     }
   }
-  continue_place $tie
+
+  # CHAIN LIST
+  # Unchanged: load_phi was already on its chain as a spare.
+  file copy -force $chains_a $chains_b
 
   # REPORT
   set file [open $report w]
   set moved [concat {*}[dict values $continue_moved]]
-  puts $file "revision B: [llength $continue_added] cells added, [llength $moved] pins moved, no cell removed"
+  puts $file "revision B: [llength $continue_added] spares used, [llength $moved] pins moved, no cell added, moved or removed"
   puts $file "phase fan-in: [dict size $continue_cone] cells, $continue_copies of them copied"
-  puts $file "scan chain $chain: [$load_phi getName] ahead of [$reload getName]"
+  puts $file "load_phi is [$load_phi getName], on a leaf of $::continue_gate_root and in its chain as before"
   puts $file "kept as scan flops: [$rsvd_pending getName] and [$rsvd_event getName], whose output is tied off"
   puts $file ""
-  puts $file "cells added"
-  foreach cell $continue_added {
-    puts $file "  [$cell getName] [[$cell getMaster] getName]"
+  puts $file "gate or register -> spare (cell), largest distance to the logic it joins"
+  foreach pair $continue_added {
+    lassign $pair name spare
+    puts $file [format "  %-28s %-24s %-22s %6.1f um" $name [$spare getName] [[$spare getMaster] getName] \
+                  [continue_reach $spare]]
   }
-  foreach {group title} {phase "pins moved in the phase fan-in" scan "scan pins moved" tie "pins tied off"} {
+  foreach {group title} {phase "pins moved in the phase fan-in" tie "pins tied off"} {
     puts $file ""
     puts $file $title
     foreach move [dict get $continue_moved $group] {
@@ -454,4 +521,57 @@ proc continue_patch {report chains_a chains_b} {
   }
   close $file
   return [list [llength $continue_added] [llength $moved]]
+}
+
+proc continue_same_gate {inst} {
+  expr {[continue_clock_root [continue_pin_net $inst CLK]] eq $::continue_gate_root}
+}
+
+# Each tied load takes the tie-high spare nearest to it, so that no tie net leaves its region.
+proc continue_tie_high {load} {
+  global continue_ties
+  lassign [$load getLocation] x y
+  set best ""
+  set best_distance ""
+  if {![info exists continue_ties]} {
+    set continue_ties {}
+  }
+  foreach tie $continue_ties {
+    set distance [continue_distance $tie $x $y]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $tie
+      set best_distance $distance
+    }
+  }
+  set spare [continue_take tiehi $x $y]
+  if {$best ne "" && $best_distance <= [continue_distance $spare $x $y]} {
+    global continue_free
+    dict lappend continue_free tiehi $spare
+    return [continue_output $best H]
+  }
+  lappend continue_ties $spare
+  continue_use $spare eco_rsvd_seen_tie[llength $continue_ties] [list H ""]
+  return [continue_output $spare H]
+}
+
+# Largest Manhattan distance from a spare to the drivers of its inputs and the loads of its
+# outputs, in um.
+proc continue_reach {spare} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$spare getLocation] x y
+  set reach 0
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [string match spare_g*_L [$net getName]]
+        || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $spare && [$other isOutputSignal] != [$iterm isOutputSignal]} {
+        set reach [expr {max($reach, [continue_distance $inst $x $y])}]
+      }
+    }
+  }
+  expr {$reach / double($dbu)}
 }

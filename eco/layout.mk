@@ -30,14 +30,21 @@ eco-synth: revb-sources
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL)"
 
 $(ECO_BUILD)/7_eco.stamp: $(BUILD)/6_final.odb $(FUNC_SDC) eco/continue.patch eco/continue.tcl eco/revision_b.tcl \
-    flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl FORCE
+    eco/metal_route.tcl eco/revision_b_report.tcl flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl FORCE
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(SPARE_DISTANCE)
 
+# Three sessions: the patch on the spares, the routing of the changed nets on M2 to M4 with
+# every other net held, and the timing of the result on its extracted wires.
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_eco.stamp
 	@start=$$(date +%s); \
-	if ! ECO_BUILD=$(ECO_BUILD) $(OPENROAD) eco/revision_b.tcl > $(ECO_BUILD)/logs/7_eco.log 2>&1; then \
-	  tail -n 30 $(ECO_BUILD)/logs/7_eco.log; exit 1; fi; \
+	if ! ECO_BUILD=$(ECO_BUILD) $(OPENROAD) eco/revision_b.tcl > $(ECO_BUILD)/logs/7_patch.log 2>&1; then \
+	  tail -n 30 $(ECO_BUILD)/logs/7_patch.log; exit 1; fi; \
+	if ! ECO_ROUTE_DB=$(ECO_BUILD)/7_patched.odb ECO_ROUTE_NETS=$(ECO_BUILD)/7_nets.txt ECO_ROUTE_OUT=$@ \
+	  ECO_ROUTE_WORK=$(ECO_BUILD)/route $(OPENROAD) eco/metal_route.tcl > $(ECO_BUILD)/logs/7_route.log 2>&1; then \
+	  tail -n 30 $(ECO_BUILD)/logs/7_route.log; rm -f $@; exit 1; fi; \
+	if ! ECO_BUILD=$(ECO_BUILD) $(OPENROAD) eco/revision_b_report.tcl > $(ECO_BUILD)/logs/7_eco.log 2>&1; then \
+	  tail -n 30 $(ECO_BUILD)/logs/7_eco.log; rm -f $@; exit 1; fi; \
 	echo "7_eco: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/logs/times.log
 
 $(ECO_BUILD)/6_final.def: $(ECO_BUILD)/6_final.odb flow/gds_def.tcl

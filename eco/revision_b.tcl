@@ -21,31 +21,17 @@ set_propagated_clock [all_clocks]
 report_stage 7_start
 
 # PATCH
-# Only the patch's cells are placed and only the nets that it touches are routed again.
-eco_begin
+# Spares are connected where they stand: no cell is added, moved, resized or removed, and
+# the fill stays. Only nets whose pins changed lose their wires.
+eco_record
 continue_patch $eco/reports/7_continue.rpt $build_a/scan_chains_cts.txt $eco/scan_chains.txt
-eco_legalize
 lassign [eco_touched] added moved removed nets
+if {[llength $added] || [llength $moved] || [llength $removed]} {
+  error "revision B: cells added [llength $added], moved or resized [llength $moved], removed [llength $removed]"
+}
 eco_destroy_wires $nets
-set summary [format "7_eco: %d cells added, %d moved or resized, %d removed, %d nets routed again" \
-               [llength $added] [llength $moved] [llength $removed] [llength $nets]]
-puts $summary
-global_route -end_incremental -congestion_report_file $eco/reports/7_eco_congestion.rpt
-eco_route 7_eco
-eco_finish
-write_db $eco/6_final.odb
-write_verilog $eco/6_final.v
-
-# RESULT
-eco_extract $eco/6_final.odb $eco/6_final.spef
-report_stage 7_eco
-utl::redirectFileBegin $eco/reports/7_eco_summary.rpt
-puts $summary
-puts "added: [lsort $added]"
-puts "moved or resized: [lsort $moved]"
-puts "removed: [lsort $removed]"
-puts "nets routed again: [lsort $nets]"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
-utl::redirectFileEnd
+set file [open $eco/7_nets.txt w]
+puts $file [join [lsort $nets] \n]
+close $file
+puts "7_patch: [llength $nets] nets to route again"
+write_db $eco/7_patched.odb

@@ -40,9 +40,14 @@ proc eco_use_routed_parasitics {spef} {
 }
 
 proc eco_begin {} {
+  remove_fillers
+  eco_record
+  global_route -start_incremental
+}
+
+proc eco_record {} {
   global eco_cells eco_connections
   set block [ord::get_db_block]
-  remove_fillers
   set eco_cells {}
   foreach inst [$block getInsts] {
     dict set eco_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -53,7 +58,6 @@ proc eco_begin {} {
       dict set eco_connections [$net getName] [eco_net_pins $net]
     }
   }
-  global_route -start_incremental
 }
 
 proc eco_legalize {} {

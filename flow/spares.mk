@@ -6,11 +6,15 @@ SPARE_CHAINS ?= $(BUILD)/scan_chains_cts.txt
 SPARE_LIST ?= $(BUILD)/spare_cells.csv
 SPARE_VERDICTS := grep -E '^(PASS|FAIL|NOTE|  |[0-9]+ passed|Error|\[ERROR)'
 
-.PHONY: spare-list spare-check spare-check-mutant
+.PHONY: spare-list spare-list-eco spare-check spare-check-mutant
 
 spare-list:
 	@mkdir -p $(dir $(SPARE_LIST))
 	SPARE_DB=$(SPARE_DB) SPARE_LIST=$(SPARE_LIST) $(OPENROAD) scripts/spare_list.tcl
+
+# The hand-off list comes from revision B, so that it shows the spares the continue change took.
+spare-list-eco:
+	$(MAKE) --no-print-directory spare-list SPARE_DB=$(ECO_BUILD)/6_final.odb SPARE_LIST=doc/spare_cells.csv
 
 spare-check:
 	@mkdir -p $(BUILD)/logs

@@ -54,10 +54,15 @@ f4834e7  release_1_2   ECO, revision B     +30.8 ps   0             n/a        0
 f4834e7  release_1_2   sign-off B          +31.3 ps   0             +4.7 ps    0         0    9,227 um2  SIGNOFF PASS (--record), 29 passed
 c07c75e  release_1_2   sign-off A          +31.3 ps   0             +4.6 ps    0         0    9,225 um2  SIGNOFF PASS (--release), 29 passed
 c07c75e  release_1_2   sign-off B          +31.3 ps   0             +4.7 ps    0         0    9,227 um2  SIGNOFF PASS (--release), 30 passed
+5c22fca  spare_cells   global route        +10.6 ps   0             n/a        0         n/a  n/a        75 spare groups, 798 hold cells
+5c22fca  spare_cells   post-route repair   +19.3 ps   0             n/a        0         n/a  n/a        trial of the first spare plan
+4af9a7e  spare_cells   detailed placement  n/a        n/a           n/a        n/a       n/a  n/a        scratch on 1.2's placement: 77 groups
+5d73c2b  spare_cells   detailed placement  n/a        n/a           n/a        n/a       n/a  n/a        77 groups, spare-check passed but chains
+5c22fca  eco_metal     ECO patch, trial    +19.3 ps   0             n/a        n/a       n/a  n/a        23 spares, 49 nets; route stopped
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
-Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
+Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``spare_cells.rst``, ``eco_metal.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.

@@ -10,14 +10,26 @@ gds = "build/eco/6_final.gds"
 
 [frozen]
 start = "build/flow/6_final.odb"
-keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["u_ramp.load_phi*"]
-reason = "Revision B adds one register, load_phi, on an existing leaf of the ramp's clock branch. The clock tree's own cells and places are unchanged."
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7"]
+reason = "Revision B is a metal-only change on revision A's spare cells: the same cells stand in the same places with the same fill, the clock tree and the pins are untouched, and new wiring runs from V1 to M4 only."
 
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 200
+max = 0
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"

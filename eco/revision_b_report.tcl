@@ -1,0 +1,59 @@
+source flow/common.tcl
+source flow/corners.tcl
+source flow/eco.tcl
+set ::flow_scan_en_free 1
+set eco $::env(ECO_BUILD)
+
+read_corner_libraries
+read_db $eco/6_final.odb
+set_flow_options
+set build $eco
+eco_extract $eco/6_final.odb $eco/6_final.spef
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+report_stage 7_eco
+write_verilog $eco/6_final.v
+
+# LAYERS OF THE NETS ROUTED AGAIN
+proc net_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      dict set layers $layer 1
+    }
+  }
+  return [lsort [dict keys $layers]]
+}
+
+set file [open $eco/7_nets.txt]
+set nets [split [string trim [read $file]] \n]
+close $file
+utl::redirectFileBegin $eco/reports/7_eco_summary.rpt
+set block [ord::get_db_block]
+puts "7_eco: [llength $nets] nets routed again, no cell added, moved or removed"
+foreach name $nets {
+  puts "  $name: [net_layers [$block findNet $name]]"
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+utl::redirectFileEnd

@@ -37,13 +37,19 @@ Figures are from the release 1.2 build at commit f4834e7: sign-off's runs of bot
 
 ## Status
 
-These figures and verdicts come from the release 1.2 build at commit f4834e7 (`runs/release_1_2.rst`); later commits change records and documents only.
+These figures and verdicts come from the release 1.2 build at commit f4834e7 (`runs/release_1_2.rst`). Release 1.2 is built from commit 690b415, the last commit before the spare cells.
+
+Release 1.3 is under way and not yet built end to end. The flow now puts 77 groups of spare cells into revision A's base after global placement (`doc/floorplan.rst`, section Spare cells; `runs/spare_cells.rst`), and `make eco` makes revision B from them in metal alone: the continue change takes free spares near the ramp's registers, and only the nets whose pins changed are routed again, on M2 to M4, with every other net held (`eco/continue.tcl`, `eco/metal_route.tcl`). `signoff/rxfft_eco.toml` now freezes the base layers, the clock tree, the pins and M1, M5 to M7 with their vias, and allows no cell added, removed, resized or moved. The figures in the table are release 1.2's until the release 1.3 build replaces them.
 
 Closed: specification, interface and review table (`doc/`), the reference model for both revisions, the RTL, the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates and their SRAM twins, the reset bypass delay, port register leaves and a repair stage on the routed wires, revision B as an ECO with its patch and tests, the hand-off views of both revisions with their load check (`doc/integration.rst`), the project's own checks (scan shift, four-state reset, clock targets, clock wire, routed loop slack, finished-layout targets and the ECO's macro placement), the review of release 1.2's clocking plan (C2 to C6), the trace of the flow's timing against sign-off and its fix (`runs/flow_signoff.rst`), the continue runs in revision B's sign-off bench, and the sign-off of both revisions in release 1.2.
 
 RTL: revision A is the RTL of commit d049c5c with one change, four registered copies of the engine's radix-2 select (commit d00394a), made because that register was the worst path at placement and after routing (`runs/closure.rst`). Revision B is `eco/continue.patch` on top of it.
 
 Open:
+
+- Release 1.3: one uninterrupted `make signoff` with `--record` of the flow with spares, and both `--release` runs. Until then neither revision of the current flow is signed off. A trial of the flow of commit 5c22fca (75 groups, 18 um) reached global route with no overflow and +10.6 ps, and its post-route repair ended at +19.3 ps (`runs/spare_cells.rst`).
+- Metal-only revision B: on that trial's routed database the patch took 23 spares and changed no cell, but the routing step stopped before its first route (DRT-0155, a guide of a touched net on M5), so no metal-only revision B exists yet and `signoff/rxfft_eco.toml`'s `[frozen]` has not run on one (`runs/eco_metal.rst`). `make eco` fails until it does. The three attempts at holding M5 to M7 that a fallback needs have not been made.
+- `make spare-check` on a final database of the current flow (commit 5d73c2b on) has not run; on the placed database it passes every item but the chains of the two groups added after legalization, which the tree stage stitches.
 
 - Clock skew over all registers, a project target and not a sign-off check: 95.8 ps at SS and 76.4 ps at FF against 80 ps and 60 ps. The phase ramp's branch spreads over 82.3 ps at SS (review C1 in `doc/design_review.rst`); six attempts at it failed, and `signoff/pending` holds the row with its figure and cause.
 - Release 1.1's clock wire length was not measured before its build folder was lost, so the before-and-after table in `runs/clock_power.rst` gives it for release 1.2 and the routed trial only.
@@ -60,7 +66,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 
 | `make place THREADS=8` | synthesis, floorplan, power grid, scan, placement into `build/flow` |
 | `make cts`, `make reset_bypass`, `make global_route` | clock tree with the SRAM clock gates, branch and leaf balance and the chains stitched by leaf, reset bypass delay, global route |
 | `make route`, `make gds` | detailed route, repair on the routed wires with incremental routing, fill, GDS |
-| `make eco` | revision B: the patched sources, their synthesis, and the ECO on revision A's database into `build/eco` |
+| `make eco` | revision B: the patched sources, their synthesis, and the metal-only ECO on revision A's spares into `build/eco` |
 | `make views-all`, `make views-check-mutant` | hand-off views of both revisions into `build/views/A` and `B` with their load check; two broken views must fail |
 | `make signoff THREADS=8` | the whole rebuild of both revisions, `signoff run` on each and the checks below, with a summary |
 | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-mutant` | shift through all 16 chains of each revision's netlist, each clock on its own; four broken netlists must fail |
@@ -75,6 +81,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 
 | `make units`, `make unit-mutants`, `make model-check` | unit tests, the mutants that only unit tests kill, and the reference model's own checks |
 | `make revb-bench`, `make revb-units` | revision B's bench runs, and its unit test and ramp comparison |
 | `make lockstep`, `make loop-slack` | ramp comparison, loop slack at the trial netlist |
-| `make image`, `make image-final`, `make image-clock` | the placement density, the routed layout and the routed clock nets pictures |
+| `make image`, `make image-final`, `make image-clock`, `make image-spares` | the placement density, the routed layout, the routed clock nets and the spare groups pictures |
+| `make spare-check`, `make spare-check-mutant`, `make spare-list` | the spare groups against the plan (cover, ties, clock leaf and chain of each spare flop); three broken copies must fail; the hand-off list of every spare |
 
 Test command: `make ci`
