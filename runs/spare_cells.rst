@@ -91,3 +91,8 @@ chains, which the tree stage stitches again for the two groups added after legal
 own reason: with group g000 removed, 63 registers lost their cover; a flop moved to a leaf of
 another gate failed the clock item; a flop with its scan input cut, and a chain list without a
 flop, failed the chain item.
+
+Sign-off's equivalence and structure checks ran on the trial's final database with its 150
+spare flops and 1,425 combinational spares and ties (``signoff run signoff/rxfft.toml --only
+equiv,structure``, at commit 495318c): both passed, equiv with 6 of 6 items and structure with
+7 of 7. No other sign-off check has run on a database with spares.
