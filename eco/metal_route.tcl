@@ -14,7 +14,9 @@ proc find_via {block name} {
 
 # WIRE SHAPES
 # One entry a shape, in the wire's own order: a segment as its layer and rectangle, a via as
-# its name and origin.
+# its name and origin. Patches (RECT in DEF) follow, since the path iterator leaves them out.
+# The decoder gives a patch's reference point but not its offsets, so these are read from the
+# wire's raw data, where a patch is an opcode 14 and three operands.
 proc wire_shapes {net} {
   set shapes {}
   set wire [$net getWire]
@@ -39,6 +41,39 @@ proc wire_shapes {net} {
         lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
+  }
+
+  set offsets {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+                         [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+      incr i 3
+    }
+  }
+  if {![llength $offsets]} {
+    return $shapes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set patch 0
+  while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$operation in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                         $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$operation == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$operation == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$operation == $odb::dbWireDecoder_RECT} {
+      lassign [lindex $offsets $patch] x1 y1 x2 y2
+      lappend shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      incr patch
+    }
+  }
+  if {$patch != [llength $offsets]} {
+    error "metal_route: [$net getName]: $patch patches decoded, [llength $offsets] in the raw data"
   }
   return $shapes
 }
@@ -73,21 +108,134 @@ foreach net [$block getNets] {
 }
 puts "metal_route: [dict size $changed] nets to route, [dict size $held] held"
 
-# DRC MARKERS
-# The router does not check a routed shape against the corner spacing of a fixed one, and it
-# routes with the held nets fixed. So the changed nets are checked here, where every net is a
-# plain net, in a box around each. Returns the markers that name a changed net, each as its
+# ROUTE
+# The router runs in a session of its own, where the held nets are special. It destroys the
+# wires of every net in its block, so only the changed nets are taken from its database.
+set bottom [expr {[info exists ::env(ECO_MIN_ROUTING_LAYER)] ? $::env(ECO_MIN_ROUTING_LAYER) : "M2"}]
+set top [expr {[info exists ::env(ECO_MAX_ROUTING_LAYER)] ? $::env(ECO_MAX_ROUTING_LAYER) : "M4"}]
+set work $::env(ECO_ROUTE_WORK)
+file mkdir $work
+
+# A changed net with fewer than two pins has nothing to route and is held without shapes, so
+# that it loses its old wire and guides.
+set file [open $work/held.txt w]
+dict for {name shapes} $held {
+  puts $file [list $name {*}$shapes]
+}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    puts $file [list $name]
+  }
+}
+close $file
+
+set start [clock seconds]
+if {[catch {exec env ECO_ROUTE_HELD=$work/held.txt ECO_ROUTE_SCRATCH=$work/route \
+              ECO_MIN_ROUTING_LAYER=$bottom ECO_MAX_ROUTING_LAYER=$top \
+              openroad -exit -no_init -threads $::env(THREADS) eco/route_changed.tcl > $work/route.log 2>@1}]} {
+  error "metal_route: routing failed, see $work/route.log"
+}
+puts "metal_route: routed on $bottom to $top, 0 violations ([expr {[clock seconds] - $start}] s)"
+
+# COPY
+# A wire is copied as raw data, which holds layer, via and pin numbers. They agree because
+# both databases were read from one file, once the block vias that the router made are added
+# here in the same order.
+set scratch [odb::dbDatabase_create]
+odb::read_db $scratch $work/route.odb
+set scratch_block [[$scratch getChip] getBlock]
+foreach via [$scratch_block getVias] {
+  set copy [$block findVia [$via getName]]
+  if {$copy eq "NULL"} {
+    set copy [odb::dbVia_copy $block $via]
+  }
+  if {[$copy getId] != [$via getId]} {
+    error "metal_route: via [$via getName] is number [$via getId] in the route and [$copy getId] here"
+  }
+}
+
+proc copy_wire {name} {
+  global block scratch_block
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set routed_wire [[$scratch_block findNet $name] getWire]
+  if {$routed_wire ne "NULL"} {
+    [odb::dbWire_create $net] append $routed_wire
+  }
+}
+
+foreach name [dict keys $changed] {
+  copy_wire $name
+  set net [$block findNet $name]
+  $net clearGuides
+  foreach guide [[$scratch_block findNet $name] getGuides] {
+    set via_layer [$guide getViaLayer]
+    if {$via_layer ne "NULL"} {
+      set via_layer [$tech findLayer [$via_layer getName]]
+    }
+    set layer [$tech findLayer [[$guide getLayer] getName]]
+    set copy [odb::dbGuide_create $net $layer $via_layer [$guide getBox] [$guide isCongested]]
+    $copy setIsJumper [$guide isJumper]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+  }
+}
+
+# DRC
+# The router does not check a routed shape against the corner spacing of a fixed one, so it
+# leaves such errors against held nets. The written database is checked in a session of its
+# own, where every net is a plain net, in a box 1 um around each changed net. A session keeps
+# the design that its checker read first and does not follow patches added later, so every
+# check reads the database again. Returns the markers that name a changed net, each as its
 # type, layer, box in database units and nets.
-proc changed_markers {boxes directory changed} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc changed_markers {database directory} {
+  global block changed
+  file mkdir $directory
+  set margin [$block getDbUnitsPerMicron]
+  set reports {}
+  set file [open $directory/boxes.txt w]
+  foreach name [dict keys $changed] {
+    set xs {}
+    set ys {}
+    foreach shape [wire_shapes [$block findNet $name]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - - x y
+        lappend xs $x
+        lappend ys $y
+      } else {
+        lassign $shape - x1 y1 x2 y2
+        lappend xs $x1 $x2
+        lappend ys $y1 $y2
+      }
+    }
+    if {[llength $xs]} {
+      set report $directory/[string map {\\ ""} $name].rpt
+      file delete $report
+      lappend reports $report
+      puts $file [list $report [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    }
+  }
+  close $file
+
+  set check {
+    read_db $::env(ECO_CHECK_DB)
+    set file [open $::env(ECO_CHECK_BOXES)]
+    while {[gets $file line] >= 0} {
+      set box [lassign $line report]
+      drt::check_drc -box $box -output_file $report
+    }
+  }
+  if {[catch {exec env ECO_CHECK_DB=$database ECO_CHECK_BOXES=$directory/boxes.txt \
+                openroad -exit -no_init -threads $::env(THREADS) << $check > $directory/check.log 2>@1}]} {
+    error "metal_route: DRC check failed, see $directory/check.log"
+  }
+
   set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
   set markers {}
-  set index 0
-  foreach box $boxes {
-    incr index
-    set report $directory/drc_$index.rpt
-    file delete $report
-    drt::check_drc -box $box -output_file $report
+  foreach report $reports {
     set file [open $report]
     set text [read $file]
     close $file
@@ -100,11 +248,11 @@ proc changed_markers {boxes directory changed} {
       }
       foreach net $nets {
         if {[dict exists $changed $net]} {
-          set box {}
+          set corners {}
           foreach value [list $x1 $y1 $x2 $y2] {
-            lappend box [expr {round($value * $dbu)}]
+            lappend corners [expr {round($value * $margin)}]
           }
-          dict set markers [list $type $layer $box $nets] 1
+          dict set markers [list $type $layer $corners $nets] 1
           break
         }
       }
@@ -113,114 +261,101 @@ proc changed_markers {boxes directory changed} {
   return [dict keys $markers]
 }
 
-# ROUNDS
-# Each round routes in a session of its own, since the router keeps the design that it read
-# first and would not see new guards. A marker against a held net becomes a guard on that net,
-# the marker's box grown by 4 nm, more than the 2 nm between M2's corner spacing (20 nm) and
-# the 18 nm that the router keeps from a fixed shape.
-set bottom [expr {[info exists ::env(ECO_MIN_ROUTING_LAYER)] ? $::env(ECO_MIN_ROUTING_LAYER) : "M2"}]
-set top [expr {[info exists ::env(ECO_MAX_ROUTING_LAYER)] ? $::env(ECO_MAX_ROUTING_LAYER) : "M4"}]
-set work $::env(ECO_ROUTE_WORK)
-file mkdir $work
-set guards {}
-set scratch ""
-for {set round 1} {1} {incr round} {
-  set prefix $work/round$round
-  set file [open ${prefix}_guards.txt w]
-  puts -nonewline $file [join $guards \n]
-  close $file
-  set start [clock seconds]
-  if {[catch {exec env ECO_ROUTE_GUARDS=${prefix}_guards.txt ECO_ROUTE_ROUND=$prefix \
-                ECO_MIN_ROUTING_LAYER=$bottom ECO_MAX_ROUTING_LAYER=$top \
-                openroad -exit -no_init -threads $::env(THREADS) eco/metal_route_round.tcl > $prefix.log 2>@1}]} {
-    error "metal_route: round $round failed, see $prefix.log"
-  }
-  puts "metal_route: round $round, routed on $bottom to $top with [llength $guards] guards ([expr {[clock seconds] - $start}] s)"
-
-  # COPY
-  # A wire is copied as raw data, which holds layer, via and pin numbers. They agree because
-  # both databases were read from one file, once the block vias that the router made are
-  # added here in the same order.
-  if {$scratch ne ""} {
-    odb::dbDatabase_destroy $scratch
-  }
-  set scratch [odb::dbDatabase_create]
-  odb::read_db $scratch $prefix.odb
-  set scratch_block [[$scratch getChip] getBlock]
-  foreach via [$scratch_block getVias] {
-    set copy [$block findVia [$via getName]]
-    if {$copy eq "NULL"} {
-      set copy [odb::dbVia_copy $block $via]
-    }
-    if {[$copy getId] != [$via getId]} {
-      error "metal_route: via [$via getName] is number [$via getId] in the route and [$copy getId] here"
+# CORNER PATCHES
+# A corner spacing marker lies between a corner of the changed net and one of the held net.
+# The changed net's shape with that corner is extended along the narrower gap to 5 nm past
+# the held corner, so that the two face each other as edges at their spacing. The patch goes
+# into the router's copy of the wire, which is then copied again.
+proc corner_patch {marker} {
+  global block scratch_block changed
+  lassign $marker type layer corners nets
+  lassign $corners x1 y1 x2 y2
+  foreach name $nets {
+    if {[dict exists $changed $name]} {
+      set net $name
     }
   }
-  set boxes {}
-  set margin [$block getDbUnitsPerMicron]
-  foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    set routed_net [$scratch_block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {[$routed_net getWire] ne "NULL"} {
-      [odb::dbWire_create $net] append [$routed_net getWire]
-      set xs {}
-      set ys {}
-      foreach shape [wire_shapes $net] {
-        if {[lindex $shape 0] eq "via"} {
-          lassign $shape - - x y
-          lappend xs $x
-          lappend ys $y
-        } else {
-          lassign $shape - x1 y1 x2 y2
-          lappend xs $x1 $x2
-          lappend ys $y1 $y2
+  set rects {}
+  foreach shape [wire_shapes [$block findNet $net]] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - name x y
+      foreach box [[find_via $block $name] getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+          lappend rects [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                           [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
         }
       }
-      lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-                       [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-    }
-    $net clearGuides
-    foreach guide [$routed_net getGuides] {
-      set via_layer [$guide getViaLayer]
-      if {$via_layer ne "NULL"} {
-        set via_layer [$tech findLayer [$via_layer getName]]
-      }
-      set layer [$tech findLayer [[$guide getLayer] getName]]
-      set copy [odb::dbGuide_create $net $layer $via_layer [$guide getBox] [$guide isCongested]]
-      $copy setIsJumper [$guide isJumper]
-      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    } elseif {[lindex $shape 0] eq $layer} {
+      lappend rects [lrange $shape 1 4]
     }
   }
+  set width [expr {$x2 - $x1}]
+  set height [expr {$y2 - $y1}]
+  foreach rect $rects {
+    lassign $rect left bottom right top
+    foreach {x y} [list $x1 $y1 $x1 $y2 $x2 $y1 $x2 $y2] {
+      set held_x [expr {$x1 + $x2 - $x}]
+      set held_y [expr {$y1 + $y2 - $y}]
+      set patch {}
+      if {$height <= $width} {
+        if {$x == $left || $x == $right} {
+          if {$y == $top && $held_y >= $y} {
+            set patch [list $left $top $right [expr {$held_y + 5}]]
+          } elseif {$y == $bottom && $held_y <= $y} {
+            set patch [list $left [expr {$held_y - 5}] $right $bottom]
+          }
+        }
+      } elseif {$y == $bottom || $y == $top} {
+        if {$x == $right && $held_x >= $x} {
+          set patch [list $right $bottom [expr {$held_x + 5}] $top]
+        } elseif {$x == $left && $held_x <= $x} {
+          set patch [list [expr {$held_x - 5}] $bottom $left $top]
+        }
+      }
+      if {![llength $patch]} {
+        continue
+      }
+      lassign $patch px1 py1 px2 py2
+      set encoder [odb::dbWireEncoder]
+      $encoder append [[$scratch_block findNet $net] getWire]
+      $encoder newPath [[[$block getDb] getTech] findLayer $layer] ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect [expr {$px1 - $x}] [expr {$py1 - $y}] [expr {$px2 - $x}] [expr {$py2 - $y}]
+      $encoder end
+      return [list $net $layer $patch]
+    }
+  }
+  error "metal_route: no shape of $net has a corner of marker $marker"
+}
 
-  # CHECK
+set routed $work/routed.odb
+for {set pass 1} {1} {incr pass} {
+  write_db $routed
   set start [clock seconds]
-  file mkdir ${prefix}_drc
-  set markers [changed_markers $boxes ${prefix}_drc $changed]
-  puts "metal_route: round $round, [llength $markers] DRC markers on changed nets ([expr {[clock seconds] - $start}] s)"
+  set markers [changed_markers $routed $work/drc_$pass]
+  puts "metal_route: DRC check $pass, [llength $markers] markers on changed nets ([expr {[clock seconds] - $start}] s)"
   foreach marker $markers {
     puts "  $marker"
   }
   if {![llength $markers]} {
     break
   }
-  if {$round == 3} {
-    error "metal_route: DRC markers on changed nets after $round rounds"
+  if {$pass == 3} {
+    error "metal_route: DRC markers on changed nets after $pass checks"
   }
+  set patched {}
   foreach marker $markers {
-    lassign $marker type layer box nets
-    lassign $box x1 y1 x2 y2
-    foreach name $nets {
-      if {![dict exists $changed $name]} {
-        lappend guards [list $name $layer [expr {$x1 - 4}] [expr {$y1 - 4}] [expr {$x2 + 4}] [expr {$y2 + 4}]]
-      }
+    if {[lindex $marker 0] ne "Corner Spacing"} {
+      error "metal_route: no repair for marker $marker"
     }
+    set patch [corner_patch $marker]
+    puts "  patch $patch"
+    dict set patched [lindex $patch 0] 1
+  }
+  foreach name [dict keys $patched] {
+    copy_wire $name
   }
 }
-set routed $work/routed.odb
-write_db $routed
 
 # OPEN PINS
 # A net's wire segments, vias and pin shapes are joined where they touch on one layer. Returns
