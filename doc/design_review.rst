@@ -132,7 +132,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - A routing step of its own holds every other net and routes only the nets whose pins changed, on M2 to M4. Each attempt at holding the upper layers is recorded.
      - sign-off ``[frozen]`` with ``base_layers`` and ``layers`` on revision B
-     - open: on the spare trial the routing step stopped before its first route (DRT-0155, a guide of ``net3118`` on M5), so no revision B exists yet
+     - open: on the spare trial the routing step routed all 49 nets on M2 to M4 but its DRC check found 33 markers, one an end-of-line keep-out it cannot repair, so no revision B exists yet
    * - E3
      - Measured to a group's farthest cell, 155 of 8,249 registers were beyond the 18 um of the plan, the worst 21.9 um, since a group spreads by up to 7 um in legalization and two registers stand in SRAM pin channels.
      - high

@@ -66,6 +66,26 @@ The routing session then stopped before its first route:
     [ERROR DRT-0155] Guide in net net3118 uses layer M5 (10) that is outside the allowed routing range [M2 (4), M4 (8)] with via access on [M1 (2)].
 
 ``net3118`` is one of the nets that lose loads to the tie-high spares, and it had M5 wire in
-revision A. The routing step has not yet produced a revision B, so there is no timing, no
-layer comparison and no sign-off of the metal-only revision B. The three attempts at holding
-M5 to M7 that the plan asks for have not been made.
+revision A. That version routed in the result database, where the router keeps the old
+guides of every net.
+
+The routing step of commit a705ee7 routes the changed nets in a session of its own, with
+every other net held as special wires, copies their wires back into an unrouted copy of the
+input, and checks the result with the router's DRC in a box about each changed net. A net
+that loses all its loads, such as ``net3118``, is left without wire. On the same patched
+database it routed all 49 nets on M2 to M4, and then stopped at its check:
+
+::
+
+    metal_route: routed on M2 to M4, 0 violations (232 s)
+    metal_route: DRC check 1, 33 markers on changed nets (278 s)
+    metal_route: no repair for marker Lef58EolKeepOut M2 {60395 103752 60403 103770} eco_phase_copy1_Y
+
+The router counts no violation of its own, but the check finds 33 markers on changed nets
+where new wires meet held ones. The step repairs corner spacing only, so an end-of-line
+keep-out on M2 fails it. No revision B exists yet. There is no timing of it, no layer
+comparison and no sign-off run with ``[frozen]``, and the three attempts at holding M5 to M7
+that the plan asks for have not been made. On its own test databases (20 changed nets each)
+the step routed clean with every held net's wiring unchanged. Each new V1 via still puts a
+few nm of M1 landing beyond the cell pin, so an exact ``[frozen]`` comparison of M1 may fail
+for that alone. That has not been run.

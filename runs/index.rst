@@ -59,6 +59,7 @@ c07c75e  release_1_2   sign-off B          +31.3 ps   0             +4.7 ps    0
 4af9a7e  spare_cells   detailed placement  n/a        n/a           n/a        n/a       n/a  n/a        scratch on 1.2's placement: 77 groups
 5d73c2b  spare_cells   detailed placement  n/a        n/a           n/a        n/a       n/a  n/a        77 groups, spare-check passed but chains
 5c22fca  eco_metal     ECO patch, trial    +19.3 ps   0             n/a        n/a       n/a  n/a        23 spares, 49 nets; route stopped
+a705ee7  eco_metal     ECO route, trial    n/a        n/a           n/a        n/a       33   n/a        49 nets on M2 to M4, EOL marker stops
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.

@@ -48,7 +48,7 @@ RTL: revision A is the RTL of commit d049c5c with one change, four registered co
 Open:
 
 - Release 1.3: one uninterrupted `make signoff` with `--record` of the flow with spares, and both `--release` runs. Until then neither revision of the current flow is signed off. A trial of the flow of commit 5c22fca (75 groups, 18 um) reached global route with no overflow and +10.6 ps, and its post-route repair ended at +19.3 ps (`runs/spare_cells.rst`).
-- Metal-only revision B: on that trial's routed database the patch took 23 spares and changed no cell, but the routing step stopped before its first route (DRT-0155, a guide of a touched net on M5), so no metal-only revision B exists yet and `signoff/rxfft_eco.toml`'s `[frozen]` has not run on one (`runs/eco_metal.rst`). `make eco` fails until it does. The three attempts at holding M5 to M7 that a fallback needs have not been made.
+- Metal-only revision B: on that trial's routed database the patch took 23 spares and changed no cell, but the routing step did not finish. The first version stopped before its first route (DRT-0155, a guide of a touched net on M5). The version of commit a705ee7 routed all 49 nets on M2 to M4 with no router violation, then stopped at its own DRC check on an end-of-line keep-out on M2 that it cannot repair. So no metal-only revision B exists yet and `signoff/rxfft_eco.toml`'s `[frozen]` has not run on one (`runs/eco_metal.rst`). `make eco` fails until it does. The three attempts at holding M5 to M7 that a fallback needs have not been made.
 - Sign-off's equivalence and structure checks passed on the trial's final database with its spares; no other sign-off check has run on one.
 - `make spare-check` on a final database of the current flow (commit 5d73c2b on) has not run; on the placed database it passes every item but the chains of the two groups added after legalization, which the tree stage stitches.
 
