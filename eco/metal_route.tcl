@@ -189,7 +189,8 @@ foreach name [dict keys $changed] {
 # own, where every net is a plain net, in a box 1 um around each changed net. A session keeps
 # the design that its checker read first and does not follow patches added later, so every
 # check reads the database again. Returns the markers that name a changed net, each as its
-# type, layer, box in database units and nets.
+# type, layer, box in database units and nets, and the number of markers in the boxes that
+# name held nets alone.
 proc changed_markers {database directory} {
   global block changed
   file mkdir $directory
@@ -246,19 +247,70 @@ proc changed_markers {database directory} {
           lappend nets [string range $source 4 end]
         }
       }
+      set corners {}
+      foreach value [list $x1 $y1 $x2 $y2] {
+        lappend corners [expr {round($value * $margin)}]
+      }
+      set kind held
       foreach net $nets {
         if {[dict exists $changed $net]} {
-          set corners {}
-          foreach value [list $x1 $y1 $x2 $y2] {
-            lappend corners [expr {round($value * $margin)}]
-          }
-          dict set markers [list $type $layer $corners $nets] 1
-          break
+          set kind changed
         }
       }
+      dict set markers [list $type $layer $corners $nets] $kind
     }
   }
-  return [dict keys $markers]
+  set changed_markers {}
+  set held_count 0
+  dict for {marker kind} $markers {
+    if {$kind eq "changed"} {
+      lappend changed_markers $marker
+    } else {
+      incr held_count
+    }
+  }
+  return [list $changed_markers $held_count]
+}
+
+# SAME-NET MARKERS
+# The checker, run on a written database, also reports spacing and end-of-line markers with
+# one net as their only source, whose box lies inside that net's own wire on the layer: a
+# "gap" between two via enclosures that the wire segment between them fills. It reports them
+# on the held nets of the input as well, which the router had routed with no violation. A
+# marker with a single net whose box one shape of that net on the layer contains is such a
+# marker; it is listed and not repaired.
+proc net_layer_rects {net layer} {
+  set rects {}
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - name x y
+      foreach box [[find_via [$net getBlock] $name] getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+          lappend rects [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                           [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+        }
+      }
+    } elseif {[lindex $shape 0] eq $layer} {
+      lappend rects [lrange $shape 1 4]
+    }
+  }
+  return $rects
+}
+
+proc inside_own_metal {marker} {
+  global block
+  lassign $marker type layer corners nets
+  if {[llength $nets] != 1 || $type ni {{Metal Spacing} Lef58EolKeepOut Lef58SpacingEndOfLine}} {
+    return 0
+  }
+  lassign $corners x1 y1 x2 y2
+  foreach rect [net_layer_rects [$block findNet [lindex $nets 0]] $layer] {
+    lassign $rect left bottom right top
+    if {$left <= $x1 && $x2 <= $right && $bottom <= $y1 && $y2 <= $top} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # CORNER PATCHES
@@ -275,20 +327,7 @@ proc corner_patch {marker} {
       set net $name
     }
   }
-  set rects {}
-  foreach shape [wire_shapes [$block findNet $net]] {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape - name x y
-      foreach box [[find_via $block $name] getBoxes] {
-        if {[[$box getTechLayer] getName] eq $layer} {
-          lappend rects [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                           [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
-        }
-      }
-    } elseif {[lindex $shape 0] eq $layer} {
-      lappend rects [lrange $shape 1 4]
-    }
-  }
+  set rects [net_layer_rects [$block findNet $net] $layer]
   set width [expr {$x2 - $x1}]
   set height [expr {$y2 - $y1}]
   foreach rect $rects {
@@ -332,10 +371,24 @@ set routed $work/routed.odb
 for {set pass 1} {1} {incr pass} {
   write_db $routed
   set start [clock seconds]
-  set markers [changed_markers $routed $work/drc_$pass]
-  puts "metal_route: DRC check $pass, [llength $markers] markers on changed nets ([expr {[clock seconds] - $start}] s)"
+  lassign [changed_markers $routed $work/drc_$pass] found held_count
+  set markers {}
+  set same_net {}
+  foreach marker $found {
+    if {[inside_own_metal $marker]} {
+      lappend same_net $marker
+    } else {
+      lappend markers $marker
+    }
+  }
+  puts "metal_route: DRC check $pass, [llength $markers] markers on changed nets, [llength $same_net] same-net\
+        markers inside the net's own metal, $held_count markers on held nets alone\
+        ([expr {[clock seconds] - $start}] s)"
   foreach marker $markers {
     puts "  $marker"
+  }
+  foreach marker $same_net {
+    puts "  same-net, not repaired: $marker"
   }
   if {![llength $markers]} {
     break
