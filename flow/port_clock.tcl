@@ -100,60 +100,115 @@ proc branch_root {net} {
   }
 }
 
-# The new wire is counted as an Elmore delay at the platform's clock wire rc (0.0514 ohm
-# and 0.1445 fF a um) behind about 300 ohm of driver.
+# The largest deviation from the mean, either way, over the port registers and corners.
+proc worst_port_deviation {deviations} {
+  set worst 0.0
+  dict for {pin corners} $deviations {
+    dict for {corner value} $corners {
+      set worst [expr {max($worst, abs($value))}]
+    }
+  }
+  return $worst
+}
+
+# The tree net of the leaf's branch whose arrival, with the new wire counted, lands the leaf
+# nearest the mean, and that landing; empty where no net lands it nearer than it is. The new
+# wire is counted as an Elmore delay at the platform's clock wire rc (0.0514 ohm and
+# 0.1445 fF a um) behind about 300 ohm of driver.
+proc best_tap {buffer late} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set here [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+  lassign [$buffer getLocation] x y
+  set best ""
+  foreach net [tree_nets_of_branch [branch_root $input]] {
+    set driver [[$net getFirstOutput] getInst]
+    if {$net eq $input || $net eq $output || $driver eq $buffer} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
+    set wire [expr {0.5 * 0.0514 * 0.1445 * $length * $length + 0.3 * 0.1445 * $length}]
+    set there [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    set landing [expr {$late - ($here - $there) + $wire}]
+    if {$best eq "" || abs($landing) < abs([lindex $best 1])} {
+      set best [list $net $landing]
+    }
+  }
+  if {$best ne "" && abs([lindex $best 1]) >= $late} {
+    return ""
+  }
+  return $best
+}
+
+# Connects the buffer's input to the net and routes the change on the global routes.
+proc retap_leaf {buffer net} {
+  global_route -start_incremental
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  # Only the estimates read these routes: the global route stage routes every net again.
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# One leaf at a time, latest first: the leaf takes its best tap, the arrivals are measured
+# again on the global routes, and the move stays only if the worst port register, early or
+# late at either corner, comes nearer the mean; otherwise the leaf goes back. The first
+# version moved every late leaf at once on estimates made before any move. With the spare
+# flops on the ramp's leaves it moved nine leaves of that branch, three of them onto each of
+# three upstream nets, whose added load left the worst port register at +69.5 ps against
+# +52.6 ps before.
 proc retap_port_leaves {clock port_pins bound report} {
   set out [open $report w]
   set deviations [port_deviations $clock $port_pins]
   report_port_deviations $out "before" $deviations
-  set leaves [dict create]
-  dict for {pin corners} $deviations {
-    set buffer [leaf_buffer $pin]
-    if {[dict get $corners SS] > $bound && $buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
-      dict lappend leaves [$buffer getName] [dict get $corners SS]
-    }
-  }
+  set worst [worst_port_deviation $deviations]
   set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set moves {}
-  dict for {name late} $leaves {
-    set buffer [$block findInst $name]
-    set late [tcl::mathfunc::max {*}$late]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    set here [get_property [get_pins $name/A] arrival_max_rise]
-    lassign [$buffer getLocation] x y
-    set best ""
-    foreach net [tree_nets_of_branch [branch_root $input]] {
-      set driver [[$net getFirstOutput] getInst]
-      if {$net eq $input || $net eq $output || $driver eq $buffer} {
-        continue
-      }
-      lassign [$driver getLocation] driver_x driver_y
-      set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
-      set wire [expr {0.5 * 0.0514 * 0.1445 * $length * $length + 0.3 * 0.1445 * $length}]
-      set there [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-      set landing [expr {$late - ($here - $there) + $wire}]
-      if {$best eq "" || abs($landing) < abs([lindex $best 1])} {
-        set best [list $net $landing]
+  set done {}
+  while {1} {
+    set leaves [dict create]
+    dict for {pin corners} $deviations {
+      set buffer [leaf_buffer $pin]
+      if {[dict get $corners SS] > $bound && $buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]
+          && [$buffer getName] ni $done} {
+        dict lappend leaves [$buffer getName] [dict get $corners SS]
       }
     }
-    if {$best eq "" || abs([lindex $best 1]) >= $late} {
-      puts $out [format "  %s: %+.1f ps, no better tap" $name $late]
+    if {![dict size $leaves]} {
+      break
+    }
+    set name ""
+    dict for {leaf lates} $leaves {
+      set late [tcl::mathfunc::max {*}$lates]
+      if {$name eq "" || $late > $latest} {
+        set name $leaf
+        set latest $late
+      }
+    }
+    lappend done $name
+    set buffer [$block findInst $name]
+    set best [best_tap $buffer $latest]
+    if {$best eq ""} {
+      puts $out [format "  %s: %+.1f ps, no better tap" $name $latest]
       continue
     }
-    lappend moves $buffer {*}$best $late
+    lassign $best net landing
+    set from [[$buffer findITerm A] getNet]
+    retap_leaf $buffer $net
+    set trial [port_deviations $clock $port_pins]
+    set trial_worst [worst_port_deviation $trial]
+    set line [format "  %s: %+.1f ps, input from %s (estimate %+.1f ps), was %s; worst %.1f ps, was %.1f" \
+      $name $latest [$net getName] $landing [$from getName] $trial_worst $worst]
+    if {$trial_worst < $worst} {
+      puts $out "$line, kept"
+      set deviations $trial
+      set worst $trial_worst
+    } else {
+      puts $out "$line, undone"
+      retap_leaf $buffer $from
+    }
   }
-  global_route -start_incremental
-  foreach {buffer net landing late} $moves {
-    set from [[[$buffer findITerm A] getNet] getName]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    puts $out [format "  %s: %+.1f ps, input from %s (estimate %+.1f ps), was %s" \
-      [$buffer getName] $late [$net getName] $landing $from]
-  }
-  global_route -end_incremental
-  estimate_parasitics -global_routing
   report_port_deviations $out "after" [port_deviations $clock $port_pins]
   close $out
 }
