@@ -65,7 +65,8 @@ proc continue_spare_kind {master} {
   error "continue: no spare kind stands for $master"
 }
 
-# A spare is free while every input is on its group's tie-low net.
+# A spare is free while every input is on its group's tie-low net and, but for a flop, its
+# output drives no net.
 proc continue_free_spares {} {
   global continue_free
   set continue_free [dict create]
@@ -79,7 +80,9 @@ proc continue_free_spares {} {
         set free 0
       }
     }
-    if {$kind eq "tiehi" && [[$inst findITerm H] getNet] ne "NULL"} {
+    # A gate whose output drives a net is in use, even with its inputs on the tie: an
+    # inverter that ties loads high is one.
+    if {$kind ne "sdfh" && [llength [continue_signal_iterms $inst out]]} {
       set free 0
     }
     if {$free} {
@@ -473,9 +476,11 @@ proc continue_patch {report chains_a chains_b} {
 
   # RSVD_SEEN
   # rsvd_pending and rsvd_event stay in their chain, but their function is gone: each load of
-  # the QN of rsvd_event moves to the nearest spare tie-high, so the APB status bit and the
-  # ramp's clock gate enable see no event. Buffers on the way are followed to their loads,
-  # scan inputs are left.
+  # the QN of rsvd_event is tied high, so the APB status bit and the ramp's clock gate enable
+  # see no event. A buffer whose loads are all logic is tied at its input, so that its output
+  # net keeps its wiring: in the trial the buffer beside rsvd_event drives a 110 um net on M5
+  # to the status bit, whose wire would otherwise be lost with its only load. A buffer that
+  # also feeds a scan input is followed to its loads; scan inputs are left.
   set stack [list [continue_pin_net $rsvd_event QN]]
   while {[llength $stack]} {
     set net [lindex $stack end]
@@ -485,7 +490,7 @@ proc continue_patch {report chains_a chains_b} {
         continue
       }
       set inst [$iterm getInst]
-      if {[continue_is_buffer $inst]} {
+      if {[continue_is_buffer $inst] && [continue_feeds_scan [continue_output $inst Y]]} {
         lappend stack [continue_output $inst Y]
       } else {
         continue_move $iterm [continue_tie_high $inst] tie
@@ -527,7 +532,28 @@ proc continue_same_gate {inst} {
   expr {[continue_clock_root [continue_pin_net $inst CLK]] eq $::continue_gate_root}
 }
 
-# Each tied load takes the tie-high spare nearest to it, so that no tie net leaves its region.
+# Whether a net reaches a scan input, directly or through buffers.
+proc continue_feeds_scan {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[continue_is_buffer $inst] && [continue_feeds_scan [continue_output $inst Y]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each tied load takes the constant one of the spare inverter nearest to it, whose input stays
+# on its group's tie-low net, so that no tie net leaves its region. The group's tie-high cell
+# would serve as well, but its output is open at the base, so a netlist of revision A does not
+# list it as a connected cell and sign-off's cells_added counts it as new once it drives a
+# load; the inverter is a connected cell in both revisions.
 proc continue_tie_high {load} {
   global continue_ties
   lassign [$load getLocation] x y
@@ -543,15 +569,15 @@ proc continue_tie_high {load} {
       set best_distance $distance
     }
   }
-  set spare [continue_take tiehi $x $y]
+  set spare [continue_take inv $x $y]
   if {$best ne "" && $best_distance <= [continue_distance $spare $x $y]} {
     global continue_free
-    dict lappend continue_free tiehi $spare
-    return [continue_output $best H]
+    dict lappend continue_free inv $spare
+    return [continue_output $best Y]
   }
   lappend continue_ties $spare
-  continue_use $spare eco_rsvd_seen_tie[llength $continue_ties] [list H ""]
-  return [continue_output $spare H]
+  continue_use $spare eco_rsvd_seen_tie[llength $continue_ties] [list Y ""]
+  return [continue_output $spare Y]
 }
 
 # Largest Manhattan distance from a spare to the drivers of its inputs and the loads of its

@@ -30,7 +30,7 @@ eco-synth: revb-sources
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL)"
 
 $(ECO_BUILD)/7_eco.stamp: $(BUILD)/6_final.odb $(FUNC_SDC) eco/continue.patch eco/continue.tcl eco/revision_b.tcl \
-    eco/metal_route.tcl eco/route_changed.tcl eco/revision_b_report.tcl flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl FORCE
+    eco/trim.tcl eco/wires.tcl eco/metal_route.tcl eco/route_changed.tcl eco/revision_b_report.tcl flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl FORCE
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(SPARE_DISTANCE)
 

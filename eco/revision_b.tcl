@@ -2,6 +2,8 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/eco.tcl
 source eco/continue.tcl
+source eco/wires.tcl
+source eco/trim.tcl
 set ::flow_scan_en_free 1
 set eco $::env(ECO_BUILD)
 
@@ -29,9 +31,48 @@ lassign [eco_touched] added moved removed nets
 if {[llength $added] || [llength $moved] || [llength $removed]} {
   error "revision B: cells added [llength $added], moved or resized [llength $moved], removed [llength $removed]"
 }
-eco_destroy_wires $nets
-set file [open $eco/7_nets.txt w]
-puts $file [join [lsort $nets] \n]
+
+# A net that only lost pins keeps its wire, trimmed of the branches to them (eco/trim.tcl);
+# every other changed net loses its wire and is routed again.
+set block [ord::get_db_block]
+set route {}
+set file [open $eco/7_trimmed.txt w]
+foreach name [lsort $nets] {
+  set net [$block findNet $name]
+  set before [expr {[dict exists $eco_connections $name] ? [dict get $eco_connections $name] : {}}]
+  set now [eco_net_pins $net]
+  set lost {}
+  set gained 0
+  foreach pin $now {
+    if {$pin ni $before} {
+      set gained 1
+    }
+  }
+  foreach pin $before {
+    if {$pin ni $now} {
+      set slash [string last / $pin]
+      if {$slash < 0} {
+        set gained 1
+        continue
+      }
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      lappend lost [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    }
+  }
+  if {!$gained && [llength $now] >= 2 && [llength $lost]} {
+    set result [trim_wire $net $lost]
+    if {$result ne "0"} {
+      puts $file "$name: [llength $lost] pins lost, [lindex $result 0] shapes, [lindex $result 1] kept"
+      continue
+    }
+    puts "7_patch: $name routed again, not trimmed: $trim_refusal"
+  }
+  lappend route $name
+}
 close $file
-puts "7_patch: [llength $nets] nets to route again"
+eco_destroy_wires $route
+set file [open $eco/7_nets.txt w]
+puts $file [join $route \n]
+close $file
+puts "7_patch: [llength $route] nets to route again, [expr {[llength $nets] - [llength $route]}] trimmed"
 write_db $eco/7_patched.odb

@@ -49,9 +49,17 @@ set nets [split [string trim [read $file]] \n]
 close $file
 utl::redirectFileBegin $eco/reports/7_eco_summary.rpt
 set block [ord::get_db_block]
-puts "7_eco: [llength $nets] nets routed again, no cell added, moved or removed"
+set file [open $eco/7_trimmed.txt]
+set trimmed [split [string trim [read $file]] \n]
+close $file
+puts "7_eco: [llength $nets] nets routed again, [llength $trimmed] trimmed, no cell added, moved or removed"
 foreach name $nets {
   puts "  $name: [net_layers [$block findNet $name]]"
+}
+puts "trimmed nets, with the layers of what is left"
+foreach line $trimmed {
+  set name [lindex [split $line :] 0]
+  puts "  $line; [net_layers [$block findNet $name]]"
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
