@@ -396,7 +396,10 @@ Connection
 The groups are made right after global placement, before the chains are stitched, and the
 detailed placer legalizes them with the rest. Every input goes to the group's tie-low cell,
 which sits in the group, and every output is left open. The tie-high cell's output is open
-as well. A spare flop is the exception:
+as well. (The continue change takes its constant one from a spare inverter on the tie-low
+net instead: sign-off does not count a tie-high cell with an open output as a cell of
+revision A, so its use would read as a cell added; see *rxfft integration notes*,
+section *Spare cells*.) A spare flop is the exception:
 
 - its clock pin joins the clock net of the register nearest to it, so that the tree builder
   takes it as a sink of the gated branch of the logic around it;

@@ -214,7 +214,16 @@ A further change in metal alone needs:
 
 A used spare flop keeps its clock leaf and its place in its chain, so the chain order does not
 change. Its unused inputs stay on the group's tie-low cell. A change that needs an input held
-high takes the group's tie-high cell, whose output is open in the base.
+high takes the output of a spare inverter whose input stays on the group's tie-low net, as
+the continue change does for ``RSVD_SEEN``. The group's tie-high cell gives the same level,
+but its output is open in the base, so a netlist of revision A does not list it among the
+connected cells, and sign-off's ``cells_added`` counts it as a new cell once it drives a load.
+
+A net that only loses pins in a change keeps its wire less the branches that led to those
+pins (``eco/trim.tcl``), so that its wiring on M5 and above stays; a net that gains a pin is
+routed again on M2 to M4. A trim is refused, and the net routed again, where what is left
+of the wire on M1 to M3 comes within 72 nm of a pin the net lost, since it would block the
+via that the pin's new net needs.
 
 Descriptor format
 -----------------
