@@ -82,10 +82,80 @@ database it routed all 49 nets on M2 to M4, and then stopped at its check:
     metal_route: no repair for marker Lef58EolKeepOut M2 {60395 103752 60403 103770} eco_phase_copy1_Y
 
 The router counts no violation of its own, but the check finds 33 markers on changed nets
-where new wires meet held ones. The step repairs corner spacing only, so an end-of-line
-keep-out on M2 fails it. No revision B exists yet. There is no timing of it, no layer
-comparison and no sign-off run with ``[frozen]``, and the three attempts at holding M5 to M7
-that the plan asks for have not been made. On its own test databases (20 changed nets each)
-the step routed clean with every held net's wiring unchanged. Each new V1 via still puts a
-few nm of M1 landing beyond the cell pin, so an exact ``[frozen]`` comparison of M1 may fail
-for that alone. That has not been run.
+where new wires meet held ones. The step repaired corner spacing only, so the end-of-line
+keep-out on M2 stopped it.
+
+Same-net markers (commit aa0151f)
+---------------------------------
+
+The four markers that stopped the step all have ``eco_phase_copy1_Y`` as their only source,
+and their box, 8 nm wide between a VIA12 and a VIA23 enclosure, lies inside the net's own M2
+segment between the two vias. The same check reports markers of the same kinds on held nets
+that revision A's router had routed with no violation (93 in the boxes of this trial, among
+them the same 8 nm pattern on ``_42419_``). A marker with a single net whose box one shape of
+that net on the layer contains is now listed and not repaired. With that, the step routed
+the 49 nets, patched 30 corner-spacing markers in one round and found none on changed nets
+in its second check. ``signoff run signoff/rxfft_eco.toml --only frozen,goals`` on the result:
+
+::
+
+    PASS base_layers, clock_tree, pins, pin_order, outline; layer/V5 to V7, M6, M7
+    fail layer/M1: 48 changes (each a VIA12 new or gone)
+    fail layer/V4, layer/M5: 2 changes: net1466 (VIA45 gone), net3118 (VIA45 gone)
+    fail cells_added: 2 (at most 0)
+
+Cells added and layer hold (commit b85f777)
+-------------------------------------------
+
+The two cells added are the tie-high spares ``spare_g001_tiehi_0`` and ``spare_g042_tiehi_0``:
+their output is open in revision A, and sign-off's netlist of revision A does not list a
+cell with no connection, so it counts them as new once they drive ``RSVD_SEEN``'s loads. The
+patch now takes the constant one from a spare inverter whose input stays on its group's
+tie-low net, which revision A's netlist already lists.
+
+The attempts at holding M5 to M7 and their vias:
+
+1. Route the changed nets on M2 to M4 with every other net held as special wires (commit
+   a705ee7). M6, M7 and V5 to V7 held; two VIA45 were lost on nets that only lost pins.
+2. Tie ``RSVD_SEEN`` at the input of a buffer whose loads are all logic, instead of at the
+   loads. ``place3118`` beside ``rsvd_event`` drives ``net3118``, 110 um on M5 to the status
+   bit's gate at (25.9, 17.6) um; tied at its input, the net keeps its pins and its wire, and
+   no tie is needed at the far group g001.
+3. A net that only loses pins keeps its wire less the paths that served only those pins
+   (``eco/trim.tcl``). ``net1466`` lost two loads on a northern branch and keeps its VIA45
+   and M5 trunk to the loads at x 142 to 148 um. In the first run of the trim, 15 nets were
+   trimmed and the router was left with 2 to 12 violations (shorts and end-of-line keep-outs
+   on M2) after 58 iterations: a kept segment passed over a lost pin, where the pin's new net
+   needs its via. A trim is now refused where what is left on M1 to M3 comes within 72 nm of
+   a lost pin; 5 nets are trimmed and 10 are routed again instead.
+
+On the trial with all three, the patch used 22 spares, routed 42 nets again and trimmed 5
+(``build/eco/reports/7_eco_summary.rpt``); the router ended with 0 violations, the check
+patched 22 corner-spacing markers in one round and found none in its second, and all 67,414
+held nets compared equal. Timing on the extracted wires: setup +19.3 ps at SS and hold
++5.1 ps at FF, as on the trial's revision A. ``signoff run signoff/rxfft_eco.toml --only
+frozen,goals,routing`` and ``--only equiv,structure,antenna``:
+
+::
+
+    FAIL  frozen       12 of 13 items passed
+            fail layer/M1: 44 changes: _40682_ (VIA12 gone from 62.037 87.399), _40691_ (VIA12 new at 63.585 96.705), ...
+    PASS  routing      5 of 5 items passed
+    goals: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0; eco_nets_rerouted 47
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+
+So M5 to M7 and V4 to V7 are held, and M1 is not: every new connection to a cell pin lands
+a V1 via, all of this kit's signal pins are on M1, and the check counts each VIA12 that is
+new or gone. Measured on the first trial's result, 126 of 560 VIA12 landings on changed nets
+reach up to 11 nm beyond their pin, so the M1 mask changes as well. ``signoff/pending``
+holds the M1 row with this cause.
+
+A copy of this revision B with one used spare (``spare_g042_sdfh_1``) moved by one site
+(``tests/eco/move_spare.tcl``), put in revision B's place for one run (``--only
+frozen,goals --out build/signoff/eco-moved``), fails as it should:
+
+::
+
+    fail base_layers: 2 changes: spare_g042_sdfh_1 (SDFHx1_ASAP7_75t_L gone from 62.91 96.39 MX), spare_g042_sdfh_1 (SDFHx1_ASAP7_75t_L new at 62.964 96.39 MX)
+    fail cells_moved: 1 (at most 0)

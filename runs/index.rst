@@ -60,6 +60,8 @@ c07c75e  release_1_2   sign-off B          +31.3 ps   0             +4.7 ps    0
 5d73c2b  spare_cells   detailed placement  n/a        n/a           n/a        n/a       n/a  n/a        77 groups, spare-check passed but chains
 5c22fca  eco_metal     ECO patch, trial    +19.3 ps   0             n/a        n/a       n/a  n/a        23 spares, 49 nets; route stopped
 a705ee7  eco_metal     ECO route, trial    n/a        n/a           n/a        n/a       33   n/a        49 nets on M2 to M4, EOL marker stops
+aa0151f  eco_metal     ECO route, trial    n/a        n/a           n/a        n/a       0    n/a        same-net markers listed; M1, M5, V4 move
+b85f777  eco_metal     ECO, trial          +19.3 ps   0             +5.1 ps    n/a       0    n/a        22 spares, 42 routed, 5 trimmed; M1 moves
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
