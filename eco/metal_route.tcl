@@ -45,25 +45,82 @@ file mkdir $work
 
 # A changed net with fewer than two pins has nothing to route and is held without shapes, so
 # that it loses its old wire and guides.
-set file [open $work/held.txt w]
-dict for {name shapes} $held {
-  puts $file [list $name {*}$shapes]
-}
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    puts $file [list $name]
+#
+# Where a held wire blocks every access to a pin of a changed net, the router ends with
+# violations between the two (on the first database of release 1.3, a short between
+# eco_load_phi_kept_Y and net1809 on M2 and end-of-line keep-outs with _42329_). The held
+# nets named in the router's violations are then routed with the changed ones, at most twice.
+proc route_attempt {work bottom top} {
+  global held changed block
+  set file [open $work/held.txt w]
+  dict for {name shapes} $held {
+    puts $file [list $name {*}$shapes]
   }
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      puts $file [list $name]
+    }
+  }
+  close $file
+  file delete $work/route_drc.rpt
+  set failed [catch {exec env ECO_ROUTE_HELD=$work/held.txt ECO_ROUTE_SCRATCH=$work/route \
+                       ECO_MIN_ROUTING_LAYER=$bottom ECO_MAX_ROUTING_LAYER=$top \
+                       openroad -exit -no_init -threads $::env(THREADS) eco/route_changed.tcl > $work/route.log 2>@1}]
+  if {!$failed} {
+    return {}
+  }
+  if {![file exists $work/route_drc.rpt]} {
+    error "metal_route: routing failed, see $work/route.log"
+  }
+  set file [open $work/route_drc.rpt]
+  set text [read $file]
+  close $file
+  set blocking [dict create]
+  foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source] && [dict exists $held [string range $source 4 end]]} {
+        dict set blocking [string range $source 4 end] 1
+      }
+    }
+  }
+  if {![dict size $blocking]} {
+    error "metal_route: routing left violations between changed nets only, see $work/route_drc.rpt"
+  }
+  return [dict keys $blocking]
 }
-close $file
 
 set start [clock seconds]
-if {[catch {exec env ECO_ROUTE_HELD=$work/held.txt ECO_ROUTE_SCRATCH=$work/route \
-              ECO_MIN_ROUTING_LAYER=$bottom ECO_MAX_ROUTING_LAYER=$top \
-              openroad -exit -no_init -threads $::env(THREADS) eco/route_changed.tcl > $work/route.log 2>@1}]} {
-  error "metal_route: routing failed, see $work/route.log"
+for {set attempt 1} {1} {incr attempt} {
+  set blocking [route_attempt $work $bottom $top]
+  if {![llength $blocking]} {
+    break
+  }
+  if {$attempt == 3} {
+    error "metal_route: violations after $attempt routes, see $work/route_drc.rpt"
+  }
+  foreach name $blocking {
+    set upper {}
+    foreach shape [dict get $held $name] {
+      set layer [lindex $shape [expr {[lindex $shape 0] eq "via" ? 1 : 0}]]
+      if {[lindex $shape 0] eq "via"} {
+        set layer [[[find_via $block $layer] getTopLayer] getName]
+      }
+      if {[[$tech findLayer $layer] getRoutingLevel] > [[$tech findLayer $top] getRoutingLevel]} {
+        dict set upper $layer 1
+      }
+    }
+    puts "metal_route: route $attempt left violations on held net $name, which is routed again\
+          [expr {[dict size $upper] ? "(it had wire on [join [lsort [dict keys $upper]] {, }])" : ""}]"
+    dict unset held $name
+    dict set changed $name 1
+  }
 }
-puts "metal_route: routed on $bottom to $top, 0 violations ([expr {[clock seconds] - $start}] s)"
+set file [open $work/routed_nets.txt w]
+puts $file [join [lsort [dict keys $changed]] \n]
+close $file
+puts "metal_route: [dict size $changed] nets routed on $bottom to $top, 0 violations\
+      ([expr {[clock seconds] - $start}] s)"
 
 # COPY
 # A wire is copied as raw data, which holds layer, via and pin numbers. They agree because

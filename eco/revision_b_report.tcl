@@ -44,7 +44,8 @@ proc net_layers {net} {
   return [lsort [dict keys $layers]]
 }
 
-set file [open $eco/7_nets.txt]
+# The routing step may add held nets that blocked a changed one; it lists all it routed.
+set file [open $eco/route/routed_nets.txt]
 set nets [split [string trim [read $file]] \n]
 close $file
 utl::redirectFileBegin $eco/reports/7_eco_summary.rpt
