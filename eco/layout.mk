@@ -35,14 +35,21 @@ $(ECO_BUILD)/7_eco.stamp: $(BUILD)/6_final.odb $(FUNC_SDC) eco/continue.patch ec
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(SPARE_DISTANCE)
 
 # Three sessions: the patch on the spares, the routing of the changed nets on M2 to M4 with
-# every other net held, and the timing of the result on its extracted wires.
+# every other net held, and the timing of the result on its extracted wires. The routing
+# session runs up to three times while it releases held nets that its checks find in the way.
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_eco.stamp
 	@start=$$(date +%s); \
 	if ! ECO_BUILD=$(ECO_BUILD) $(OPENROAD) eco/revision_b.tcl > $(ECO_BUILD)/logs/7_patch.log 2>&1; then \
 	  tail -n 30 $(ECO_BUILD)/logs/7_patch.log; exit 1; fi; \
-	if ! ECO_ROUTE_DB=$(ECO_BUILD)/7_patched.odb ECO_ROUTE_NETS=$(ECO_BUILD)/7_nets.txt ECO_ROUTE_OUT=$@ \
-	  ECO_ROUTE_WORK=$(ECO_BUILD)/route $(OPENROAD) eco/metal_route.tcl > $(ECO_BUILD)/logs/7_route.log 2>&1; then \
-	  tail -n 30 $(ECO_BUILD)/logs/7_route.log; rm -f $@; exit 1; fi; \
+	rm -f $(ECO_BUILD)/route/release.txt; routed=0; \
+	for round in 1 2 3; do \
+	  if ECO_ROUTE_DB=$(ECO_BUILD)/7_patched.odb ECO_ROUTE_NETS=$(ECO_BUILD)/7_nets.txt ECO_ROUTE_OUT=$@ \
+	    ECO_ROUTE_WORK=$(ECO_BUILD)/route $(OPENROAD) eco/metal_route.tcl > $(ECO_BUILD)/logs/7_route.log 2>&1; then \
+	    routed=1; break; fi; \
+	  cp $(ECO_BUILD)/logs/7_route.log $(ECO_BUILD)/logs/7_route_$$round.log; \
+	  grep -q '^metal_route: released' $(ECO_BUILD)/logs/7_route.log || break; \
+	done; \
+	if [ $$routed -ne 1 ]; then tail -n 30 $(ECO_BUILD)/logs/7_route.log; rm -f $@; exit 1; fi; \
 	if ! ECO_BUILD=$(ECO_BUILD) $(OPENROAD) eco/revision_b_report.tcl > $(ECO_BUILD)/logs/7_eco.log 2>&1; then \
 	  tail -n 30 $(ECO_BUILD)/logs/7_eco.log; rm -f $@; exit 1; fi; \
 	echo "7_eco: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/logs/times.log

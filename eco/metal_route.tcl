@@ -33,6 +33,20 @@ foreach net [$block getNets] {
     dict set held [$net getName] [wire_shapes $net]
   }
 }
+set work $::env(ECO_ROUTE_WORK)
+file mkdir $work
+# Held nets that an earlier run of this step released (see DRC below) are routed too.
+if {[file exists $work/release.txt]} {
+  set file [open $work/release.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    if {[dict exists $held $name]} {
+      dict unset held $name
+      dict set changed $name 1
+      puts "metal_route: $name, released by an earlier run, is routed again"
+    }
+  }
+  close $file
+}
 puts "metal_route: [dict size $changed] nets to route, [dict size $held] held"
 
 # ROUTE
@@ -40,9 +54,6 @@ puts "metal_route: [dict size $changed] nets to route, [dict size $held] held"
 # wires of every net in its block, so only the changed nets are taken from its database.
 set bottom [expr {[info exists ::env(ECO_MIN_ROUTING_LAYER)] ? $::env(ECO_MIN_ROUTING_LAYER) : "M2"}]
 set top [expr {[info exists ::env(ECO_MAX_ROUTING_LAYER)] ? $::env(ECO_MAX_ROUTING_LAYER) : "M4"}]
-set work $::env(ECO_ROUTE_WORK)
-file mkdir $work
-
 # A changed net with fewer than two pins has nothing to route and is held without shapes, so
 # that it loses its old wire and guides.
 #
@@ -114,6 +125,9 @@ for {set attempt 1} {1} {incr attempt} {
           [expr {[dict size $upper] ? "(it had wire on [join [lsort [dict keys $upper]] {, }])" : ""}]"
     dict unset held $name
     dict set changed $name 1
+    set file [open $work/release.txt a]
+    puts $file $name
+    close $file
   }
 }
 set file [open $work/routed_nets.txt w]
@@ -377,13 +391,34 @@ for {set pass 1} {1} {incr pass} {
   if {![llength $markers]} {
     break
   }
+  # A marker that no patch repairs, or one left after the last check, releases the held nets
+  # it names: they are written to release.txt and the step stops, to be run again from the
+  # patched database with them routed too. On the first release 1.3 database a corner patch
+  # of net3113 left a Min Width marker and an end-of-line keep-out with the held _41354_.
+  set release {}
+  foreach marker $markers {
+    if {[lindex $marker 0] ne "Corner Spacing" || $pass == 3} {
+      foreach name [lindex $marker 3] {
+        if {[dict exists $held $name]} {
+          dict set release $name 1
+        }
+      }
+    }
+  }
+  if {[dict size $release]} {
+    set file [open $work/release.txt a]
+    puts $file [join [dict keys $release] \n]
+    close $file
+    puts "metal_route: released [join [dict keys $release] {, }]: markers that no patch repairs"
+    error "metal_route: run again with the released nets"
+  }
   if {$pass == 3} {
     error "metal_route: DRC markers on changed nets after $pass checks"
   }
   set patched {}
   foreach marker $markers {
     if {[lindex $marker 0] ne "Corner Spacing"} {
-      error "metal_route: no repair for marker $marker"
+      error "metal_route: no repair for marker $marker, which names no held net"
     }
     set patch [corner_patch $marker]
     puts "  patch $patch"

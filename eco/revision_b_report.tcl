@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/eco.tcl
+source eco/wires.tcl
 set ::flow_scan_en_free 1
 set eco $::env(ECO_BUILD)
 
@@ -16,29 +17,14 @@ report_stage 7_eco
 write_verilog $eco/6_final.v
 
 # LAYERS OF THE NETS ROUTED AGAIN
+# A via counts on its upper layer.
 proc net_layers {net} {
   set layers {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $layers
-  }
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [[$via getTopLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      dict set layers $layer 1
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 0] eq "via"} {
+      dict set layers [[[find_via [$net getBlock] [lindex $shape 1]] getTopLayer] getName] 1
+    } else {
+      dict set layers [lindex $shape 0] 1
     }
   }
   return [lsort [dict keys $layers]]
