@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each fault below was shown by a concrete case. A second review of the plan added S1 to S4. The clock structure of release 1.2 (plan, section Clocking) was reviewed in the same way before its first full run, which added C1 to C6. The spare-cell plan of release 1.3 (plan, section Spare cells) was reviewed in the same way before its first full run, which added E1 to E10. The table keeps the case, its severity, the fix now in the specification, and the test or run that covers it. Status says whether that test or run has passed on the current design.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each fault below was shown by a concrete case. A second review of the plan added S1 to S4. The clock structure of release 1.2 (plan, section Clocking) was reviewed in the same way before its first full run, which added C1 to C6. The spare-cell plan of release 1.3 (plan, section Spare cells) was reviewed in the same way before its first full run, which added E1 to E10; E11 to E13 are faults that the release 1.3 runs showed afterwards. The table keeps the case, its severity, the fix now in the specification, and the test or run that covers it. Status says whether that test or run has passed on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -126,19 +126,19 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The ECO lifts ``dont_touch`` from each spare it uses, and from the tie net only while a pin leaves it. Free spares keep the flag.
      - revision B patch step on revision A's final database; ``make spare-check`` on revision B
-     - fixed in ``eco/continue.tcl``; the patch step ran on the spare trial's routed database (23 spares used, no cell added, moved or removed); ``make spare-check`` on revision B not yet run
+     - fixed in ``eco/continue.tcl``; on the release 1.3 build the patch used 22 spares with no cell added, moved or removed (sign-off goals), and ``make spare-check`` on revision B passed every item but register cover, which a used group loses by design (``runs/release_1_3.rst``)
    * - E2
      - The plan froze M1 and M5 to M7 but gave no way to route only the changed nets on M2 to M4 with every other wire held, and said nothing of a touched net's own M5 wiring. Three of the 45 nets that release 1.2's ECO routed again had M5 wire or V4 vias, and its router put 138 of 1,201 um on M5 and M6.
      - high
      - A routing step of its own holds every other net and routes only the nets whose pins changed, on M2 to M4. Each attempt at holding the upper layers is recorded.
      - sign-off ``[frozen]`` with ``base_layers`` and ``layers`` on revision B
-     - open: on the spare trial the routing step routed all 49 nets on M2 to M4 but its DRC check found 33 markers, one an end-of-line keep-out it cannot repair, so no revision B exists yet
+     - partly met: on the spare trial, three attempts (nets held as special wires, ties at a buffer's input, trimmed wires for nets that only lose pins) held M5 to M7 and V4 to V7; on the release 1.3 build three VIA45 were lost on nets routed again, and M1 cannot be held on this kit (``runs/eco_metal.rst``, ``signoff/pending``)
    * - E3
      - Measured to a group's farthest cell, 155 of 8,249 registers were beyond the 18 um of the plan, the worst 21.9 um, since a group spreads by up to 7 um in legalization and two registers stand in SRAM pin channels.
      - high
      - The distance is 21 um, from the corrected budget (E7). The lattice keeps 5 um for the group's extent, and after detailed placement any register beyond 21 um of every cell of a complete group gets a group of its own, inside a pin channel if need be.
      - ``make spare-check``, register cover
-     - passed on release 1.2's global placement (77 groups, farthest register 19.1 um); not yet on a full build
+     - passed on the release 1.3 build's final database (77 groups, farthest register 19.12 um)
    * - E4
      - A new descriptor field bit is a whole column of the queue (23 flops and about 100 gates for bit 5 in release 1.2), since synthesis removes the unread bits 62:60, so the groups near the queue cannot implement it.
      - medium
@@ -150,7 +150,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - A change takes a spare flop behind the same gate as the register it stands for, and stops when none is free within 21 um.
      - ECO report; ``make spare-check`` clock item and its mutant
-     - rule in the text and the ECO; not yet run on a routed database
+     - rule in the text and the ECO; on the release 1.3 build ``load_phi`` took ``spare_g042_sdfh_1`` on a leaf of the ramp's gate, and ``make spare-check`` passed its clock item on both revisions
    * - E6
      - The continue change takes 24 spares from three groups, not one, and the plan did not say that a change may span groups.
      - medium
@@ -162,7 +162,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - Arithmetic corrected (49.8 ps at 32.1 um, ``d`` = 21.4 um). A change with more than one level in the loop is timed on its own.
      - sign-off setup on revision B
-     - fixed in the text; revision B not yet timed
+     - fixed in the text; revision B of the release 1.3 build met setup at SS with +9.3 ps in the flow and sign-off's slack check, ramp loop +116.9 ps
    * - E8
      - The table of the continue change's cells counted three INVx1 where the ECO report lists four.
      - low
@@ -174,10 +174,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The plan gives the reason, and the release record gives the area, power and hold cells with and without spares.
      - ``runs/spare_cells.rst``; sign-off power
-     - reason in the text; power not yet measured
+     - reason in the text; release 1.3 build: 71.34 mW with clock 3.58 mW against release 1.2's 71.18 and 3.51 mW, 862 hold cells against 1,259, spare area 2.04% (``runs/release_1_3.rst``)
    * - E10
      - The loop that sets the distance stands between the window, the queue and the engine, not in the southeast ramp region. The integration notes still gave the chain lengths and chain 10 of release 1.2.
      - low
      - Text corrected. The chain table is renewed from the release build.
      - ``make scan-shift``
-     - loop place fixed in the text; chain table open
+     - fixed: loop place in the text, chain table from the release 1.3 build
+   * - E11
+     - Found in the release 1.3 runs, not by the review: revision A's router runs other nets' M2 wire over the pins of free spares, so a used spare's pin can be blocked by a held wire. On the release 1.3 database the scratch route ended with a short against ``net1809`` and end-of-line keep-outs, and a corner patch left a Min Width marker.
+     - medium
+     - The routing step routes the held nets named in the router's remaining violations, or in a marker that no patch repairs, with the changed ones (at most three runs). A released net loses any wire above M4. Keeping pin access to the spares at the base (a routing blockage or a reserved access point) is not done.
+     - ``make eco`` on the release build; sign-off ``[frozen]`` layers
+     - open: three held nets were routed again on the release 1.3 build (one a clock leaf net on M2 to M4)
+   * - E12
+     - Found in the trial ECO runs: sign-off's ``cells_added`` counted the two tie-high spares that revision B connected, since a netlist of revision A does not list a cell whose only pin is open.
+     - medium
+     - Revision B takes its constant one from a spare inverter on the group's tie-low net, which revision A's netlist lists.
+     - sign-off goal ``cells_added`` on revision B
+     - fixed: 0 cells added on the trial and on the release 1.3 build
+   * - E13
+     - Found in the release 1.3 build: with the spares in the base, revision A's clock tree misses sign-off's port skew (49.4 ps against 44.4 ps) and clock-pin slew at TT (86.2 ps at seven pins of one leaf), and setup at SS falls from +31.3 to +11.2 ps.
+     - high
+     - None yet; the causes as far as traced are in ``runs/release_1_3.rst`` and ``signoff/pending``.
+     - sign-off clocks and slack on revision A
+     - open

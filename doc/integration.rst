@@ -1,7 +1,7 @@
 rxfft integration notes
 =======================
 
-``rxfft`` is handed over as a hard block in two revisions. Revision A is the routed database of the flow, and revision B is the continue ECO on that database. Both have the same ports, outline, supply pins and scan chains except for the one flop that the ECO adds, so a top can be built with either and switched later. These notes give the integrator what the views themselves do not say. Ports and behaviour are specified in *rxfft interface*, and the design in *rxfft specification*.
+``rxfft`` is handed over as a hard block in two revisions. Revision A is the routed database of the flow, and revision B is the continue ECO on that database. Both have the same ports, outline, supply pins, cells and scan chains, since revision B changes only the wiring between revision A's cells, so a top can be built with either and switched later. These notes give the integrator what the views themselves do not say. Ports and behaviour are specified in *rxfft interface*, and the design in *rxfft specification*.
 
 Views
 -----
@@ -174,17 +174,17 @@ An access in progress when either reset falls may or may not take effect, and no
 Scan and test
 -------------
 
-Every flop is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, except the asynchronous-reset flops of the reset synchronizers. The chains are cut by position after global placement and stitched again by clock leaf once the tree is built, so their order is written by the flow beside each database and is not yet part of the views. Revision A's final order is ``scan_chains_cts.txt`` (``scan_chains.txt`` holds the first stitching, which no longer matches the netlist), and revision B's is the ECO folder's ``scan_chains.txt``. The ECO flop of revision B joins a chain of the ramp, whose length and polarity must then be read from revision B's chain list.
+Every flop is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, except the asynchronous-reset flops of the reset synchronizers. The chains are cut by position after global placement and stitched again by clock leaf once the tree is built, so their order is written by the flow beside each database and is not yet part of the views. Revision A's final order is ``scan_chains_cts.txt`` (``scan_chains.txt`` holds the first stitching, which no longer matches the netlist), and revision B's is the ECO folder's ``scan_chains.txt``. Revision B's chain list is a copy of revision A's.
 
 =======  ==============  ==============================  =====================
-chains   clock           length in revision A            output against input
+chains   clock           length                          output against input
 =======  ==============  ==============================  =====================
-0 to 5   ``clk``         545 flops                       inverted
-6 to 14  ``clk``         544 flops                       same polarity
-15       ``apb_pclk``    83 flops                        inverted
+0 to 6   ``clk``         555 flops                       inverted
+7 to 14  ``clk``         554 flops                       same polarity
+15       ``apb_pclk``    86 flops                        same polarity
 =======  ==============  ==============================  =====================
 
-The lengths are those of the release build (run record *Release run*, 8,249 flops in all). In revision B, ``u_ramp.load_phi`` joins chain 10 ahead of ``u_ramp.reload``, which makes it 545 flops long and inverting. ASAP7's scan flop SDFH has only an inverted output, so each flop inverts, and a chain of odd length returns its input inverted.
+The lengths are those of the release 1.3 build (run record *Release 1.3 run*): 8,403 flops in all, the 8,249 registers and the 154 spare flops, which the chains hold at the base. Revision B's ``u_ramp.load_phi`` is one of those spare flops, so both revisions have the same chains, lengths and order. ASAP7's scan flop SDFH has only an inverted output, so each flop inverts, and a chain of odd length returns its input inverted.
 
 Shift is entered with ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks at up to 100 MHz and both resets held high. ``scan_en`` switches every flop to its scan input and opens every clock gate. ``test_mode`` makes each reset synchronizer pass its pin straight through, so the tester owns the resets. No chain mixes the two clocks, so the chains have no lockup latches, and both clocks can be pulsed on every shift cycle. Functional mode holds both pins at 0. Capture with ``scan_en`` = 0 and ``test_mode`` = 1 is not a sign-off mode and is not timed, and no test patterns are delivered. The shift is checked by ``make scan-shift`` on the final netlist (*rxfft verification*, section *Netlist and four-state simulations*).
 

@@ -159,3 +159,23 @@ frozen,goals --out build/signoff/eco-moved``), fails as it should:
 
     fail base_layers: 2 changes: spare_g042_sdfh_1 (SDFHx1_ASAP7_75t_L gone from 62.91 96.39 MX), spare_g042_sdfh_1 (SDFHx1_ASAP7_75t_L new at 62.964 96.39 MX)
     fail cells_moved: 1 (at most 0)
+
+On the release 1.3 build (commits 1d8adc4 and 7186b63)
+------------------------------------------------------
+
+On revision A of the release 1.3 build the same patch left the router with violations
+against held wires that cover a used spare's pin: a short with ``net1809`` and end-of-line
+keep-outs with ``_42329_``, then, with the scratch route stopped at 20 iterations, with
+``_42329_`` and the clock leaf net ``clknet_leaf_41_u_window.gen_part[0].u_weight.clk``. The
+step now routes such held nets with the changed ones (commit 1d8adc4). A corner patch of
+``net3113`` then left a Min Width marker and an end-of-line keep-out against the held
+``_41354_``; a marker that no patch repairs now releases the held nets it names, and the
+step runs again (commit 7186b63). The second run routed 46 nets clean and held the other
+67,454 unchanged. Sign-off's ``[frozen]`` on the result held the base layers, the clock
+tree, the pins and outline, M6, M7 and V5 to V7, and lost three VIA45 (on ``_42154_``,
+``net1413`` and ``net3113``), besides M1. So the best layer hold of this release is M6 and
+above; ``runs/release_1_3.rst`` has the whole run and ``signoff/pending`` the rows.
+
+Ideas not yet tried for the three VIA45: trim a net that only loses pins and route only the
+gap near the lost pin, instead of refusing the trim; keep a rerouted net's wire above M4 as
+fixed shapes of its own net; and keep pin access to the spares at the base.

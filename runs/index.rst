@@ -62,10 +62,15 @@ c07c75e  release_1_2   sign-off B          +31.3 ps   0             +4.7 ps    0
 a705ee7  eco_metal     ECO route, trial    n/a        n/a           n/a        n/a       33   n/a        49 nets on M2 to M4, EOL marker stops
 aa0151f  eco_metal     ECO route, trial    n/a        n/a           n/a        n/a       0    n/a        same-net markers listed; M1, M5, V4 move
 b85f777  eco_metal     ECO, trial          +19.3 ps   0             +5.1 ps    n/a       0    n/a        22 spares, 42 routed, 5 trimmed; M1 moves
+ab14367  release_1_3   global route        +10.8 ps   0             n/a        0         n/a  n/a        844 hold cells, port +42.5/+39.2 ps
+ab14367  release_1_3   post-route repair   +10.4 ps   0             n/a        0         0    n/a        862 hold cells, 94 nets again
+ab14367  release_1_3   sign-off A          +11.2 ps   0             +3.4 ps    0         0    9,392 um2  SIGNOFF FAIL (--record): clocks
+7186b63  release_1_3   ECO, revision B     +9.3 ps    0             +3.4 ps    n/a       0    n/a        22 spares, 46 routed, 4 trimmed
+7186b63  release_1_3   sign-off B          +10.9 ps   0             +3.4 ps    0         0    9,392 um2  SIGNOFF FAIL: frozen V4/M5, clocks
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
-Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``spare_cells.rst``, ``eco_metal.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
+Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``spare_cells.rst``, ``eco_metal.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.

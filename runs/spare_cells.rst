@@ -96,3 +96,32 @@ Sign-off's equivalence and structure checks ran on the trial's final database wi
 spare flops and 1,425 combinational spares and ties (``signoff run signoff/rxfft.toml --only
 equiv,structure``, at commit 495318c): both passed, equiv with 6 of 6 items and structure with
 7 of 7. No other sign-off check has run on a database with spares.
+
+Release 1.3 build
+-----------------
+
+The plan of commit 5d73c2b (77 groups, 21 um, spare flops on the nearest register's clock)
+ran through the whole flow in the release 1.3 build (``runs/release_1_3.rst``). Against
+release 1.2's build:
+
+===============================  ==================  ==================
+figure                           release 1.2         release 1.3
+===============================  ==================  ==================
+placement, setup (ideal clocks)  +28.3 ps            -183.0 ps
+global route, repaired           +10.4 ps            +10.8 ps
+hold cells, tree / GR / final    421 / 1,241 / 1,259 459 / 844 / 862
+post-route repair, setup         +30.2 ps            +10.4 ps
+sign-off setup at SS             +31.3 ps            +11.2 ps
+sign-off port skew               38.1 ps             49.4 ps
+cell area (sign-off)             9,225 um2           9,391.8 um2
+power / clock power              71.18 / 3.51 mW     71.34 / 3.58 mW
+wire length                      464,342 um (flow)   467,821 um
+===============================  ==================  ==================
+
+``make spare-check`` passed on the final database: 77 complete groups, 1,617 cells, 192 um2
+(2.04% of 9,391.8 um2), every one of 8,249 registers within 21 um of a complete group (the
+farthest 19.12 um, ``u_desc_queue.entry[6][24]``), and all 154 spare flops on their leaves
+and chains; ``make spare-check-mutant`` passed. The spares cost about 0.16 mW in all and
+0.07 mW of clock power, by the difference between the two builds, which differ in more than
+the spares. The placement figure and the setup at sign-off have not been traced to the
+spares; the port skew and clock slew that fail sign-off are in ``signoff/pending``.

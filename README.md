@@ -2,9 +2,11 @@
 
 `rxfft` is the upstream OFDMA receive FFT of a cable headend receiver. It takes two complex samples a cycle from the channelizer, drops each symbol's prefix, folds the windowed roll-off head onto the symbol tail, transforms 2048 points in place with block floating point, and rotates the granted subcarriers by a per-grant phase ramp before they leave one a cycle toward the equalizer. Settings and tables are written over APB3 on their own clock. The block is built in ASAP7 for 1.125 GHz at SS with 14 SRAM macros on a notched outline.
 
-![Routed layout of revision A from the release 1.2 build (make image-final), signal wires and macros without the supply grid](doc/layout.png)
+![Routed layout of revision A from the release 1.3 build (make image-final), signal wires and macros without the supply grid](doc/layout.png)
 
-![Clock nets of revision A from the release 1.2 build (make image-clock), from the clock ports to the register and SRAM clock pins, over the macros](doc/clock_tree.png)
+![Clock nets of revision A from the release 1.3 build (make image-clock), from the clock ports to the register and SRAM clock pins, over the macros](doc/clock_tree.png)
+
+![Spare groups of revision A from the release 1.3 build (make image-spares), red over the placed cells and the macros](doc/spare_cells.png)
 
 Both revisions are signed off in release 1.2 (`runs/release_1_2.rst`). One uninterrupted `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` at commit f4834e7, in a fresh clone with an empty build folder, rebuilt revision A from synthesis to GDS, made revision B from it by the continue-bit ECO, wrote and loaded the views of both and ran sign-off on each: SIGNOFF PASS for both, with the project's checks 24 passed and 1 failed (the project's own clock skew target, listed in `signoff/pending`). Then, one at a time in the same clone at commit c07c75e, `signoff run signoff/rxfft.toml --release` gave SIGNOFF PASS for revision A (29 checks passed, 5 not applicable with their reasons) and `signoff run signoff/rxfft_eco.toml --release` gave SIGNOFF PASS for revision B (30 passed, 4 not applicable). Release 1.2 is the commit that holds that record with both verdicts.
 
@@ -37,22 +39,36 @@ Figures are from the release 1.2 build at commit f4834e7: sign-off's runs of bot
 
 ## Status
 
-These figures and verdicts come from the release 1.2 build at commit f4834e7 (`runs/release_1_2.rst`). Release 1.2 is built from commit 690b415, the last commit before the spare cells.
+The table above holds the figures of release 1.2, the last release signed off, from its build at commit f4834e7 (`runs/release_1_2.rst`). Release 1.2 is built from commit 690b415, the last commit before the spare cells.
 
-Release 1.3 is under way and not yet built end to end. The flow now puts 77 groups of spare cells into revision A's base after global placement (`doc/floorplan.rst`, section Spare cells; `runs/spare_cells.rst`), and `make eco` makes revision B from them in metal alone: the continue change takes free spares near the ramp's registers, and only the nets whose pins changed are routed again, on M2 to M4, with every other net held (`eco/continue.tcl`, `eco/metal_route.tcl`). `signoff/rxfft_eco.toml` now freezes the base layers, the clock tree, the pins and M1, M5 to M7 with their vias, and allows no cell added, removed, resized or moved. The figures in the table are release 1.2's until the release 1.3 build replaces them.
+Release 1.3 (spare cells in revision A's base, revision B as a metal-only change on them) has been built once and is not signed off (`runs/release_1_3.rst`). Its revision A stages ran on the flow of commit ab14367 in a fresh clone with an empty build folder; its revision B was made by the ECO of commit 7186b63 on that revision A. Its figures:
 
-Closed: specification, interface and review table (`doc/`), the reference model for both revisions, the RTL, the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates and their SRAM twins, the reset bypass delay, port register leaves and a repair stage on the routed wires, revision B as an ECO with its patch and tests, the hand-off views of both revisions with their load check (`doc/integration.rst`), the project's own checks (scan shift, four-state reset, clock targets, clock wire, routed loop slack, finished-layout targets and the ECO's macro placement), the review of release 1.2's clocking plan (C2 to C6), the trace of the flow's timing against sign-off and its fix (`runs/flow_signoff.rst`), the continue runs in revision B's sign-off bench, and the sign-off of both revisions in release 1.2.
+| target | release 1.3 revision A | release 1.3 revision B |
+|---|---|---|
+| sign-off verdict | SIGNOFF FAIL (`--record`): 26 passed, clocks failed | SIGNOFF FAIL (`--record`): 26 passed, frozen and clocks failed |
+| setup at SS, hold at FF | +11.2 ps (target +25 ps: missed), +3.4 ps | +10.9 ps (missed), +3.4 ps; met in metal alone, no hold repair |
+| port skew | 49.4 ps worst (FF), 27 of 293 over 44.4 ps: failed | 49.4 ps worst (FF), the same tree: failed |
+| clock-pin slew at TT | 86.2 ps at 7 pins of one leaf, 60 ps allowed: failed | same clock tree |
+| power, sign-off's workload | 71.34 mW, clock 3.58 mW (release 1.2: 71.18 and 3.51) | 71.34 mW, clock 3.58 mW |
+| spare cells | 77 groups, 1,617 cells, 192 um2 (2.04% of cell area), farthest register 19.1 um; `make spare-check` passed | 22 used in groups g042, g043, g038 and g055; 1,595 free, 73 groups complete and free (`doc/spare_cells.csv`) |
+| layers changed by revision B | n/a | M2 to M4 with V1 to V3, and also M1 (45 VIA12 landings) and V4/M5 (3 VIA45 lost on nets routed again); M6, M7, V5 to V7 held |
+| cells added, removed, resized, moved by revision B | n/a | 0, 0, 0, 0 (goals passed); 49 nets routed again or trimmed |
+| clk insertion, skew | 385.1 ps; skew 87.7 ps at SS and 70.5 ps at FF (80, 60: missed) | clock tree kept |
+| SRAM lead at FF | 52.2 to 71.5 ps, all 14 met | clock tree kept |
+| hold cells after the post-route repair | 862 | 862 (the ECO adds none) |
+| ramp loop slack | +132.4 ps | +116.9 ps |
+| scan | 16 chains, 8,403 flops with the 154 spare flops, shift clean | chains unchanged, shift clean |
+
+Closed: specification, interface and review tables (`doc/`), the reference model for both revisions, the RTL, the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates and their SRAM twins, the reset bypass delay, port register leaves and a repair stage on the routed wires, the spare-cell plan and its check (`doc/floorplan.rst`, section Spare cells; `make spare-check`), revision B as a metal-only change on the spares with its patch, trim, routing step and tests (`runs/eco_metal.rst`), the hand-off views of both revisions with their load check (`doc/integration.rst`), the project's own checks, and the sign-off of both revisions in release 1.2.
 
 RTL: revision A is the RTL of commit d049c5c with one change, four registered copies of the engine's radix-2 select (commit d00394a), made because that register was the worst path at placement and after routing (`runs/closure.rst`). Revision B is `eco/continue.patch` on top of it.
 
 Open:
 
-- Release 1.3: one uninterrupted `make signoff` with `--record` of the flow with spares, and both `--release` runs. Until then neither revision of the current flow is signed off. A trial of the flow of commit 5c22fca (75 groups, 18 um) reached global route with no overflow and +10.6 ps, and its post-route repair ended at +19.3 ps (`runs/spare_cells.rst`).
-- Metal-only revision B: on that trial's routed database the patch took 23 spares and changed no cell, but the routing step did not finish. The first version stopped before its first route (DRT-0155, a guide of a touched net on M5). The version of commit a705ee7 routed all 49 nets on M2 to M4 with no router violation, then stopped at its own DRC check on an end-of-line keep-out on M2 that it cannot repair. So no metal-only revision B exists yet and `signoff/rxfft_eco.toml`'s `[frozen]` has not run on one (`runs/eco_metal.rst`). `make eco` fails until it does. The three attempts at holding M5 to M7 that a fallback needs have not been made.
-- Sign-off's equivalence and structure checks passed on the trial's final database with its spares; no other sign-off check has run on one.
-- `make spare-check` on a final database of the current flow (commit 5d73c2b on) has not run; on the placed database it passes every item but the chains of the two groups added after legalization, which the tree stage stitches.
-
-- Clock skew over all registers, a project target and not a sign-off check: 95.8 ps at SS and 76.4 ps at FF against 80 ps and 60 ps. The phase ramp's branch spreads over 82.3 ps at SS (review C1 in `doc/design_review.rst`); six attempts at it failed, and `signoff/pending` holds the row with its figure and cause.
+- Release 1.3's revision A fails sign-off's clocks check: port skew 47.3 to 49.4 ps against 44.4 ps (27 of 293 port registers, all at the east end of the ramp's gated branch) and clock-pin slew 86.2 ps at TT against 60 ps at seven `g_cmul[1]` registers that one leaf reaches 15 um away from its other sinks. Both are in `signoff/pending` with their causes and have had no attempt yet. Its setup at SS, +11.2 ps, misses the release target of +25 ps; the worst path is the input port `s_axis_tuser[0]` into the window's input registers, and the post-route repair did not raise it as it did in release 1.2.
+- Revision B cannot hold M1: every new connection to a cell pin lands a V1 via, and all of ASAP7's signal pins are on M1 (`signoff/pending`). On the release 1.3 build it also lost three VIA45 (V4 and M5) on nets that the ECO routed again; on the spare trial it held V4 to V7 and M5 to M7 (`runs/eco_metal.rst`). The routing step routes held nets that block a used spare's pin with the changed ones (review E11).
+- The release 1.3 build was not one uninterrupted `make signoff`: the ECO inside it stopped and was fixed and run again in the same clone (`runs/release_1_3.rst`, section How the build ran). The `--release` runs were not made, since both revisions have open items that they refuse. The sign-off record CSV of the build is not committed.
+- Clock skew over all registers, a project target and not a sign-off check: 87.7 ps at SS and 70.5 ps at FF against 80 ps and 60 ps in release 1.3 (`signoff/pending`).
 - Release 1.1's clock wire length was not measured before its build folder was lost, so the before-and-after table in `runs/clock_power.rst` gives it for release 1.2 and the routed trial only.
 - The weaknesses that the tests and their authors found are listed in `doc/verification.rst`.
 
