@@ -95,7 +95,7 @@ flop, failed the chain item.
 Sign-off's equivalence and structure checks ran on the trial's final database with its 150
 spare flops and 1,425 combinational spares and ties (``signoff run signoff/rxfft.toml --only
 equiv,structure``, at commit 495318c): both passed, equiv with 6 of 6 items and structure with
-7 of 7. No other sign-off check has run on a database with spares.
+7 of 7. The release 1.3 build below is the first full sign-off run on a database with spares.
 
 Release 1.3 build
 -----------------
