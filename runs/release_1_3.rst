@@ -94,7 +94,7 @@ wire length                 467,821 um       464,342 um (flow)
 IR drop                     0.93%            0.93%
 ==========================  ===============  ==============================================
 
-The two failures are in ``signoff/pending`` with their figures and causes. Seven clock pins
+The two failures are in ``signoff/pending`` with their figures and causes. With those rows (commit e8273f3), ``signoff run signoff/rxfft.toml --only clocks --out build/signoff/clocks-pending`` on the same database reads ``OPEN clocks 11 of 16 items passed`` and ``SIGNOFF PARTIAL``, so with every other check passed in the record run, revision A stands at SIGNOFF OPEN. Revision B's failures are all on the list too; its run was not repeated. Seven clock pins
 of ``clkbuf_leaf_100_u_engine.g_twiddle[0].u_lookup.clk`` (BUFx8, 24 sinks, two of them
 ``spare_g016``'s flops) reach 86 ps at TT: seven ``g_cmul[1]`` registers of that leaf stand at
 x 139 to 140 um, 15 um west of its driver and its other sinks, and arrive 22 ps after them;

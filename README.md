@@ -45,7 +45,7 @@ Release 1.3 (spare cells in revision A's base, revision B as a metal-only change
 
 | target | release 1.3 revision A | release 1.3 revision B |
 |---|---|---|
-| sign-off verdict | SIGNOFF FAIL (`--record`): 26 passed, clocks failed | SIGNOFF FAIL (`--record`): 26 passed, frozen and clocks failed |
+| sign-off verdict | SIGNOFF FAIL (`--record`): 26 passed, clocks failed; OPEN with the pending rows (`--only clocks`) | SIGNOFF FAIL (`--record`): 26 passed, frozen and clocks failed; every failed item now has a pending row |
 | setup at SS, hold at FF | +11.2 ps (target +25 ps: missed), +3.4 ps | +10.9 ps (missed), +3.4 ps; met in metal alone, no hold repair |
 | port skew | 49.4 ps worst (FF), 27 of 293 over 44.4 ps: failed | 49.4 ps worst (FF), the same tree: failed |
 | clock-pin slew at TT | 86.2 ps at 7 pins of one leaf, 60 ps allowed: failed | same clock tree |
