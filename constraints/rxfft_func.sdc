@@ -7,10 +7,14 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # MODE
 # Functional mode holds scan shift and the reset bypass off. The flow's stages set
 # ::flow_scan_en_free and time no path from either pin instead, because repair_design leaves
-# a net held constant unbuffered (8,245 SE pins on one net), and the bypass paths are then
-# buffered in the flow. A reset reaches an output port or a data pin only through the
-# bypass, which functional mode never takes, and whose delay for shift mode comes from the
-# reset bypass stage.
+# a net held constant unbuffered (8,245 SE pins on one net). With test_mode free, each
+# reset_sync's bypass joins rst_n and apb_presetn straight to the registers that they reset
+# and on to the outputs. The flow times no path from the reset pins to an output and no
+# setup from them to a data pin, so that it does not size the bypass, which functional mode never takes and whose delay for
+# shift mode comes from the reset bypass stage. This also leaves out the functional path
+# through the asynchronous clear of each reset_sync's second flop to the data pins of the
+# synchronously reset registers. With test_mode held at 0, that path is timed against the
+# max delay under RESETS.
 if {[info exists ::flow_scan_en_free]} {
   set_false_path -from [get_ports {scan_en test_mode}]
   set_false_path -from [get_ports {rst_n apb_presetn}] -to [all_outputs]

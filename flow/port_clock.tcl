@@ -113,8 +113,8 @@ proc worst_port_deviation {deviations} {
 
 # The tree net of the leaf's branch whose arrival, with the new wire counted, lands the leaf
 # nearest the mean, and that landing; empty where no net lands it nearer than it is. The new
-# wire is counted as an Elmore delay at the platform's clock wire rc (0.0514 ohm and
-# 0.1445 fF a um) behind about 300 ohm of driver.
+# wire is counted as an Elmore delay at the platform's clock wire rc (0.0514 kohm, that is
+# 51.4 ohm, and 0.1445 fF a um) behind about 0.3 kohm of driver, so the product is in ps.
 proc best_tap {buffer late} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set input [[$buffer findITerm A] getNet]
@@ -154,11 +154,8 @@ proc retap_leaf {buffer net} {
 
 # One leaf at a time, latest first: the leaf takes its best tap, the arrivals are measured
 # again on the global routes, and the move stays only if the worst port register, early or
-# late at either corner, comes nearer the mean; otherwise the leaf goes back. The first
-# version moved every late leaf at once on estimates made before any move. With the spare
-# flops on the ramp's leaves it moved nine leaves of that branch, three of them onto each of
-# three upstream nets, whose added load left the worst port register at +69.5 ps against
-# +52.6 ps before.
+# late at either corner, comes nearer the mean; otherwise the leaf goes back. Leaves that
+# move together onto one upstream net load it enough to make the worst register later.
 proc retap_port_leaves {clock port_pins bound report} {
   set out [open $report w]
   set deviations [port_deviations $clock $port_pins]

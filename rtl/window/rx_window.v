@@ -81,11 +81,6 @@ module rx_window (
     end
   endgenerate
 
-  // A channel with no prefix starts its body on the symbol start beat, and
-  // tready must be set before the beat shows its channel. Between symbols the
-  // window therefore waits for a free buffer while such a channel is enabled.
-  wire prefix_zero_enabled = |(channel_enable & channel_prefix_zero);
-
   // CLOCK GATE
   wire window_clk;
   wire gate_enable;
@@ -102,7 +97,7 @@ module rx_window (
   // them gets its next value for no beat, a beat without symbol start, and
   // a symbol start on each channel. Whether the next beat belongs to the head
   // or the tail is kept in a flag, set by an equality test one beat ahead.
-  localparam CONTROL = 24;
+  localparam CONTROL = 25;
   localparam DATA = 43;
 
   wire [CONTROL-1:0] control;
@@ -122,6 +117,7 @@ module rx_window (
   wire       in_head = control[21];             // next prefix beat is a head beat
   wire       in_tail = control[22];             // next body beat is a tail beat
   wire       at_end = control[23];              // next beat is the last of the prefix or the body
+  wire       held = control[24];                // start beat of a prefix-0 symbol waits for a buffer
   wire [6:0] rolloff_index = data[6:0];         // next head or tail word
   wire [7:0] symbol_rc_base = data[14:7];
   wire [2:0] symbol_channel = data[17:15];
@@ -137,11 +133,16 @@ module rx_window (
 
   // The body may start once the buffer in turn is empty and the previous body has been loaded.
   wire       body_allowed = load_ready & ~body_pending;
-  wire       between_ready = run & (body_allowed | ~prefix_zero_enabled);
+  wire       resume = held & body_allowed;
 
   // No beat
-  wire       ready_idle = between ? between_ready : ~((mode == BODY) & (count == 10'd0)) | body_allowed;
-  wire [CONTROL-1:0] control_idle = {at_end, in_tail, in_head, rc_request, 6'd0, pending_next, count, mode, ready_idle};
+  // tready is set before a beat shows its channel, so a start on a channel of
+  // prefix 0 is taken even with no buffer free. The pin registers then hold it
+  // as body beat 0, with tready low, until the buffer is free.
+  wire       ready_idle = held ? body_allowed
+                        : between ? run : ~((mode == BODY) & (count == 10'd0)) | body_allowed;
+  wire [CONTROL-1:0] control_idle = {held & ~body_allowed, at_end, in_tail, in_head, rc_request, 2'b00, resume,
+                                     3'b000, pending_next, count, mode, ready_idle};
   wire [DATA-1:0]    data_idle = data;
 
   // Beat without symbol start
@@ -167,7 +168,7 @@ module rx_window (
     at_end_plain = 1'b0;
     rolloff_plain = (head | tail) ? rolloff_index + 7'd1 : rolloff_index;
     if (between) begin
-      ready_plain = between_ready;
+      ready_plain = run;
     end else if (prefix_end) begin
       mode_plain = BODY;
       count_plain = 10'd0;
@@ -179,7 +180,7 @@ module rx_window (
       at_end_plain = (count == 10'd2);
     end else if (body_end) begin
       mode_plain = BETWEEN;
-      ready_plain = run & ~prefix_zero_enabled;
+      ready_plain = run;
     end else begin
       count_plain = count + 10'd1;
       in_tail_plain = in_tail | (count == tail_mark);
@@ -187,7 +188,7 @@ module rx_window (
     end
   end
 
-  wire [CONTROL-1:0] control_plain = {at_end_plain, in_tail_plain, in_head_plain, rc_request | tail,
+  wire [CONTROL-1:0] control_plain = {1'b0, at_end_plain, in_tail_plain, in_head_plain, rc_request | tail,
                                       body_end, tail, mode == BODY, head, head | tail, mode == BETWEEN,
                                       pending_next | body_end, count_plain, mode_plain, ready_plain};
   wire [DATA-1:0]    data_plain = {data[42:25], rolloff_index, data[17:7], rolloff_plain};
@@ -206,13 +207,13 @@ module rx_window (
       wire [6:0] rolloff_beats = channel_rolloff_beats[c*7 +: 7];
       wire [1:0] mode_start = (zero | one) ? BODY : PREFIX;
       wire [9:0] count_start = zero ? 10'd1 : (one ? 10'd0 : {1'b0, prefix_left});
-      wire       ready_start = ~one | body_allowed;
+      wire       ready_start = ~(zero | one) | body_allowed;
       wire       in_head_start = (prefix_left <= {2'd0, rolloff_beats});
       wire       at_end_start = (prefix_left == 9'd1) & ~zero & ~one;
-      wire [CONTROL-1:0] control_begin = {at_end_start, 1'b0, in_head_start, rc_request, 2'b00, zero,
-                                          head_first, head_first, 1'b0, pending_next, count_start,
-                                          mode_start, ready_start};
-      wire [CONTROL-1:0] control_drop = {3'b000, rc_request, 6'd0, pending_next, count, DROP, between_ready};
+      wire [CONTROL-1:0] control_begin = {zero & ~body_allowed, at_end_start, 1'b0, in_head_start, rc_request,
+                                          2'b00, zero & body_allowed, head_first, head_first, 1'b0, pending_next,
+                                          count_start, mode_start, ready_start};
+      wire [CONTROL-1:0] control_drop = {4'b0000, rc_request, 6'd0, pending_next, count, DROP, run};
       wire [DATA-1:0]    data_begin = {10'd1023 - {3'd0, rolloff_beats}, {1'b0, rolloff_beats} + 8'd1, 7'd0, c[2:0],
                                        channel_rc_base[c*8 +: 8], 6'd0, head_first & ~one};
 
@@ -232,6 +233,7 @@ module rx_window (
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
+    .hold          (held),
     .control_idle  (control_idle),
     .control_plain (control_plain),
     .control_start (control_start),

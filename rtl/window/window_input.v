@@ -11,6 +11,7 @@ module window_input #(
   input  wire [3:0]           s_axis_tuser,
   input  wire                 s_axis_tvalid,
   output wire                 s_axis_tready,
+  input  wire                 hold,           // keep the sample of a held beat
 
   // NEXT STATE
   // For no beat, a beat without symbol start, and a symbol start on each
@@ -52,7 +53,8 @@ module window_input #(
       data <= data_start[channel*DATA +: DATA];
     else
       data <= data_plain;
-    sample <= s_axis_tdata;
+    if (!hold)
+      sample <= s_axis_tdata;
   end
 
   assign s_axis_tready = control[0];
