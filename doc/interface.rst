@@ -60,7 +60,7 @@ Registers (APB3, on their own clock)
 =================  ===  =====  =========================================================
 port               dir  width  function
 =================  ===  =====  =========================================================
-``apb_pclk``       in   1      APB clock, 100 MHz, asynchronous to ``clk``
+``apb_pclk``       in   1      APB clock, at most 100 MHz, at any phase to ``clk``
 ``apb_presetn``    in   1      APB reset, active low, asserted asynchronously
 ``apb_paddr``      in   12     byte address, bits 1:0 ignored
 ``apb_psel``       in   1      select
@@ -92,15 +92,15 @@ The window keeps the last R samples of the prefix (the head, ``h[i] = x[P - R + 
 
 - P and R must be even, with R at most 224 and at most P. P is at most 1022.
 - A beat with symbol start is taken as the start of a new symbol only when the window is between symbols. Inside a symbol the bit is ignored and STATUS.SOS_ERROR is set.
-- A symbol start for a channel that is disabled, or for channel 6 or 7, sets no error. The window accepts and drops beats until the next beat with symbol start.
+- A symbol start for a channel that is disabled, or for channel 6 or 7, sets no error. The window accepts and drops beats until the next beat with symbol start. The window is between symbols while it drops them.
 - A beat without symbol start that arrives between symbols is accepted and dropped, and STATUS.SOS_ERROR is set.
 - While CTRL.RUN is 0 the window accepts no beat that would start a symbol (``s_axis_tready`` is low between symbols). A symbol already started is completed.
-- The prefix and head are accepted whenever the window is ready for a new symbol. The body is accepted only once a buffer is free, which it is after the unload of the symbol that last used it has read its last bin. ``s_axis_tready`` is low while the body waits.
+- The prefix and head are accepted whenever the window is ready for a new symbol. The body is accepted only once a buffer is free, which it is after the unload of the symbol that last used it has read its last bin. ``s_axis_tready`` is low while the body waits. With P = 0 the start beat is the body's first beat. The window takes it whenever it is ready for a new symbol and holds it, with ``s_axis_tready`` low, until a buffer is free.
 
 Descriptors
 -----------
 
-Each symbol that enters the window is corrected and sent by the descriptors of its own, taken in order from the descriptor port. Descriptors are matched to symbols by order alone: the first descriptors go with the first symbol that finishes its transform, up to and including the first descriptor with the last bit (or the empty bit), and so on. Every symbol needs at least one descriptor.
+Each symbol that enters the window is corrected and sent by the descriptors of its own, taken in order from the descriptor port. Descriptors are matched to symbols by order alone: the first descriptors go with the first symbol that finishes its transform, up to and including the first descriptor with the last bit (or the empty bit), and so on. Every symbol needs at least one descriptor. A channel's prefix and enable may change only while the channel sends no symbol. Only symbols that the window keeps take descriptors.
 
 =======  ========  ==============================================================================
 bits     field     meaning
@@ -110,12 +110,12 @@ bits     field     meaning
 37:22    phi       phase at the first bin, in units of 2 pi / 65536
 57:38    delta     phase step from one bin to the next, in units of 2 pi / 1048576, modulo 2 pi
 58       last      last segment of the symbol
-59       empty     the symbol has no grant. No beat is sent and the symbol ends
+59       empty     ends the symbol without a beat, also after sent segments
 62:60    (zero)    reserved, ignored
 63       continue  revision A: reserved, must be 0. Revision B: continue the running phase (below)
 =======  ========  ==============================================================================
 
-The segments of a symbol must be in ascending order and must not overlap: a segment's start is above the end of the segment before it in the same symbol. A segment that breaks this rule, or whose end is below its start, sends nothing and sets STATUS.DESC_ERROR. Its last bit still ends the symbol.
+The segments of a symbol must be in ascending order and must not overlap: a segment's start is above the end of the last segment sent before it in the same symbol. A segment that breaks this rule, or whose end is below its start, sends nothing and sets STATUS.DESC_ERROR. Its last bit still ends the symbol.
 
 The ramp walks every bin from the start of the symbol's first segment to the end of its last, one bin a cycle at most. Inside a segment it sends each bin, rotated by ``exp(-j (phi + (k - start) * delta))``, and between segments it sends nothing. An empty descriptor ends the symbol and frees its buffer without output, and its other fields are ignored. The descriptor queue accepts at least 16 descriptors ahead of the ramp (``desc_ready`` may stay high for a few more), whatever the state of the symbols, so a descriptor can arrive before, during or after the unload of the symbol that it belongs to. The walk waits for a descriptor that has not arrived.
 
@@ -189,7 +189,7 @@ bits     field      meaning
 27       enable     1 accepts the channel's symbols
 =======  =========  ==================================================================
 
-STATUS.IDLE is 1 when no symbol is anywhere in the core: the window is between symbols and no buffer holds a symbol. The sticky bits are cleared by writing 1. RSVD_SEEN (revision A only), DESC_ERROR and SOS_ERROR are set as described above.
+STATUS.IDLE is 1 when no symbol is anywhere in the core: the window is between symbols, no buffer holds a symbol and no beat waits at the output. The sticky bits are cleared by writing 1. RSVD_SEEN (revision A only), DESC_ERROR and SOS_ERROR are set as described above.
 
 Tables
 ------
@@ -209,19 +209,19 @@ A table can be read or written only while the core is stopped: CTRL.RUN is 0 and
 Clock domains and resets
 ------------------------
 
-The core and the registers are clocked apart. Every APB access is carried to the core by a handshake through synchronizers, and the core performs it. An access takes about five cycles of ``apb_pclk``.
+The core and the registers are clocked apart. Every APB access is carried to the core by a handshake through synchronizers, and the core performs it. An access takes about five cycles of ``apb_pclk``. ``apb_pclk`` may stop between accesses, but not while a reset is asserted.
 
 Core reset alone (``rst_n`` low, ``apb_presetn`` high):
 
 - Every register (CTRL, STATUS, CHANNEL) returns to 0 at the first rising edge of ``clk`` while ``rst_n`` is low. Symbols in the window, buffers, engine and ramp are dropped, and the descriptor queue is emptied. The tables keep their content.
 - ``s_axis_tready``, ``desc_ready`` and ``m_axis_tvalid`` are 0 from that edge until the reset has been released for two cycles of ``clk``, and no transfer is accepted or sent in that time.
-- Every APB access that starts while the core is in reset, or within four cycles of ``apb_pclk`` after the release, ends after at most one wait state with PSLVERR and no effect. An access in progress when ``rst_n`` falls ends with PSLVERR, and may or may not have taken effect.
+- Every APB access that starts while the core is in reset, or within four cycles of ``apb_pclk`` after the release, ends after at most one wait state with PSLVERR and no effect. An access that starts on the fifth rising edge of ``apb_pclk`` after the release may end either way, and later ones are performed. An access in progress when ``rst_n`` falls ends with PSLVERR and may or may not have taken effect, except that one that the fall meets in its last two cycles of ``apb_pclk`` may end normally, having taken effect before the reset.
 
 APB reset alone (``apb_presetn`` low, ``rst_n`` high):
 
 - The APB port drives ``apb_pready`` and ``apb_pslverr`` low and ignores every access.
 - The core keeps running with its registers and state unchanged. An access in progress when the reset falls may or may not take effect.
-- After the release, accesses that start within four cycles of ``apb_pclk`` end with PSLVERR and no effect.
+- After the release, accesses that start within four cycles of ``apb_pclk`` end with PSLVERR and no effect. An access that starts on the fifth rising edge of ``apb_pclk`` after the release may end either way, and later ones are performed.
 
 In each case the handshake between the two sides is cleared at both ends while either reset is asserted, so no access is lost without an error, repeated or invented. Each reset must be held low for at least two cycles of ``apb_pclk`` for both ends to clear.
 

@@ -32,9 +32,9 @@ Arithmetic
 
 All values are two's complement unless marked unsigned. ``x >> s`` is an arithmetic shift. ``rnd(v, s)`` is ``(v + 2^(s-1)) >> s`` for s of 1 or more and v itself for s = 0.
 
-Window. For a body sample b at position 2048 - R + i (0 <= i < R), with head sample h = h[i] and weight w (unsigned, from RC entry rc_base + i / 2, low half for even i), each of the real and imaginary parts becomes::
+Window. For a body sample b at position 2048 - R + i (0 <= i < R), with head sample h = h[i] and weight w (unsigned, from RC entry (rc_base + i / 2) mod 256, low half for even i), each of the real and imaginary parts becomes::
 
-    out = b + ((h - b) * w + 2^14) >> 15      saturated to 16 bits
+    out = b + (((h - b) * w + 2^14) >> 15)    saturated to 16 bits
 
 Block range. For a 16-bit value v, ``mag(v) = v XOR (v >> 15)`` (15 bits). The range g of a block of samples is the position of the highest set bit of the OR of mag over every real and imaginary part, plus one (0 to 15; 0 for an all-zero block). The window computes g over the 2048 samples that it writes, and each pass computes it over the samples that it writes back.
 
