@@ -35,7 +35,7 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan pdn global_place place cts reset_bypass port_leaves global_route route gds views views-check image image-final image-clock image-spares ci-flow check-flow check-targets signoff-early clean-flow FORCE
-.PHONY: ci model-check units lockstep lockstep-short fourstate fourstate-mutant loop-slack signoff-bench
+.PHONY: ci model-check units lockstep lockstep-short throughput fourstate fourstate-mutant loop-slack signoff-bench
 FORCE:
 
 all: place
@@ -330,6 +330,37 @@ lockstep:
 lockstep-short:
 	BUILD=$(CURDIR)/build/lockstep THREADS=4 sh tests/lockstep/lockstep.sh -l all 1 2 3 4 5 6
 
+# THROUGHPUT WITH MIXED PREFIXES
+# The prefix_mix case goes through the bench's workload procedure once for each NUM_CMUL, and
+# its worst interval between the first beats of two symbols is held to the limit. The pipeline
+# fills in the first interval, which is left out as the bench leaves it out of its mean. The
+# bench sets no parameter, so each build takes a copy of the top file with another default.
+THROUGHPUT_BUILD ?= build/throughput
+THROUGHPUT_RTL ?= rtl
+THROUGHPUT_LIMIT_2 := 4700
+THROUGHPUT_LIMIT_3 := 3300
+
+throughput: throughput-2 throughput-3
+
+throughput-%:
+	@mkdir -p $(THROUGHPUT_BUILD)/cmul$*
+	sed 's/^\( *parameter NUM_CMUL = \)[0-9]*$$/\1$*/' $(THROUGHPUT_RTL)/rxfft.v > $(THROUGHPUT_BUILD)/cmul$*/rxfft.v
+	grep -q '^ *parameter NUM_CMUL = $*$$' $(THROUGHPUT_BUILD)/cmul$*/rxfft.v
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) --top-module rxfft_tb \
+	  -Mdir $(THROUGHPUT_BUILD)/cmul$*/obj models/*.v $(THROUGHPUT_BUILD)/cmul$*/rxfft.v \
+	  $(patsubst rtl/%,$(THROUGHPUT_RTL)/%,$(filter-out rtl/rxfft.v,$(RTL_FILES))) tb/rxfft_tb.sv \
+	  > $(THROUGHPUT_BUILD)/cmul$*/build.log 2>&1 || { tail -n 30 $(THROUGHPUT_BUILD)/cmul$*/build.log; exit 1; }
+	$(THROUGHPUT_BUILD)/cmul$*/obj/Vrxfft_tb +test=workload +case=prefix_mix > $(THROUGHPUT_BUILD)/cmul$*/run.log 2>&1 || true
+	@grep -E '^(symbol|FIGURE symbol|BENCH)' $(THROUGHPUT_BUILD)/cmul$*/run.log
+	@[ "$$(grep -v '^- ' $(THROUGHPUT_BUILD)/cmul$*/run.log | tail -n 1)" = "BENCH PASS" ]
+	@awk -v count=$* -v limit=$(THROUGHPUT_LIMIT_$*) ' \
+	  /^symbol [0-9]+ starts at cycle/ && $$2 >= 2 { intervals++; sum += $$7; if ($$7 > worst) { worst = $$7; symbol = $$2 } } \
+	  END { \
+	    verdict = intervals >= 6 && worst <= limit ? "PASS" : "FAIL"; \
+	    printf "THROUGHPUT %s NUM_CMUL=%s: worst %d cycles (symbol %d to %d), mean %.1f over %d intervals, limit %d\n", \
+	      verdict, count, worst, symbol - 1, symbol, intervals ? sum / intervals : 0, intervals, limit; \
+	    exit verdict != "PASS" }' $(THROUGHPUT_BUILD)/cmul$*/run.log
+
 # FOUR-STATE RESET
 fourstate:
 	$(MAKE) -C tests/fourstate run BUILD=$(CURDIR)/build/fourstate
@@ -548,7 +579,7 @@ ci:
 	@mkdir -p build/ci
 	@$(MAKE) --no-print-directory signoff-bench > build/ci/signoff-bench.log 2>&1 & bench=$$!; \
 	failed=0; passed=0; \
-	for step in model-check units lockstep-short ci-flow; do \
+	for step in model-check units lockstep-short throughput ci-flow; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$step"; \

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each fault below was shown by a concrete case. A second review of the plan added S1 to S4. The clock structure of release 1.2 (plan, section Clocking) was reviewed in the same way before its first full run, which added C1 to C6. The spare-cell plan of release 1.3 (plan, section Spare cells) was reviewed in the same way before its first full run, which added E1 to E10; E11 to E13 are faults that the release 1.3 runs showed afterwards. The table keeps the case, its severity, the fix now in the specification, and the test or run that covers it. Status says whether that test or run has passed on the current design.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each fault below was shown by a concrete case. A second review of the plan added S1 to S4. The clock structure of release 1.2 (plan, section Clocking) was reviewed in the same way before its first full run, which added C1 to C6. The spare-cell plan of release 1.3 (plan, section Spare cells) was reviewed in the same way before its first full run, which added E1 to E10; E11 to E13 are faults that the release 1.3 runs showed afterwards, and E14 one that a directed case showed in the RTL after release 1.3. The table keeps the case, its severity, the fix now in the specification, and the test or run that covers it. Status says whether that test or run has passed on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - None yet; the causes as far as traced are in ``runs/release_1_3.rst`` and ``signoff/pending``.
      - sign-off clocks and slack on revision A
      - open
+   * - E14
+     - Found after release 1.3, not by the review: while any enabled channel had prefix 0 and no buffer was free, the window held ``s_axis_tready`` low between symbols, since a start for that channel would be a body beat. A start on a channel of prefix 1022 then waited for the unload's last read, and prefixes 1022, 1022, 0 and 0 ran at up to 3,600 cycles a symbol with ``NUM_CMUL`` = 3 against 3,300 (``make throughput`` on the RTL of commit 7b0765d).
+     - high
+     - Between symbols the window takes every beat while RUN is set. A start on a channel of prefix 0 that meets no free buffer is held in the pin registers as body beat 0, with ``s_axis_tready`` low until the buffer is free (interface, section Symbol input).
+     - window unit test, cases ``prefix_zero`` and ``prefix_wait`` (``make units``); ``make throughput`` with ``NUM_CMUL`` = 2 and 3
+     - passed on the RTL of commit 5c6121d; the window cases and the run with ``NUM_CMUL`` = 3 failed on the RTL before it

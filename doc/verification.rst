@@ -57,6 +57,19 @@ Throughput
 
 The workload case holds nine symbols on channels 0 to 3 in turn, since one instance serves four channels with ``NUM_CMUL`` = 2 (``model/gen_cases.py`` writes it with ``WORKLOAD_CHANNELS``). The bench takes its channels from the case and sets nothing of its own. On the RTL of commit d00394a, ``signoff run signoff/rxfft.toml --only lock,design,bench`` passed the bench's 16 items and gave ``bench_symbol_cycles`` 4,424, with every interval of the run exactly 4,424 cycles. The workload records the cycle of the first beat of each symbol (the first beat, and every beat after one with ``tlast``). It leaves out the first interval, while the pipeline fills, and prints the mean of the other seven, rounded up, as ``FIGURE symbol_cycles``. The limit ``bench_symbol_cycles`` is judged by sign-off, not by the bench. The run also prints ``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, the span that those intervals cover, which can serve as the power window.
 
+The ``prefix_mix`` case sends twelve symbols on channels 0 to 3 in turn, with prefixes 1022, 1022, 0 and 0 (roll-off 224 on the first two) and one descriptor [0, 2047] with the last bit each. A start on a long-prefix channel then arrives while channels of prefix 0 are enabled and no buffer is free, and its prefix must be taken during the unload. ``make throughput`` builds the bench on a copy of ``rtl/rxfft.v`` with ``NUM_CMUL`` set to 2 and to 3, runs the workload procedure on this case, needs ``BENCH PASS``, and holds the worst interval (not the mean) to 4,700 and 3,300 cycles. At commit 5c6121d both builds gave every interval 4,424 and 3,144 cycles. On the RTL before it (commit 7b0765d) the build with 3 failed with ``worst 3600 cycles (symbol 3 to 4), mean 3235.2``, and the build with 2 passed at 4,424, since the engine's time hides the wait at that setting. ``make throughput`` is part of ``make ci`` and takes about 90 s.
+
+Window unit test
+~~~~~~~~~~~~~~~~
+
+``tests/unit/window`` runs ``rx_window`` alone in Verilator against words and ranges that the reference model writes, with a buffer model that stays busy for a while after each load. It holds the window to the rules of the interface (section Symbol input) in every run. With RUN set, no beat is refused between symbols, whatever channels of prefix 0 are enabled, and no prefix beat is refused. A body beat is taken only when the buffer in turn is free and every earlier body has been loaded, except the start beat of a symbol of prefix 0, and a body beat is refused only while it waits for that. No load write happens while the buffer is not free. The ``prefix_wait`` case keeps the buffer busy for 2,600 cycles after each load, so that starts on a channel of prefix 1022 and on channels of prefix 0 both meet no free buffer, between starts on a disabled channel and beats without a start. On the RTL before commit 5c6121d the ``prefix_zero`` and ``prefix_wait`` runs failed with ``beat 1024 refused between symbols``, and all eleven runs pass on it. Three throwaway mutants of the held beat (released at once, released a cycle late, sample not kept) failed with ``body beat taken while no buffer is free``, ``body beat refused while a buffer is free`` and a word mismatch.
+
+Its weaknesses:
+
+- The test wants a waiting body beat taken at the first edge after the buffer is free. The interface gives no such latency, so a design with another ready stage would fail it.
+- The top-level bench does not check ``s_axis_tready`` between symbols. At ``NUM_CMUL`` = 2 only the window unit test can see a window that holds a start too long.
+- The churn runs change a channel's prefix while its symbol is in the window, which the interface allows only while the channel sends no symbol. They check that the symbol keeps the settings it started with.
+
 Backpressure and hold-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

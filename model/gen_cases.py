@@ -238,6 +238,30 @@ def workload():
     return case, np.concatenate(references)
 
 
+# Channels 0 and 1 have the longest prefix and channels 2 and 3 none. A symbol start on a
+# long-prefix channel then arrives while the channels of prefix 0 are enabled and no buffer is
+# free, and its prefix must still be taken during the unload to hold the throughput.
+MIXED_PREFIXES = (1022, 1022, 0, 0)
+
+
+def prefix_mix():
+    case = Case("prefix_mix")
+    source = Source(808)
+    rolloff = 224
+    case.rc_region(0, raised_cosine(rolloff))
+    for channel, prefix in enumerate(MIXED_PREFIXES):
+        case.channel(channel, prefix, min(prefix, rolloff), rc_base=0)
+
+    for index in range(12):
+        channel = index % len(MIXED_PREFIXES)
+        prefix = MIXED_PREFIXES[channel]
+        body, _ = ofdm_body(source, np.arange(FFT_SIZE), -12)
+        samples = to_samples(with_prefix(body, prefix, source, noise_db=-40))
+        phi, delta = source.integer(0, 65536), source.integer(0, 1 << 20)
+        case.symbol(channel, samples, [descriptor(0, FFT_SIZE - 1, phi, delta, last=1)], f"P {prefix}")
+    return case
+
+
 def segments():
     case = Case("segments")
     source = Source(202)
@@ -484,7 +508,7 @@ def generate(root):
     beats = write_case(case, os.path.join(root, case.name))
     report.append((case, beats, f"error vector {error_vector_db(beats, reference):.1f} dB"))
 
-    for builder in (segments, window_case, bfp_full, bfp_tiny, errors):
+    for builder in (prefix_mix, segments, window_case, bfp_full, bfp_tiny, errors):
         case = builder()
         report.append((case, write_case(case, os.path.join(root, case.name)), ""))
 

@@ -1,16 +1,18 @@
 ROOT   ?= $(abspath ../../..)
 BUILD  ?= $(ROOT)/build/unit/window
+RTL    ?= $(ROOT)/rtl
+MODELS ?= $(ROOT)/models
 PYTHON ?= python3
 
-SOURCES = $(ROOT)/rtl/window/rx_window.v \
-          $(ROOT)/rtl/window/window_input.v \
-          $(ROOT)/rtl/window/window_weight.v \
-          $(ROOT)/rtl/lib/clock_gate.v \
-          $(ROOT)/rtl/lib/ram_128x64.v \
-          $(ROOT)/rtl/lib/ram_256x32.v \
-          $(ROOT)/models/ICGx1_ASAP7_75t_R.v \
-          $(ROOT)/models/fakeram7_128x64.v \
-          $(ROOT)/models/fakeram7_256x32.v
+SOURCES = $(RTL)/window/rx_window.v \
+          $(RTL)/window/window_input.v \
+          $(RTL)/window/window_weight.v \
+          $(RTL)/lib/clock_gate.v \
+          $(RTL)/lib/ram_128x64.v \
+          $(RTL)/lib/ram_256x32.v \
+          $(MODELS)/ICGx1_ASAP7_75t_R.v \
+          $(MODELS)/fakeram7_128x64.v \
+          $(MODELS)/fakeram7_256x32.v
 
 RUNS = "case=$(BUILD)/mixed" \
        "case=$(BUILD)/mixed +churn=1 +seed=2" \
@@ -19,7 +21,10 @@ RUNS = "case=$(BUILD)/mixed" \
        "case=$(BUILD)/prefix_zero +run_test=1 +seed=4" \
        "case=$(BUILD)/errors" \
        "case=$(BUILD)/errors +churn=1 +run_test=1 +seed=5" \
-       "case=$(BUILD)/full_rate"
+       "case=$(BUILD)/full_rate" \
+       "case=$(BUILD)/prefix_wait" \
+       "case=$(BUILD)/prefix_wait +run_test=1 +seed=6" \
+       "case=$(BUILD)/prefix_wait +churn=1 +seed=7"
 
 .PHONY: run clean
 

@@ -105,7 +105,7 @@ def case_mixed(generator):
     beats = []
     for channel in [0, 1, 2, 3, 4, 5, 4, 1, 0, 2, 5, 3]:
         beats += symbol_beats(generator, channel, channels[channel] & 0x3FF)
-    return channels, beats, {"strict_ready": 1}
+    return channels, beats, {}
 
 
 def case_prefix_zero(generator):
@@ -120,7 +120,39 @@ def case_prefix_zero(generator):
     beats = []
     for channel in [0, 0, 1, 2, 0, 3, 2, 2, 0, 4, 4, 5, 0, 5]:
         beats += symbol_beats(generator, channel, channels[channel] & 0x3FF)
-    return channels, beats, {"strict_ready": 0}
+    return channels, beats, {}
+
+
+# The buffer stays busy long after each load, so nearly every symbol start meets no free
+# buffer while channels of prefix 0 are enabled. The longest prefix must still be taken at once.
+def case_prefix_wait(generator):
+    channels = [
+        setting(1022, 224, 0),
+        setting(0, 0, 0),
+        setting(2, 2, 255),
+        setting(640, 224, 0, enable=0),
+        setting(0, 0, 0, window_on=0),
+        setting(96, 64, 30),
+    ]
+    beats = []
+    beats += symbol_beats(generator, 1, 0)
+    beats += symbol_beats(generator, 0, 1022)
+    beats += symbol_beats(generator, 1, 0)
+    beats += symbol_beats(generator, 1, 0)
+    beats += garbage(generator, 7)
+    beats += symbol_beats(generator, 0, 1022)
+    beats += [(3 | 8, 4, BEAT_DROPPED)] + garbage(generator, 30, channel=3)
+    beats += symbol_beats(generator, 2, 2)
+    beats += symbol_beats(generator, 0, 1022)
+    beats += [(6 | 8, 5, BEAT_DROPPED)] + garbage(generator, 3, channel=6)
+    beats += symbol_beats(generator, 4, 0)
+    beats += [(3 | 8, 6, BEAT_DROPPED)]
+    beats += symbol_beats(generator, 0, 1022)
+    beats += garbage(generator, 2, channel=1)
+    beats += symbol_beats(generator, 1, 0)
+    beats += symbol_beats(generator, 5, 96)
+    beats += symbol_beats(generator, 4, 0)
+    return channels, beats, {"busy": 2600}
 
 
 def case_errors(generator):
@@ -146,7 +178,7 @@ def case_errors(generator):
     beats += symbol_beats(generator, 5, 1022)
     beats += garbage(generator, 1)
     beats += symbol_beats(generator, 0, 64)
-    return channels, beats, {"strict_ready": 1}
+    return channels, beats, {}
 
 
 def case_full_rate(generator):
@@ -161,7 +193,7 @@ def case_full_rate(generator):
     beats = []
     for channel in [0, 1, 2, 3, 4, 5, 0, 3]:
         beats += symbol_beats(generator, channel, channels[channel] & 0x3FF)
-    return channels, beats, {"strict_ready": 1, "full_rate": 1}
+    return channels, beats, {"full_rate": 1}
 
 
 CASES = {
@@ -169,6 +201,7 @@ CASES = {
     "prefix_zero": case_prefix_zero,
     "errors": case_errors,
     "full_rate": case_full_rate,
+    "prefix_wait": case_prefix_wait,
 }
 
 
@@ -207,7 +240,7 @@ def write_case(folder, name, seed):
         handle.writelines(f"{value:02x}\n" for value in meta)
     with open(os.path.join(folder, "summary.hex"), "w") as handle:
         summary = [len(beats), len(symbols), sos_errors(beats, channels),
-                   flags.get("strict_ready", 0), flags.get("full_rate", 0)]
+                   flags.get("full_rate", 0), flags.get("busy", 0)]
         handle.writelines(f"{value:08x}\n" for value in summary)
     print(f"{name}: {len(beats)} beats, {len(symbols)} symbols")
 

@@ -72,8 +72,8 @@ module window_tb;
   integer errors = 0;
   integer beat_count;
   integer symbol_count;
-  integer strict_ready;
   integer full_rate;
+  integer busy_hold;
   integer run_test = 0;
   integer churn = 0;
 
@@ -115,7 +115,7 @@ module window_tb;
   endtask
 
   // BUFFER MODEL
-  // After each load the buffer in turn is busy for a random time, as if the engine and unload held it.
+  // After each load the buffer in turn is busy for a while, as if the engine and unload held it.
   integer   loaded = 0;
   integer   busy_left = 0;
   integer   word_errors = 0;
@@ -143,7 +143,10 @@ module window_tb;
         if ({load_range, load_channel} !== meta[loaded][6:0])
           fail($sformatf("symbol %0d range %0d channel %0d, expected %0d and %0d", loaded, load_range, load_channel, meta[loaded][6:3], meta[loaded][2:0]));
         loaded = loaded + 1;
-        busy_left = full_rate ? 0 : $urandom_range(0, 3) * $urandom_range(0, 1200);
+        if (busy_hold != 0)
+          busy_left = busy_hold;
+        else
+          busy_left = full_rate ? 0 : $urandom_range(0, 3) * $urandom_range(0, 1200);
         load_ready <= (busy_left == 0);
       end else if (busy_left > 0) begin
         busy_left = busy_left - 1;
@@ -169,14 +172,23 @@ module window_tb;
   reg        streaming = 1'b0;
   reg        finished = 1'b0;
   reg        run_before = 1'b0;           // RUN one cycle earlier
-  reg        ready_before = 1'b0;         // load_ready one cycle earlier
   reg        run_cleared = 1'b0;
+  reg        start_in_body = 1'b0;        // the symbol has prefix 0, so its start beat is body beat 0
+  integer    bodies_taken = 0;
+  integer    loads_seen = 0;
+  reg        free_now;
+  reg        free_before = 1'b0;
+  integer    wait_starts = 0;
+  integer    wait_starts_zero = 0;
+  integer    body_waits = 0;
   integer    hold_left = 0;
   reg [2:0]  symbol_channel = 3'd0;
   reg [31:0] saved_setting;
 
   wire [3:0] offered_kind = beats[next_beat][71:68];
   wire       offered_between = (offered_kind == 4'd0) | offered_kind[2];
+  wire       offered_body = (offered_kind[1:0] == 2'd2) & ~offered_kind[2];
+  wire       offered_waits = offered_body & (body_index == (start_in_body ? 1 : 0));
 
   task automatic offer(input integer index);
     s_axis_tvalid <= 1'b1;
@@ -186,11 +198,23 @@ module window_tb;
 
   always @(posedge clk) begin
     if (streaming && !finished) begin
+      // A buffer is free for the body when the buffer in turn is EMPTY and every earlier body
+      // has been loaded. Both counts stop at the edge before, as the window sees them now.
+      free_now = load_ready && loads_seen == bodies_taken;
+
       if (s_axis_tvalid && s_axis_tready) begin
         if (offered_between && !run_before)
           fail($sformatf("beat %0d taken between symbols with RUN clear", next_beat));
+        if (offered_body && !free_before)
+          fail($sformatf("body beat %0d taken while no buffer is free", next_beat));
         if (offered_kind[2]) begin
           symbol_channel = beats[next_beat][66:64];
+          start_in_body = offered_kind[1:0] == 2'd2;
+          if (offered_kind[1:0] != 2'd0 && !free_now) begin
+            wait_starts = wait_starts + 1;
+            if (start_in_body)
+              wait_starts_zero = wait_starts_zero + 1;
+          end
           if (churn) begin
             saved_setting = channel_config[symbol_channel*32 +: 32];
             channel_config[symbol_channel*32 +: 32] <= {5'b00001, 1'($urandom), 16'($urandom), 10'($urandom)} & ~32'h1 | 32'h2;
@@ -201,11 +225,10 @@ module window_tb;
           end
         end
         if (offered_kind[1:0] == 2'd2) begin
-          if (body_index == 0 && !ready_before)
-            fail($sformatf("first body beat %0d taken while no buffer is free", next_beat));
           body_index = body_index + 1;
           if (body_index == 1024) begin
             body_index = 0;
+            bodies_taken = bodies_taken + 1;
             if (churn)
               channel_config[symbol_channel*32 +: 32] <= saved_setting;
             if (run_cleared)
@@ -215,13 +238,19 @@ module window_tb;
         next_beat = next_beat + 1;
       end else if (s_axis_tvalid) begin
         stalls = stalls + 1;
-        if (offered_kind[1:0] == 2'd2 && body_index != 0)
+        if (offered_waits)
+          body_waits = body_waits + 1;
+        if (offered_body && !offered_waits)
           fail($sformatf("body beat %0d refused", next_beat));
+        if (offered_waits && free_before)
+          fail($sformatf("body beat %0d refused while a buffer is free", next_beat));
         if (offered_kind == 4'd1)
           fail($sformatf("prefix beat %0d refused", next_beat));
-        if (strict_ready && offered_between && run_before)
+        if (offered_between && run_before)
           fail($sformatf("beat %0d refused between symbols", next_beat));
       end
+      if (load_done)
+        loads_seen = loads_seen + 1;
 
       // RUN stays clear for a while after the symbol ends, with the next beat on offer.
       if (hold_left > 0) begin
@@ -233,7 +262,7 @@ module window_tb;
       end
 
       run_before = run;
-      ready_before = load_ready;
+      free_before = free_now;
 
       if (next_beat >= beat_count) begin
         s_axis_tvalid <= 1'b0;
@@ -261,8 +290,8 @@ module window_tb;
     $readmemh({folder, "/summary.hex"}, summary);
     beat_count = summary[0];
     symbol_count = summary[1];
-    strict_ready = summary[3];
-    full_rate = summary[4];
+    full_rate = summary[3];
+    busy_hold = summary[4];
     $readmemh({folder, "/beats.hex"}, beats, 0, beat_count - 1);
     $readmemh({folder, "/words.hex"}, words, 0, symbol_count * 1024 - 1);
     $readmemh({folder, "/meta.hex"}, meta, 0, symbol_count - 1);
@@ -303,9 +332,14 @@ module window_tb;
       fail("window not idle at the end");
     if (full_rate && stalls != 0)
       fail($sformatf("%0d stall cycles at full rate", stalls));
+    if (busy_hold != 0 && (wait_starts == wait_starts_zero || wait_starts_zero == 0))
+      fail($sformatf("%0d symbol starts met no free buffer, %0d of them of prefix 0: the case needs both kinds",
+                     wait_starts, wait_starts_zero));
 
     $display("window %s: %0d beats, %0d symbols, %0d SOS_ERROR events, %0d stall cycles",
              folder, beat_count, loaded, sos_events, stalls);
+    $display("%0d symbol starts met no free buffer (%0d of prefix 0), %0d cycles of body beats waiting",
+             wait_starts, wait_starts_zero, body_waits);
     if (errors == 0)
       $display("TEST PASS");
     else
