@@ -132,11 +132,18 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	$(call run_stage,5_route,$(OPENROAD) flow/detail_route.tcl)
 
 # REPAIR ON THE ROUTED WIRES AND FILL
-$(BUILD)/6_final.stamp: $(BUILD)/5_route.odb $(FUNC_SDC) flow/route_repair.tcl flow/eco.tcl flow/extract.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
+$(BUILD)/6_repair.stamp: $(BUILD)/5_route.odb $(FUNC_SDC) flow/route_repair.tcl flow/eco.tcl flow/extract.tcl flow/repair.tcl flow/corners.tcl flow/common.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+
+$(BUILD)/6_repair.odb: $(BUILD)/6_repair.stamp
+	$(call run_stage,6_repair,$(OPENROAD) flow/route_repair.tcl)
+
+# CLOCK BUFFER FLAVOURS ON THE ROUTED WIRES
+$(BUILD)/6_final.stamp: $(BUILD)/6_repair.odb $(FUNC_SDC) flow/clock_vt.tcl flow/clock_slew.tcl flow/port_clock.tcl flow/sram_clock.tcl flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
-	$(call run_stage,6_final,$(OPENROAD) flow/route_repair.tcl)
+	$(call run_stage,6_final,$(OPENROAD) flow/clock_vt.tcl)
 
 route: $(BUILD)/6_final.odb
 

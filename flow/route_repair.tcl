@@ -38,15 +38,7 @@ puts $summary
 global_route -end_incremental -congestion_report_file $build/reports/6_repair_congestion.rpt
 eco_route 6_repair
 eco_finish
-write_db $build/6_final.odb
-write_verilog $build/6_final.v
-
-# RESULT
-eco_extract $build/6_final.odb $build/6_final.spef
-report_stage 6_final
-utl::redirectFileBegin $build/reports/6_final_hold.rpt
+write_db $build/6_repair.odb
+utl::redirectFileBegin $build/reports/6_repair.rpt
 puts $summary
-report_worst_slack -min -digits 1
-report_checks -path_delay min -group_path_count 5 -digits 1
-report_check_types -max_slew -max_capacitance -violators
 utl::redirectFileEnd
