@@ -196,9 +196,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - E13
      - Found in the release 1.3 build: with the spares in the base, revision A's clock tree misses sign-off's port skew (49.4 ps against 44.4 ps) and clock-pin slew at TT (86.2 ps at seven pins of one leaf), and setup at SS falls from +31.3 to +11.2 ps.
      - high
-     - None yet; the causes as far as traced are in ``runs/release_1_3.rst`` and ``signoff/pending``.
+     - A stage on the routed database swaps clock buffers between threshold voltages, which needs no new wire: port register leaves more than 40 ps from the mean take a slower or faster flavour, and the drivers of clock pins over 59 ps at TT a faster one (``doc/floorplan.rst``, section Branch and leaf balance).
      - sign-off clocks and slack on revision A
-     - open
+     - clocks passed on the release 1.4 build (port skew 39.8 ps, clock-pin slew 59.0 ps at TT, ``runs/release_1_4.rst``); setup +12.6 ps, below the +25 ps release target, is open
    * - E14
      - Found after release 1.3, not by the review: while any enabled channel had prefix 0 and no buffer was free, the window held ``s_axis_tready`` low between symbols, since a start for that channel would be a body beat. A start on a channel of prefix 1022 then waited for the unload's last read, and prefixes 1022, 1022, 0 and 0 ran at up to 3,600 cycles a symbol with ``NUM_CMUL`` = 3 against 3,300 (``make throughput`` on the RTL of commit 7b0765d).
      - high

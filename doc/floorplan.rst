@@ -176,6 +176,15 @@ the tree net of its own branch that lands it nearest the mean, with the new wire
 Its first form moved a whole leaf one level up, which overshot to 48.1 ps early at
 sign-off. The branch itself is open (review C1).
 
+The port leaf stage judges its moves on incremental global routes, which put some leaves
+15 to 25 ps from where the full global route of the next stage puts them, so its result is
+only a first cut. The last stage of the flow (``flow/clock_vt.tcl``) works on the routed
+and extracted database, where its arrivals and slews equal sign-off's. A leaf that holds
+a port register more than 40 ps from the mean at SS or FF takes the next slower (RVT) or
+faster (SLVT) flavour of its buffer, and keeps it only if the worst port register comes
+nearer the mean. The driver of any clock pin over 59 ps at TT, against the 60 ps limit,
+takes the next faster flavour. The three flavours share one layout, so no wire changes.
+
 SRAM clocks
 ~~~~~~~~~~~
 

@@ -179,12 +179,12 @@ Every flop is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, except
 =======  ==============  ==============================  =====================
 chains   clock           length                          output against input
 =======  ==============  ==============================  =====================
-0 to 6   ``clk``         555 flops                       inverted
-7 to 14  ``clk``         554 flops                       same polarity
+0        ``clk``         556 flops                       same polarity
+1 to 14  ``clk``         555 flops                       inverted
 15       ``apb_pclk``    86 flops                        same polarity
 =======  ==============  ==============================  =====================
 
-The lengths are those of the release 1.3 build (run record *Release 1.3 run*): 8,403 flops in all, the 8,249 registers and the 154 spare flops, which the chains hold at the base. Revision B's ``u_ramp.load_phi`` is one of those spare flops, so both revisions have the same chains, lengths and order. ASAP7's scan flop SDFH has only an inverted output, so each flop inverts, and a chain of odd length returns its input inverted.
+The lengths are those of the release 1.4 build (run record *Release 1.4 run*): 8,412 flops in all, the 8,250 registers and the 162 spare flops, which the chains hold at the base. Revision B's ``u_ramp.load_phi`` is one of those spare flops, so both revisions have the same chains, lengths and order. ASAP7's scan flop SDFH has only an inverted output, so each flop inverts, and a chain of odd length returns its input inverted.
 
 Shift is entered with ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks at up to 100 MHz and both resets held high. ``scan_en`` switches every flop to its scan input and opens every clock gate. ``test_mode`` makes each reset synchronizer pass its pin straight through, so the tester owns the resets. No chain mixes the two clocks, so the chains have no lockup latches, and both clocks can be pulsed on every shift cycle. Functional mode holds both pins at 0. Capture with ``scan_en`` = 0 and ``test_mode`` = 1 is not a sign-off mode and is not timed, and no test patterns are delivered. The shift is checked by ``make scan-shift`` on the final netlist (*rxfft verification*, section *Netlist and four-state simulations*).
 

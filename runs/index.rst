@@ -67,10 +67,20 @@ ab14367  release_1_3   post-route repair   +10.4 ps   0             n/a        0
 ab14367  release_1_3   sign-off A          +11.2 ps   0             +3.4 ps    0         0    9,392 um2  SIGNOFF FAIL (--record): clocks
 7186b63  release_1_3   ECO, revision B     +9.3 ps    0             +3.4 ps    n/a       0    n/a        22 spares, 46 routed, 4 trimmed
 7186b63  release_1_3   sign-off B          +10.9 ps   0             +3.4 ps    0         0    9,392 um2  SIGNOFF FAIL: frozen V4/M5, clocks
+4a09ab4  release_1_4   placement           -125.6 ps  -125.6 ps     n/a        n/a       n/a  n/a        scan path into a spare flop
+4a09ab4  release_1_4   port leaves         -48.5 ps   -1,199.8 ps   n/a        n/a       n/a  n/a        port -51.5/+28.3 ps, 5 moves kept
+4a09ab4  release_1_4   global route        +10.5 ps   0             n/a        0         n/a  n/a        511 hold cells
+4a09ab4  release_1_4   post-route repair   +12.6 ps   0             +5.2 ps    0         0    n/a        535 hold cells, 111 nets again
+4a09ab4  release_1_4   sign-off A          +12.6 ps   0             +5.2 ps    0         0    9,355 um2  SIGNOFF OPEN: port skew 55.9, slew 60.4
+4a09ab4  release_1_4   sign-off B          +12.1 ps   0             +5.2 ps    0         0    9,355 um2  SIGNOFF OPEN: frozen M1/V4/M5, clocks
+variant  release_1_4   port leaves         n/a        n/a           n/a        n/a       n/a  n/a        three taps, 20 ps: +45.6/+48.8 ps
+38ca369  release_1_4   clock flavours      +12.6 ps   0             +5.2 ps    0         0    n/a        3 buffers swapped, port 39.8 ps
+38ca369  release_1_4   sign-off A          +12.6 ps   0             +5.2 ps    0         0    9,355 um2  SIGNOFF PASS (--release), 28 passed
+38ca369  release_1_4   sign-off B          +12.1 ps   0             +5.2 ps    0         0    9,355 um2  SIGNOFF OPEN: frozen M1/V4/M5
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
-Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``spare_cells.rst``, ``eco_metal.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
+Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst``, ``spare_cells.rst``, ``eco_metal.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. The release_1_4 variant row is a port leaf stage version described in that record, run on a copy of the first build's database. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.

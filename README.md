@@ -2,73 +2,54 @@
 
 `rxfft` is the upstream OFDMA receive FFT of a cable headend receiver. It takes two complex samples a cycle from the channelizer, drops each symbol's prefix, folds the windowed roll-off head onto the symbol tail, transforms 2048 points in place with block floating point, and rotates the granted subcarriers by a per-grant phase ramp before they leave one a cycle toward the equalizer. Settings and tables are written over APB3 on their own clock. The block is built in ASAP7 for 1.125 GHz at SS with 14 SRAM macros on a notched outline.
 
-![Routed layout of revision A from the release 1.3 build (make image-final), signal wires and macros without the supply grid](doc/layout.png)
+![Routed layout of revision A from the release 1.4 build (make image-final), signal wires and macros without the supply grid](doc/layout.png)
 
-![Clock nets of revision A from the release 1.3 build (make image-clock), from the clock ports to the register and SRAM clock pins, over the macros](doc/clock_tree.png)
+![Clock nets of revision A from the release 1.4 build (make image-clock), from the clock ports to the register and SRAM clock pins, over the macros](doc/clock_tree.png)
 
-![Spare groups of revision A from the release 1.3 build (make image-spares), red over the placed cells and the macros](doc/spare_cells.png)
+![Spare groups of revision A from the release 1.4 build (make image-spares), red over the placed cells and the macros](doc/spare_cells.png)
 
-Both revisions are signed off in release 1.2 (`runs/release_1_2.rst`). One uninterrupted `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` at commit f4834e7, in a fresh clone with an empty build folder, rebuilt revision A from synthesis to GDS, made revision B from it by the continue-bit ECO, wrote and loaded the views of both and ran sign-off on each: SIGNOFF PASS for both, with the project's checks 24 passed and 1 failed (the project's own clock skew target, listed in `signoff/pending`). Then, one at a time in the same clone at commit c07c75e, `signoff run signoff/rxfft.toml --release` gave SIGNOFF PASS for revision A (29 checks passed, 5 not applicable with their reasons) and `signoff run signoff/rxfft_eco.toml --release` gave SIGNOFF PASS for revision B (30 passed, 4 not applicable). Release 1.2 is the commit that holds that record with both verdicts.
+Release 1.4 adds one change to the RTL: a symbol start on a channel of prefix 0 that meets no free buffer is taken and held in the window's pin registers, so `s_axis_tready` no longer stays low between symbols while such a channel is enabled (review E14). Its build at commit 38ca369 (`runs/release_1_4.rst`) made both revisions again by `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`, its stages up to detailed routing taken from a first build at commit 4a09ab4 with the same inputs. Revision A is signed off: `signoff run signoff/rxfft.toml --release` in the same clone gave SIGNOFF PASS (28 checks passed; lock, frozen, antenna, rebuilt, levels and faults not applicable). Its record run inside `make signoff` read SIGNOFF FAIL only because the pending list still held the two clock rows that it no longer fails, which were then removed. Revision B, the continue-bit ECO in metal alone on revision A's spare cells, is at SIGNOFF OPEN: 27 checks passed, and `[frozen]` fails on M1, V4 and M5, which are in `signoff/pending` with their causes.
 
-Release 1.2 clocks each SRAM from a twin of its clock gate, fed from higher in the tree, instead of delaying the registers that launch the macro's inputs, balances the tree by design without dummy loads, and reads the constraints in every flow stage after the wires are timed, as sign-off does (`doc/floorplan.rst`, section Clocking; `runs/clock_power.rst`; `runs/flow_signoff.rst`). Release 1.1 (commit 6fb562d, `runs/release_1_1.rst`) and release 1.0 (commit d4f1c74, `runs/release.rst`) are the earlier records.
+Releases 1.2 (commit f4834e7, `runs/release_1_2.rst`, both revisions signed off, without spare cells), 1.3 (`runs/release_1_3.rst`, not signed off), 1.1 (`runs/release_1_1.rst`) and 1.0 (`runs/release.rst`) are the earlier records.
 
 ## Targets and results
 
-Figures are from the release 1.2 build at commit f4834e7: sign-off's runs of both revisions inside `make signoff`, their `--release` runs at commit c07c75e (same figures) and the project's checks that it ran (`runs/release_1_2.rst`). Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
+Figures are from the release 1.4 build at commit 38ca369 (`runs/release_1_4.rst`): sign-off's runs of both revisions inside its `make signoff`, revision A's `--release` run after it, and the project's checks that it ran. The commits after 38ca369 change only documents, records and the pending list. Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`--release`) | SIGNOFF PASS (`--release`) |
-| core clock at SS | 888.8 ps, 27 ps setup uncertainty | WNS +31.3 ps (func, SS); +140.1 ps at TT | WNS +31.3 ps (func, SS); +140.1 ps at TT |
-| hold at FF | 10 ps uncertainty | +4.6 ps (func and shift, FF) | +4.7 ps (func and shift, FF) |
-| scan shift | 100 MHz | setup +391.4 ps at SS; 16 chains, 8,249 flops, shift clean | setup +391.7 ps at SS; 8,250 flops, shift clean |
-| slew | 320 ps | no pin over at any corner | no pin over at any corner |
-| port skew | 44.4 ps from the mean at the port registers | 38.1 ps at SS, 30.2 ps at TT, 26.8 ps at FF; 0 of 293 over | 38.2 ps at SS, 30.2 ps at TT, 26.9 ps at FF; 0 of 293 over |
-| routing | M1 to M7, no overflow, no violation | M2 to M7, no overflow, 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations; 45 nets routed again by the ECO |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`--release`, 28 passed) | SIGNOFF OPEN (`--record`, 27 passed): `[frozen]` open on M1, V4 and M5 (`signoff/pending`) |
+| core clock at SS | 888.8 ps, 27 ps setup uncertainty | WNS +12.6 ps (func, SS); release target +25 ps missed | WNS +12.1 ps (func, SS) |
+| hold at FF | 10 ps uncertainty | +5.2 ps (func and shift, FF) | +5.2 ps |
+| scan shift | 100 MHz | 16 chains, 8,412 flops with the 162 spare flops, shift clean | chains unchanged, shift clean |
+| slew | 320 ps data, 60 ps at clock pins (TT) | clock pins 59.0 ps at TT at most | same clock tree |
+| port skew | 44.4 ps from the mean at the port registers | 38.9 ps at SS, 39.8 ps at FF; 0 of 294 over | same clock tree |
+| routing | M1 to M7, no overflow, no violation | M2 to M7, no overflow, 0 router violations, 0 DRC violations | 0 DRC violations; 43 nets routed again and 7 trimmed by the ECO |
 | static IR drop | 2.5% per rail | 0.93% (6.5 mV) VDD, 0.88% VSS | 0.93% VDD, 0.88% VSS |
 | die area | at most 42,000 um2 | 41,780 um2 | the same outline |
-| power, sign-off's workload | clock at most 6.0 mW, block at most 74.0 mW | 71.18 mW: clock 3.51, sequential 7.85, combinational 7.97, SRAMs 51.84 | 71.18 mW, clock 3.51 |
-| SRAM clock lead | at least 45 ps at FF | all 14 macros, 51.0 to 83.1 ps at FF over launch registers other than port registers; hold at the macro inputs +31.8 ps or more at FF, setup +134.5 ps or more at SS (extracted) | clock tree kept |
-| clock insertion and skew (project targets) | insertion at most 400 ps at SS; skew at most 80 ps at SS and 60 ps at FF | clk 296.9 to 392.7 ps at SS; skew 95.8 ps at SS and 76.4 ps at FF, missed (the ramp's branch, `signoff/pending`); apb_pclk 63 to 69 ps | clock tree kept |
-| hold cells after the post-route repair | at most 1,500 | 1,259 | 1,259 (the ECO adds none) |
-| symbol throughput | 4,700 cycles with `NUM_CMUL` = 2 | 4,424 cycles | 4,424 cycles |
-| ECO size | at most 60 cells added, 200 moved | n/a | 20 added, 0 moved, 0 removed; clock tree, pins, pin order and outline unchanged; the 14 SRAMs unmoved |
-| cells | about 50,000 | 66,355 after synthesis | 66,400 after synthesis |
-| ramp loop slack | recorded at sign-off | +109.8 ps (SS, extracted) | +118.8 ps (SS, extracted) |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | 99.4% of lines, 99.1% of branches |
+| power, sign-off's workload | clock at most 6.0 mW, block at most 74.0 mW | 71.32 mW, within both limits | 71.32 mW |
+| SRAM clock lead (plan) | at least 45 ps at FF | 9 of the 13 macros with launch registers, 48.2 to 76.1 ps (the head RAM has none); banks b0 to b3 14.7 to 20.6 ps, missed, with hold at their inputs +11.2 ps or more at FF | same clock tree |
+| clock insertion and skew (project targets) | insertion at most 400 ps at SS; skew at most 80 ps at SS and 60 ps at FF | clk 275.7 to 382.6 ps at SS; skew 106.9 ps at SS and 79.6 ps at FF, missed (the ramp's branch, `signoff/pending`); 72 registers one buffer below another leaf, missed | same clock tree |
+| hold cells after the post-route repair | at most 1,500 | 535 | 535 (the ECO adds none) |
+| symbol throughput, worst interval | 4,700 cycles with `NUM_CMUL` = 2, 3,300 with 3 | 4,424 and 3,144 cycles (`make throughput`, prefixes 1022, 1022, 0, 0) | the same RTL path |
+| ECO size | at most 60 cells added, 200 moved | n/a | 0 added, 0 moved, 0 removed, 0 resized; 24 spares used |
+| spare cells (plan) | spare groups within 21 um of every register | 81 groups, 1,701 cells, 201.9 um2 (2.16% of cell area), farthest register 18.8 um; `make spare-check` passed | 24 used in groups g039, g009, g038, g051 and g011 (`doc/spare_cells.csv`) |
+| cells | about 50,000 | 66,062 after synthesis | 66,096 after synthesis |
+| ramp loop slack | recorded at sign-off | +94.4 ps (SS, extracted) | +109.3 ps (SS, extracted) |
 
 ## Status
 
-The table above holds the figures of release 1.2, the last release signed off, from its build at commit f4834e7 (`runs/release_1_2.rst`). Release 1.2 is built from commit 690b415, the last commit before the spare cells.
+Closed: specification, interface and review tables (`doc/`), the reference model for both revisions, the RTL with the window's held start (commit 5c6121d) and its tests (the window unit test and `make throughput`), the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates and their SRAM twins, the reset bypass delay, port register leaves, a repair stage on the routed wires and a clock buffer flavour stage after it (`doc/floorplan.rst`, section Branch and leaf balance), the spare-cell plan and its check (`doc/floorplan.rst`, section Spare cells; `make spare-check`), revision B as a metal-only change on the spares with its patch, trim, routing step and tests (`runs/eco_metal.rst`), the hand-off views of both revisions with their load check (`doc/integration.rst`), the project's own checks, and the sign-off of revision A in release 1.4.
 
-Release 1.3 (spare cells in revision A's base, revision B as a metal-only change on them) has been built once and is not signed off (`runs/release_1_3.rst`). Its revision A stages ran on the flow of commit ab14367 in a fresh clone with an empty build folder; its revision B was made by the ECO of commit 7186b63 on that revision A. Its figures:
-
-| target | release 1.3 revision A | release 1.3 revision B |
-|---|---|---|
-| sign-off verdict | SIGNOFF FAIL (`--record`): 26 passed, clocks failed; OPEN with the pending rows (`--only clocks`) | SIGNOFF FAIL (`--record`): 26 passed, frozen and clocks failed; every failed item now has a pending row |
-| setup at SS, hold at FF | +11.2 ps (target +25 ps: missed), +3.4 ps | +10.9 ps (missed), +3.4 ps; met in metal alone, no hold repair |
-| port skew | 49.4 ps worst (FF), 27 of 293 over 44.4 ps: failed | 49.4 ps worst (FF), the same tree: failed |
-| clock-pin slew at TT | 86.2 ps at 7 pins of one leaf, 60 ps allowed: failed | same clock tree |
-| power, sign-off's workload | 71.34 mW, clock 3.58 mW (release 1.2: 71.18 and 3.51) | 71.34 mW, clock 3.58 mW |
-| spare cells | 77 groups, 1,617 cells, 192 um2 (2.04% of cell area), farthest register 19.1 um; `make spare-check` passed | 22 used in groups g042, g043, g038 and g055; 1,595 free, 73 groups complete and free (`doc/spare_cells.csv`) |
-| layers changed by revision B | n/a | M2 to M4 with V1 to V3, and also M1 (45 VIA12 landings) and V4/M5 (3 VIA45 lost on nets routed again); M6, M7, V5 to V7 held |
-| cells added, removed, resized, moved by revision B | n/a | 0, 0, 0, 0 (goals passed); 49 nets routed again or trimmed |
-| clk insertion, skew | 385.1 ps; skew 87.7 ps at SS and 70.5 ps at FF (80, 60: missed) | clock tree kept |
-| SRAM lead at FF | 52.2 to 71.5 ps, all 14 met | clock tree kept |
-| hold cells after the post-route repair | 862 | 862 (the ECO adds none) |
-| ramp loop slack | +132.4 ps | +116.9 ps |
-| scan | 16 chains, 8,403 flops with the 154 spare flops, shift clean | chains unchanged, shift clean |
-
-Closed: specification, interface and review tables (`doc/`), the reference model for both revisions, the RTL, the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates and their SRAM twins, the reset bypass delay, port register leaves and a repair stage on the routed wires, the spare-cell plan and its check (`doc/floorplan.rst`, section Spare cells; `make spare-check`), revision B as a metal-only change on the spares with its patch, trim, routing step and tests (`runs/eco_metal.rst`), the hand-off views of both revisions with their load check (`doc/integration.rst`), the project's own checks, and the sign-off of both revisions in release 1.2.
-
-RTL: revision A is the RTL of commit d049c5c with one change, four registered copies of the engine's radix-2 select (commit d00394a), made because that register was the worst path at placement and after routing (`runs/closure.rst`). Revision B is `eco/continue.patch` on top of it.
+RTL: revision A is the RTL of commit d049c5c with two changes, four registered copies of the engine's radix-2 select (commit d00394a, `runs/closure.rst`) and the window's held start (commit 5c6121d). Revision B is `eco/continue.patch` on top of it. Revision B's ECO is made by the same scripts on every new revision A, so no script or patch of an earlier layout is left over.
 
 Open:
 
-- Release 1.3's revision A fails sign-off's clocks check: port skew 47.3 to 49.4 ps against 44.4 ps (27 of 293 port registers, all at the east end of the ramp's gated branch) and clock-pin slew 86.2 ps at TT against 60 ps at seven `g_cmul[1]` registers that one leaf reaches 15 um away from its other sinks. Both are in `signoff/pending` with their causes and have had no attempt yet. Its setup at SS, +11.2 ps, misses the release target of +25 ps; the worst path is the input port `s_axis_tuser[0]` into the window's input registers, and the post-route repair did not raise it as it did in release 1.2.
-- Revision B cannot hold M1: every new connection to a cell pin lands a V1 via, and all of ASAP7's signal pins are on M1 (`signoff/pending`). On the release 1.3 build it also lost three VIA45 (V4 and M5) on nets that the ECO routed again; on the spare trial it held V4 to V7 and M5 to M7 (`runs/eco_metal.rst`). The routing step routes held nets that block a used spare's pin with the changed ones (review E11).
-- The release 1.3 build was not one uninterrupted `make signoff`: the ECO inside it stopped and was fixed and run again in the same clone (`runs/release_1_3.rst`, section How the build ran). The `--release` runs were not made, since both revisions have open items that they refuse. The sign-off record CSV of the build is not committed.
-- Clock skew over all registers, a project target and not a sign-off check: 87.7 ps at SS and 70.5 ps at FF against 80 ps and 60 ps in release 1.3 (`signoff/pending`).
+- Revision B cannot hold M1: every new connection to a cell pin lands a V1 via, and all of ASAP7's signal pins are on M1 (`signoff/pending`). On the release 1.4 build it also lost four VIA45 (V4 and M5) on nets that only lose pins but whose trim was refused, because a kept part of the wire stood within 72 nm of a lost pin; they were routed again on M2 to M4. On the spare trial it held V4 to V7 and M5 to M7 (`runs/eco_metal.rst`). Keeping pin access to the spares at the base is not done (review E11).
+- Setup at SS is +12.6 ps against the release target of +25 ps. In the flow's timing the worst path runs from `u_ramp.m_axis_tvalid` into the CHANNEL registers (`u_apb.channel_5[22]`), and the post-route repair did not raise it.
+- Project targets that sign-off does not check, missed on the release 1.4 tree (`signoff/pending`): clock skew 106.9 ps at SS and 79.6 ps at FF against 80 and 60 ps (the ramp's branch); 72 registers one buffer below another leaf, because the port leaf stage fed three ramp leaves from a leaf net; and the lead of banks b0 to b3, 14.7 to 20.6 ps at FF against 45 ps, with hold at their inputs still +11.2 ps or more.
+- The port leaf stage judges its moves on incremental global routes, which put leaves up to 25 ps from where the full route puts them (`runs/release_1_4.rst`, section Port leaf trials). The port registers are now set on the extracted wires by the clock flavour stage.
+- Revision B's `--release` run was not made, since `[frozen]` is open. The release 1.4 build was not one uninterrupted `make signoff` from an empty folder: its stages up to detailed routing came from the first build.
 - Release 1.1's clock wire length was not measured before its build folder was lost, so the before-and-after table in `runs/clock_power.rst` gives it for release 1.2 and the routed trial only.
 - The weaknesses that the tests and their authors found are listed in `doc/verification.rst`.
 
@@ -82,7 +63,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 
 |---|---|
 | `make place THREADS=8` | synthesis, floorplan, power grid, scan, placement into `build/flow` |
 | `make cts`, `make reset_bypass`, `make global_route` | clock tree with the SRAM clock gates, branch and leaf balance and the chains stitched by leaf, reset bypass delay, global route |
-| `make route`, `make gds` | detailed route, repair on the routed wires with incremental routing, fill, GDS |
+| `make route`, `make gds` | detailed route, repair on the routed wires with incremental routing, fill, clock buffer flavours for port skew and clock slew, GDS |
 | `make eco` | revision B: the patched sources, their synthesis, and the metal-only ECO on revision A's spares into `build/eco` |
 | `make views-all`, `make views-check-mutant` | hand-off views of both revisions into `build/views/A` and `B` with their load check; two broken views must fail |
 | `make signoff THREADS=8` | the whole rebuild of both revisions, `signoff run` on each and the checks below, with a summary |
@@ -96,6 +77,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 
 | `make ci-flow` | placed-design checks, early sign-off and target checks |
 | `make signoff-bench` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make units`, `make unit-mutants`, `make model-check` | unit tests, the mutants that only unit tests kill, and the reference model's own checks |
+| `make throughput` | worst symbol interval with prefixes 1022, 1022, 0 and 0, with `NUM_CMUL` = 2 and 3 |
 | `make revb-bench`, `make revb-units` | revision B's bench runs, and its unit test and ramp comparison |
 | `make lockstep`, `make loop-slack` | ramp comparison, loop slack at the trial netlist |
 | `make image`, `make image-final`, `make image-clock`, `make image-spares` | the placement density, the routed layout, the routed clock nets and the spare groups pictures |
