@@ -82,6 +82,125 @@ dict for {buffer value} $leaves {
   }
 }
 
+# CLOCK SKEW
+# The latest leaf takes a faster flavour, or failing that the buffer above it, and the
+# earliest leaf a slower one. A swap stays only if skew falls at one corner without growing
+# at the other, the port registers stay within their bound, and neither setup at SS nor hold
+# at FF falls below its floor. Skew is taken over the registers' arrivals as measured for
+# the port registers, macros aside.
+proc register_skews {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set skews [dict create]
+  set ends [dict create]
+  dict for {pin corners} $pins {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    dict for {corner time} $corners {
+      set value [sta::time_sta_ui $time]
+      if {![dict exists $ends $corner]} {
+        dict set ends $corner [list $value $pin $value $pin]
+      }
+      lassign [dict get $ends $corner] low low_pin high high_pin
+      if {$value < $low} {
+        set low $value
+        set low_pin $pin
+      }
+      if {$value > $high} {
+        set high $value
+        set high_pin $pin
+      }
+      dict set ends $corner [list $low $low_pin $high $high_pin]
+    }
+  }
+  dict for {corner entry} $ends {
+    lassign $entry low low_pin high high_pin
+    dict set skews $corner [list [expr {$high - $low}] [get_full_name $low_pin] [get_full_name $high_pin]]
+  }
+  return $skews
+}
+
+proc timing_floors {} {
+  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+# The leaf buffer of a register clock pin and the buffers above it, up to its gate.
+proc buffers_above {pin_name} {
+  set buffers {}
+  set buffer [leaf_buffer $pin_name]
+  while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+    lappend buffers $buffer
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    set buffer [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+  }
+  return $buffers
+}
+
+set skew_limits {SS 80.0 FF 60.0}
+set setup_floor 10.0
+set hold_floor 3.0
+set skews [register_skews clk]
+lassign [timing_floors] setup hold
+dict for {corner entry} $skews {
+  puts $report [format "skew before: %s %.1f ps, %s to %s" $corner {*}$entry]
+}
+set tried {}
+for {set round 1} {$round <= 24} {incr round} {
+  if {[lindex [dict get $skews SS] 0] <= [dict get $skew_limits SS]
+      && [lindex [dict get $skews FF] 0] <= [dict get $skew_limits FF]} {
+    break
+  }
+  lassign [dict get $skews SS] - early late
+  set candidates {}
+  foreach buffer [buffers_above $late] {
+    lappend candidates [list $buffer 1]
+  }
+  set leaf [leaf_buffer $early]
+  if {$leaf ne ""} {
+    lappend candidates [list $leaf -1]
+  }
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate buffer step
+    set from [[$buffer getMaster] getName]
+    set to [vt_step $buffer $step]
+    if {$to eq "" || [list [$buffer getName] $to] in $tried} {
+      continue
+    }
+    lappend tried [list [$buffer getName] $to]
+    vt_swap $buffer $to
+    set trial [register_skews clk]
+    set trial_ports [worst_port_deviation [port_deviations clk $port_pins]]
+    lassign [timing_floors] trial_setup trial_hold
+    set line [format "  %s: %s to %s; skew SS %.1f, FF %.1f ps; port %.1f ps; setup %.1f, hold %.1f ps" \
+      [$buffer getName] $from $to [lindex [dict get $trial SS] 0] [lindex [dict get $trial FF] 0] \
+      $trial_ports $trial_setup $trial_hold]
+    set ss [lindex [dict get $trial SS] 0]
+    set ff [lindex [dict get $trial FF] 0]
+    set old_ss [lindex [dict get $skews SS] 0]
+    set old_ff [lindex [dict get $skews FF] 0]
+    if {$ss <= $old_ss && $ff <= $old_ff && ($ss < $old_ss - 0.1 || $ff < $old_ff - 0.1)
+        && $trial_ports <= max($port_bound, $worst)
+        && $trial_setup >= min($setup, $setup_floor) && $trial_hold >= min($hold, $hold_floor)} {
+      puts $report "$line, kept"
+      set skews $trial
+      set worst $trial_ports
+      set setup $trial_setup
+      set hold $trial_hold
+      set kept 1
+      break
+    }
+    puts $report "$line, undone"
+    vt_swap $buffer $from
+  }
+  if {!$kept} {
+    break
+  }
+}
+dict for {corner entry} $skews {
+  puts $report [format "skew after: %s %.1f ps, %s to %s" $corner {*}$entry]
+}
+
 # CLOCK PIN SLEW AT TT
 # The drivers of clock pins over 59 ps at TT, against sign-off's 60 ps, take the next faster
 # flavour, twice at most. The check runs in a TT session of its own on the database written

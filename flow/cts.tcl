@@ -41,12 +41,16 @@ estimate_parasitics -placement
 # buffer at SS, so a raised gate or leaf lands near the middle.
 raise_late_gates clk 15 $build/reports/4_cts_late_gates.rpt
 raise_late_leaves clk 25 $build/reports/4_cts_late_leaves.rpt
+check_leaf_taps 4_cts
 
 # SRAM CLOCKS
 # 55 ps of lead at FF on placement estimates leaves 10 ps for the routed wires above the
-# 45 ps that the macros' 50 ps hold and the 10 ps uncertainty need.
+# 45 ps that the macros' 50 ps hold and the 10 ps uncertainty need. The macro clock path
+# takes the fastest flavour and a strong gate, since the banks of buffer B sit 120 to
+# 140 um from the root buffer, the highest tap allowed.
 set port_pins [port_register_clock_pins {scan_en test_mode rst_n apb_presetn}]
-connect_macro_gates $sram_clock_nets ICGx3_ASAP7_75t_$first_vt BUFx12f_ASAP7_75t_$first_vt BUFx4_ASAP7_75t_$first_vt 55 8 $port_pins \
+set fast_vt [lindex [vt_tags] end]
+connect_macro_gates $sram_clock_nets ICGx8DC_ASAP7_75t_$fast_vt BUFx12f_ASAP7_75t_$fast_vt BUFx6f_ASAP7_75t_$fast_vt 55 8 $port_pins \
   $build/reports/4_cts_sram_clock.rpt
 detailed_placement
 estimate_parasitics -placement

@@ -21,7 +21,7 @@ proc leaf_buffer {pin_name} {
 }
 
 # The buffer's input net one level up, or empty where the level above is a clock gate,
-# a port or anything but a buffer.
+# a port, anything but a buffer, or a leaf net.
 proc net_above {buffer} {
   set input [[$buffer findITerm A] getNet]
   set driver [$input getFirstOutput]
@@ -32,7 +32,54 @@ proc net_above {buffer} {
   if {![string match BUF* [[$above getMaster] getName]]} {
     return ""
   }
-  return [[$above findITerm A] getNet]
+  set net [[$above findITerm A] getNet]
+  if {[is_leaf_net $net]} {
+    return ""
+  }
+  return $net
+}
+
+# A leaf net clocks at least as many registers and macros directly as it feeds buffers, as
+# the clock targets count it. The tree builder leaves a stray register on some of its levels,
+# which stay taps. A buffer hung on a leaf net would delay its registers by a buffer against
+# that leaf, so no stage takes one as a tap.
+proc is_leaf_net {net} {
+  set sinks 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|HB)} [$master getName]] && $pin eq "A"} {
+      incr buffers
+    } elseif {[string equal -nocase $pin clk] && ![string match ICG* [$master getName]]} {
+      incr sinks
+    }
+  }
+  expr {$sinks > 0 && $sinks >= $buffers}
+}
+
+# Buffers with register or macro sinks whose input comes from a leaf net, as text lines.
+proc leaves_on_leaves {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input ne "NULL" && $output ne "NULL" && [is_leaf_net $output] && [is_leaf_net $input]} {
+      lappend found "[$inst getName] on [$input getName]"
+    }
+  }
+  return $found
+}
+
+proc check_leaf_taps {stage} {
+  set found [leaves_on_leaves]
+  if {[llength $found]} {
+    error "$stage: [llength $found] leaf buffers take a leaf net:\n[join [lrange $found 0 9] \n]"
+  }
+  puts "$stage: no leaf buffer takes a leaf net"
 }
 
 # Deviation from the mean in ps at each corner, for the port registers on one clock.
@@ -124,7 +171,7 @@ proc best_tap {buffer late} {
   set best ""
   foreach net [tree_nets_of_branch [branch_root $input]] {
     set driver [[$net getFirstOutput] getInst]
-    if {$net eq $input || $net eq $output || $driver eq $buffer} {
+    if {$net eq $input || $net eq $output || $driver eq $buffer || [is_leaf_net $net]} {
       continue
     }
     lassign [$driver getLocation] driver_x driver_y
@@ -238,6 +285,18 @@ proc register_arrivals {clock} {
 # bound after the mean of all registers is fed from one level up, as for port registers.
 # A leaf is never moved onto a gate's output: a trial that did so, in two rounds, loaded
 # the window's ICGx1 with extra leaves and missed setup by 135 ps after repair.
+#
+# Leaves move one at a time, latest first, and a move stays only if the leaf lands nearer
+# the mean. A level with its wire can be worth three times the bound, and each leaf raised
+# onto a net slows the others on it.
+proc leaf_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
 proc raise_late_leaves {clock bound report} {
   set out [open $report w]
   set total 0.0
@@ -248,14 +307,20 @@ proc raise_late_leaves {clock bound report} {
     incr count
     set buffer [leaf_buffer [get_full_name $pin]]
     if {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
-      dict lappend by_leaf [$buffer getName] $arrival
+      dict lappend by_leaf [$buffer getName] $pin
     }
   }
   set mean [expr {$total / $count}]
+  set order {}
+  dict for {name pins} $by_leaf {
+    lappend order [list $name [leaf_mean $pins]]
+  }
   set raised 0
-  dict for {name arrivals} $by_leaf {
-    set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {$leaf_mean <= $mean + $bound} {
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    set name [lindex $entry 0]
+    set pins [dict get $by_leaf $name]
+    set before [leaf_mean $pins]
+    if {$before <= $mean + $bound} {
       continue
     }
     set buffer [[ord::get_db_block] findInst $name]
@@ -265,17 +330,28 @@ proc raise_late_leaves {clock bound report} {
       set net ""
     }
     if {$net eq ""} {
-      puts $out [format "  %s: %.1f ps, no buffer above it, left" $name $leaf_mean]
+      puts $out [format "  %s: %.1f ps, no buffer above it, left" $name $before]
       continue
     }
+    set from [[$buffer findITerm A] getNet]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
-    puts $out [format "  %s: %.1f ps against a mean of %.1f ps, input from %s" $name $leaf_mean $mean [$net getName]]
-    incr raised
+    estimate_parasitics -placement
+    set after [leaf_mean $pins]
+    set line [format "  %s: %.1f ps against a mean of %.1f ps, input from %s: %.1f ps" \
+      $name $before $mean [$net getName] $after]
+    if {abs($after - $mean) < abs($before - $mean)} {
+      puts $out "$line, kept"
+      incr raised
+    } else {
+      puts $out "$line, undone"
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $from
+      estimate_parasitics -placement
+    }
   }
   puts $out [format "mean %.1f ps, %d leaves raised" $mean $raised]
   puts [format "Late leaves: mean %.1f ps, %d leaves raised" $mean $raised]
-  estimate_parasitics -placement
   close $out
 }
 

@@ -26,5 +26,6 @@ estimate_parasitics -global_routing
 file mkdir $build/reports
 set port_pins [port_register_clock_pins {scan_en test_mode rst_n apb_presetn}]
 retap_port_leaves clk $port_pins 28 $build/reports/5_port_clock.rpt
+check_leaf_taps 5_port
 write_db $build/5_port.odb
 report_stage 5_port

@@ -161,6 +161,40 @@ proc center_of {iterms} {
                [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
+# The point midway between a row of clock pins lies inside the macros' halo, from where the
+# legalizer can move the twin far along the row. Where every macro of the group has its
+# clock pin on the same top or bottom edge, the twin goes one row beyond the halo instead,
+# if a row stands there. Buffer B's banks face the notch, so their twin stays in a channel.
+proc twin_site {macros clock_pins} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [center_of $clock_pins] x y
+  set edges {}
+  foreach name $macros {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    lassign [iterm_xy [$inst findITerm clk]] pin_x pin_y
+    if {[$box yMax] - $pin_y < $pin_y - [$box yMin]} {
+      lappend edges [list 1 [$box yMax]]
+    } else {
+      lappend edges [list -1 [$box yMin]]
+    }
+  }
+  if {[llength [lsort -unique $edges]] != 1} {
+    return [list $x $y]
+  }
+  lassign [lindex $edges 0] side edge
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set beyond [expr {$edge + $side * (int($::env(MACRO_HALO) * $units) + $height)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $beyond && $beyond < [$box yMax]} {
+      return [list $x $beyond]
+    }
+  }
+  return [list $x $y]
+}
+
 # The tap net carries a tree branch, so the long wire to the twin is driven by a buffer of
 # its own beside the tap's driver. With the twins hung on their branches directly, the
 # latest register arrived at 471 ps at SS, against 443 ps with the buffers.
@@ -190,7 +224,7 @@ proc add_macro_gate {gate_name macros master tap_master buffer_master} {
     new_buffer ${name}_clk_lead_buf $buffer_master $net $lead_net [iterm_xy $clock_pin]
     lappend clock_pins $clock_pin
   }
-  place_at $twin [center_of $clock_pins]
+  place_at $twin [twin_site $macros $clock_pins]
   return $twin
 }
 
