@@ -41,9 +41,10 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_eco.stamp
 	@start=$$(date +%s); \
 	if ! ECO_BUILD=$(ECO_BUILD) $(OPENROAD) eco/revision_b.tcl > $(ECO_BUILD)/logs/7_patch.log 2>&1; then \
 	  tail -n 30 $(ECO_BUILD)/logs/7_patch.log; exit 1; fi; \
-	rm -f $(ECO_BUILD)/route/release.txt; routed=0; \
+	rm -f $(ECO_BUILD)/route/release.txt $(ECO_BUILD)/route/whole.txt; routed=0; \
 	for round in 1 2 3; do \
-	  if ECO_ROUTE_DB=$(ECO_BUILD)/7_patched.odb ECO_ROUTE_NETS=$(ECO_BUILD)/7_nets.txt ECO_ROUTE_OUT=$@ \
+	  if ECO_ROUTE_DB=$(ECO_BUILD)/7_patched.odb ECO_ROUTE_NETS=$(ECO_BUILD)/7_nets.txt \
+	    ECO_ROUTE_GAPS=$(ECO_BUILD)/7_gap.txt ECO_ROUTE_OUT=$@ \
 	    ECO_ROUTE_WORK=$(ECO_BUILD)/route $(OPENROAD) eco/metal_route.tcl > $(ECO_BUILD)/logs/7_route.log 2>&1; then \
 	    routed=1; break; fi; \
 	  cp $(ECO_BUILD)/logs/7_route.log $(ECO_BUILD)/logs/7_route_$$round.log; \

@@ -54,6 +54,113 @@ puts "metal_route: [dict size $changed] nets to route, [dict size $held] held"
 # wires of every net in its block, so only the changed nets are taken from its database.
 set bottom [expr {[info exists ::env(ECO_MIN_ROUTING_LAYER)] ? $::env(ECO_MIN_ROUTING_LAYER) : "M2"}]
 set top [expr {[info exists ::env(ECO_MAX_ROUTING_LAYER)] ? $::env(ECO_MAX_ROUTING_LAYER) : "M4"}]
+
+# GAPS
+# A trimmed net whose cut left pins without wire keeps the rest of its wire, and the router
+# joins those pins to it. In the router's session the net has only the cut-off pins and one
+# port whose shapes are the kept segment nearest to them (the anchor), and every other kept
+# shape is an obstruction, so that no other net is routed over it.
+proc rect_distance {a b} {
+  lassign $a - ax1 ay1 ax2 ay2
+  lassign $b - bx1 by1 bx2 by2
+  expr {max($bx1 - $ax2, $ax1 - $bx2, 0) + max($by1 - $ay2, $ay1 - $by2, 0)}
+}
+
+set gaps [dict create]
+if {[info exists ::env(ECO_ROUTE_GAPS)] && [file exists $::env(ECO_ROUTE_GAPS)]} {
+  set file [open $::env(ECO_ROUTE_GAPS)]
+  while {[gets $file line] >= 0} {
+    if {[llength $line]} {
+      dict set gaps [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $file
+}
+# A net whose gap an earlier run of this step gave up (see DRC below) is routed again whole.
+if {[file exists $work/whole.txt]} {
+  set file [open $work/whole.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    if {[dict exists $gaps $name]} {
+      dict unset gaps $name
+      puts "metal_route: $name, whose gap an earlier run gave up, is routed again whole"
+    }
+  }
+  close $file
+}
+set bottom_level [[$tech findLayer $bottom] getRoutingLevel]
+set top_level [[$tech findLayer $top] getRoutingLevel]
+set file [open $work/gap.txt w]
+dict for {name gap_pins} $gaps {
+  set net [$block findNet $name]
+  set pin_rects {}
+  foreach iterm [$net getITerms] {
+    if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $gap_pins} {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend pin_rects [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  set kept {}
+  set anchor {}
+  set anchor_distance {}
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via_name x y
+      foreach box [[find_via $block $via_name] getBoxes] {
+        lappend kept [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+      }
+      continue
+    }
+    lappend kept $shape
+    lassign $shape layer x1 y1 x2 y2
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    if {$level < $bottom_level || $level > $top_level || max($x2 - $x1, $y2 - $y1) < 200} {
+      continue
+    }
+    foreach pin_rect $pin_rects {
+      set distance [rect_distance $shape $pin_rect]
+      if {$anchor_distance eq "" || $distance < $anchor_distance} {
+        set anchor $shape
+        set anchor_distance $distance
+      }
+    }
+  }
+  if {![llength $anchor]} {
+    error "metal_route: $name keeps no segment on $bottom to $top to join its gap to"
+  }
+  set port [list $anchor]
+  set obstructions {}
+  foreach rect $kept {
+    if {$rect eq $anchor} {
+      continue
+    }
+    lassign $rect layer x1 y1 x2 y2
+    lassign $anchor anchor_layer ax1 ay1 ax2 ay2
+    if {$layer eq $anchor_layer && $x1 <= $ax2 && $ax1 <= $x2 && $y1 <= $ay2 && $ay1 <= $y2} {
+      lappend port $rect
+    } else {
+      lappend obstructions $rect
+    }
+  }
+  puts "metal_route: $name joins [join $gap_pins {, }] to its kept wire at $anchor\
+        ([format %.3f [expr {$anchor_distance / double([$block getDbUnitsPerMicron])}]] um away)"
+  puts $file [list $name $gap_pins $port $obstructions]
+}
+close $file
+
+# The gap of a net that is left with violations is given up: the net is written to
+# whole.txt and the step stops, to be run again with that net routed whole.
+proc give_up_gaps {names} {
+  global work
+  set file [open $work/whole.txt a]
+  puts $file [join $names \n]
+  close $file
+  puts "metal_route: released the gaps of [join $names {, }], to be routed again whole"
+  error "metal_route: run again with the released nets"
+}
+
 # A changed net with fewer than two pins has nothing to route and is held without shapes, so
 # that it loses its old wire and guides.
 #
@@ -62,7 +169,7 @@ set top [expr {[info exists ::env(ECO_MAX_ROUTING_LAYER)] ? $::env(ECO_MAX_ROUTI
 # eco_load_phi_kept_Y and net1809 on M2 and end-of-line keep-outs with _42329_). The held
 # nets named in the router's violations are then routed with the changed ones, at most twice.
 proc route_attempt {work bottom top} {
-  global held changed block
+  global held changed block gaps
   set file [open $work/held.txt w]
   dict for {name shapes} $held {
     puts $file [list $name {*}$shapes]
@@ -75,7 +182,7 @@ proc route_attempt {work bottom top} {
   }
   close $file
   file delete $work/route_drc.rpt
-  set failed [catch {exec env ECO_ROUTE_HELD=$work/held.txt ECO_ROUTE_SCRATCH=$work/route \
+  set failed [catch {exec env ECO_ROUTE_HELD=$work/held.txt ECO_ROUTE_GAPS=$work/gap.txt ECO_ROUTE_SCRATCH=$work/route \
                        ECO_MIN_ROUTING_LAYER=$bottom ECO_MAX_ROUTING_LAYER=$top \
                        openroad -exit -no_init -threads $::env(THREADS) eco/route_changed.tcl > $work/route.log 2>@1}]
   if {!$failed} {
@@ -88,12 +195,19 @@ proc route_attempt {work bottom top} {
   set text [read $file]
   close $file
   set blocking [dict create]
+  set given_up [dict create]
   foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
     foreach source [regexp -all -inline {\S+} $sources] {
       if {[string match net:* $source] && [dict exists $held [string range $source 4 end]]} {
         dict set blocking [string range $source 4 end] 1
       }
+      if {[string match net:* $source] && [dict exists $gaps [string range $source 4 end]]} {
+        dict set given_up [string range $source 4 end] 1
+      }
     }
+  }
+  if {![dict size $blocking] && [dict size $given_up]} {
+    give_up_gaps [dict keys $given_up]
   }
   if {![dict size $blocking]} {
     error "metal_route: routing left violations between changed nets only, see $work/route_drc.rpt"
@@ -153,15 +267,24 @@ foreach via [$scratch_block getVias] {
   }
 }
 
+# A net with a gap gets its kept wire from the input database, then the route.
+set input [odb::dbDatabase_create]
+odb::read_db $input $::env(ECO_ROUTE_DB)
+set input_block [[$input getChip] getBlock]
+
 proc copy_wire {name} {
-  global block scratch_block
+  global block scratch_block input_block gaps
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  set wire [odb::dbWire_create $net]
+  if {[dict exists $gaps $name]} {
+    $wire append [[$input_block findNet $name] getWire]
+  }
   set routed_wire [[$scratch_block findNet $name] getWire]
   if {$routed_wire ne "NULL"} {
-    [odb::dbWire_create $net] append $routed_wire
+    $wire append $routed_wire
   }
 }
 
@@ -396,14 +519,26 @@ for {set pass 1} {1} {incr pass} {
   # patched database with them routed too. On the first release 1.3 database a corner patch
   # of net3113 left a Min Width marker and an end-of-line keep-out with the held _41354_.
   set release {}
+  set given_up {}
   foreach marker $markers {
     if {[lindex $marker 0] ne "Corner Spacing" || $pass == 3} {
       foreach name [lindex $marker 3] {
         if {[dict exists $held $name]} {
           dict set release $name 1
         }
+        if {[dict exists $gaps $name]} {
+          dict set given_up $name 1
+        }
       }
     }
+  }
+  if {[dict size $given_up]} {
+    if {[dict size $release]} {
+      set file [open $work/release.txt a]
+      puts $file [join [dict keys $release] \n]
+      close $file
+    }
+    give_up_gaps [dict keys $given_up]
   }
   if {[dict size $release]} {
     set file [open $work/release.txt a]
@@ -533,10 +668,15 @@ set failures {}
 
 foreach name [dict keys $changed] {
   set net [$result_block findNet $name]
-  set shapes [wire_shapes $net]
-  if {$shapes ne [wire_shapes [$scratch_block findNet $name]]} {
+  set routed_shapes [wire_shapes [$scratch_block findNet $name]]
+  set kept_shapes {}
+  if {[dict exists $gaps $name]} {
+    set kept_shapes [wire_shapes [$input_block findNet $name]]
+  }
+  if {[lsort [wire_shapes $net]] ne [lsort [concat $kept_shapes $routed_shapes]]} {
     lappend failures "$name: copied wire differs from the routed one"
   }
+  set shapes $routed_shapes
   set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   if {$pin_count < 2} {
     puts [format "%-32s %d pin, not routed" $name $pin_count]

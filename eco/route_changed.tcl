@@ -38,6 +38,34 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# GAPS
+# A net with a gap keeps only its cut-off pins here, with a port on the kept segment that
+# they join, and the rest of its kept wire stands as obstructions.
+set file [open $::env(ECO_ROUTE_GAPS)]
+while {[gets $file line] >= 0} {
+  lassign $line name gap_pins port obstructions
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $gap_pins} {
+      $iterm disconnect
+    }
+  }
+  set bterm [odb::dbBTerm_create $net "[$net getId]_gap_anchor"]
+  $bterm setSigType SIGNAL
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  foreach rect $port {
+    lassign $rect layer x1 y1 x2 y2
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  }
+  $bpin setPlacementStatus FIRM
+  foreach rect $obstructions {
+    lassign $rect layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  }
+}
+close $file
+
 # CHANGED NETS
 # What is left of their old wires and guides goes too.
 foreach net [$block getNets] {

@@ -9,10 +9,15 @@
 # their shapes overlap on a layer, with the pins still on the net as fixed nodes. Each path
 # in turn is left out if the pins stay joined without it; of those, the groups of paths
 # that reach a pin the net lost are removed, and the rest put back. The paths left are
-# written back as they were. Every shape written must be one of the old wire's shapes, and none on M1 to M3
-# may come within 72 nm of a pin that the net lost, or the trim is refused. A junction, a short or virtual path, a
-# non-default rule, a colour or a pin marker in the encoding is refused too; a refused net is
-# routed again instead.
+# written back as they were. Every shape written must be one of the old wire's shapes.
+#
+# Paths on V4 and above are kept as fixed nodes too, with their M4 landings, so that the
+# upper layers never change. None on M1 to M3 may come within 72 nm of a pin that the net
+# lost. On a net with wire above M4, such paths are removed, and the pins that the rest no
+# longer reaches (the gap) are routed again to it. A net with wire above M4 that gained pins
+# keeps its wire in the same way, with the new pins as its gap. Any other net with a path
+# near a lost pin is refused. A junction, a short or virtual path, a non-default rule, a
+# colour or a pin marker in the encoding is refused too; a refused net is routed again whole.
 
 # Pin rectangles of the net, as layer, x1, y1, x2, y2.
 proc trim_pin_rects {net} {
@@ -69,6 +74,22 @@ proc trim_overlap {rects_a rects_b} {
   return 0
 }
 
+# Whether a path lies on M4 and above and touches one of the upper paths given. Such a path
+# is the landing of a VIA45 and stays, since the via's own M4 enclosure fails minimum area.
+proc trim_landing {node rects adjacent upper} {
+  foreach rect [dict get $rects $node] {
+    if {![regexp {^(M[4-9]|V[4-9])$} [lindex $rect 0]]} {
+      return 0
+    }
+  }
+  foreach next [dict get $adjacent $node] {
+    if {[dict exists $upper $next]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Whether every pin node is reached from the first through nodes not left out.
 proc trim_joined {adjacent pins out} {
   set seen [dict create [lindex $pins 0] 1]
@@ -91,9 +112,10 @@ proc trim_joined {adjacent pins out} {
   return 1
 }
 
-# Trims the wire of a net that lost the pins given. Returns the number of shapes before and
-# after, or 0 where the trim is refused (the wire is then unchanged and trim_refusal says why).
-proc trim_wire {net lost} {
+# Trims the wire of a net that lost the pins given and may have gained others. Returns the
+# number of shapes before and after and the pins left without wire, or 0 where the trim is
+# refused (the wire is then unchanged and trim_refusal says why).
+proc trim_wire {net lost {gained {}}} {
   upvar #0 trim_refusal refusal
   set refusal ""
   set block [$net getBlock]
@@ -192,14 +214,22 @@ proc trim_wire {net lost} {
   set count [llength $paths]
   set adjacent [dict create]
   set pins {}
+  set pin_names {}
+  set gap {}
   foreach iterm [$net getITerms] {
+    if {$iterm in $gained} {
+      lappend gap [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      continue
+    }
     set pin p[llength $pins]
     lappend pins $pin
+    lappend pin_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     dict set rects $pin [trim_iterm_rects [list $iterm]]
   }
   foreach bterm [$net getBTerms] {
     set pin p[llength $pins]
     lappend pins $pin
+    lappend pin_names [$bterm getName]
     set boxes {}
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
@@ -233,6 +263,21 @@ proc trim_wire {net lost} {
     return 0
   }
 
+  # UPPER WIRE
+  # Paths on V4 and above stay, with what joins them to the pins, even where they only served
+  # lost pins: revision B changes nothing above M4.
+  set upper [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    if {[dict exists $rects $index]} {
+      foreach rect [dict get $rects $index] {
+        if {[regexp {^(M[5-9]|V[4-9])$} [lindex $rect 0]]} {
+          dict set upper $index 1
+        }
+      }
+    }
+  }
+  set anchors [concat $pins [dict keys $upper]]
+
   # LEAVE OUT
   set out [dict create]
   for {set index 0} {$index < $count} {incr index} {
@@ -241,7 +286,7 @@ proc trim_wire {net lost} {
       continue
     }
     dict set out $index 1
-    if {![trim_joined $adjacent $pins $out]} {
+    if {![trim_joined $adjacent $anchors $out]} {
       dict unset out $index
     }
   }
@@ -269,18 +314,22 @@ proc trim_wire {net lost} {
         }
       }
     }
-    if {!$reaches} {
-      foreach node $members {
+    foreach node $members {
+      if {!$reaches || [trim_landing $node $rects $adjacent $upper]} {
         dict unset out $node
       }
     }
   }
-  if {![dict size $out]} {
+  if {![dict size $out] && ![llength $gap]} {
     set refusal "nothing to trim"
     return 0
   }
+
+  # CLEARANCE AT THE LOST PINS
   # A kept shape on M1 to M3 over or beside a lost pin blocks the via that the pin's new net
-  # needs: in a first trial without this, the router was left with shorts there.
+  # needs: in a first trial that kept them, the router was left with shorts there. On a net
+  # with wire above M4 such paths are cut out, and the pins they served are routed again to
+  # the wire that is left (the gap). Any other net is refused and routed again whole.
   set margin 72
   set near {}
   foreach rect $lost_rects {
@@ -289,10 +338,77 @@ proc trim_wire {net lost} {
       lappend near [list $above [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
     }
   }
+  set cut [dict create]
   for {set index 0} {$index < $count} {incr index} {
     if {![dict exists $out $index] && [trim_overlap [dict get $rects $index] $near]} {
-      set refusal "path $index is within $margin nm of a pin that the net lost, on M1 to M3"
-      return 0
+      dict set cut $index 1
+    }
+  }
+  if {[dict size $cut] && (![dict size $upper] || [llength [$net getBTerms]])} {
+    set refusal "path [lindex [dict keys $cut] 0] is within $margin nm of a pin that the net lost, on M1 to M3"
+    return 0
+  }
+  if {[llength $gap] && (![dict size $upper] || [llength [$net getBTerms]])} {
+    set refusal "new pins on a net with no wire above M4"
+    return 0
+  }
+  if {[dict size $cut]} {
+    foreach index [dict keys $cut] {
+      dict set out $index 1
+    }
+
+    # Parts of what is left, and the main part: the one with the most paths above M4.
+    set part_of [dict create]
+    set parts {}
+    foreach node $nodes {
+      if {[dict exists $out $node] || [dict exists $part_of $node]} {
+        continue
+      }
+      set members [list $node]
+      dict set part_of $node [llength $parts]
+      for {set k 0} {$k < [llength $members]} {incr k} {
+        foreach next [dict get $adjacent [lindex $members $k]] {
+          if {![dict exists $out $next] && ![dict exists $part_of $next]} {
+            dict set part_of $next [llength $parts]
+            lappend members $next
+          }
+        }
+      }
+      lappend parts $members
+    }
+    set main -1
+    set best {-1 -1}
+    foreach members $parts {
+      set score {0 0}
+      foreach node $members {
+        if {[dict exists $upper $node]} {
+          lset score 0 [expr {[lindex $score 0] + 1}]
+        }
+        if {$node in $pins} {
+          lset score 1 [expr {[lindex $score 1] + 1}]
+        }
+      }
+      if {[lindex $score 0] > [lindex $best 0] ||
+          ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] > [lindex $best 1])} {
+        set best $score
+        set main [dict get $part_of [lindex $members 0]]
+      }
+    }
+
+    # Every other part goes, and its pins join the gap. The main part keeps its stubs toward
+    # the cut: a stub ends outside the margin, and removing it would change the metal around
+    # the vias it joins (an isolated VIA23 enclosure 8 nm from the next M3 in a trial).
+    foreach members $parts {
+      set in_main [expr {[dict get $part_of [lindex $members 0]] == $main}]
+      foreach node $members {
+        if {$node in $pins} {
+          if {!$in_main} {
+            lappend gap [lindex $pin_names [string range $node 1 end]]
+          }
+        } elseif {!$in_main} {
+          dict set out $node 1
+        }
+      }
     }
   }
 
@@ -351,5 +467,6 @@ proc trim_wire {net lost} {
   odb::dbWire_destroy $wire
   $new_wire attach $net
   odb::dbNet_destroy $scratch
-  return [list [llength $old_shapes] [llength $new_shapes]]
+
+  return [list [llength $old_shapes] [llength $new_shapes] $gap]
 }

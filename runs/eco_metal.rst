@@ -179,3 +179,64 @@ above; ``runs/release_1_3.rst`` has the whole run and ``signoff/pending`` the ro
 Ideas not yet tried for the three VIA45: trim a net that only loses pins and route only the
 gap near the lost pin, instead of refusing the trim; keep a rerouted net's wire above M4 as
 fixed shapes of its own net; and keep pin access to the spares at the base.
+
+Gap routing (trial on the release 1.4 database)
+-----------------------------------------------
+
+Of the four VIA45 that revision B lost on the release 1.4 build, two went with nets whose
+trim was refused (``net1392`` and ``net1594``), because a kept path on M1 to M3 stood within
+72 nm of a lost pin. The other two had other causes. The trim of ``_42140_`` removed a VIA45
+and M5 jumper that lay on a branch to its lost loads, and ``net2351`` gained a spare's input
+(``spare_g038_nand2_0/A``), so it was routed again whole.
+
+The trim (``eco/trim.tcl``) now keeps every path on V4 and above, with the path that joins it
+to the remaining pins and its M4 landing. On a net with wire above M4, a path near a lost
+pin is cut out instead of refusing the trim. The pins that the rest of the wire no longer
+reaches are the net's gap, and a net with wire above M4 that gains pins takes the new pins
+as its gap. Such a net keeps its wire, and the routing step joins its gap to it. In the
+router's session the net has only its gap pins and a port on the kept segment on M2 to M4
+nearest to them, and every other kept shape is an obstruction. The merged wire must join
+every pin, and it is checked for DRC like every routed net. If a marker that no patch
+repairs names a gap net, its gap is given up and the step runs again with the net routed
+whole. The 72 nm margin is unchanged, and nets without wire above M4 are refused as before.
+
+We ran ``make eco THREADS=4`` on a copy of the release 1.4 flow database. The flow stages were
+not rebuilt. The patch trimmed 7 nets, gave ``net1392``, ``net1594`` and ``net2351`` a gap,
+and routed 40 nets again whole. In the first routing run the check found a Min Area marker
+where the cut had left a VIA34 with only its M3 enclosure, at the far end of the kept M4 of
+``net1392``:
+
+::
+
+    {Min Area} M3 {84528 106747 84546 106781} net1392
+    metal_route: released the gaps of net1392, to be routed again whole
+
+The second run routed 43 nets clean. The check patched 24 corner-spacing markers and found
+none in its second pass, and the 66,891 held nets compared equal. The ECO took 1,970 s over
+both runs. ``signoff run signoff/rxfft_eco.toml --only frozen,goals`` found no cell added,
+removed, resized or moved (``eco_nets_rerouted`` 50, as before):
+
+::
+
+    OPEN  frozen       10 of 13 items passed, 97 s
+            fail layer/M1: 47 changes: _40603_ (VIA12 gone from 66.285 91.107), ...
+            fail layer/V4: 1 changes: net1392 (VIA45 gone from 80.94 106.764)
+            fail layer/M5: 1 changes: net1392 (VIA45 gone from 80.94 106.764)
+
+===========  ============================  ==========================
+net          release 1.4 build             this trial
+===========  ============================  ==========================
+_42140_      trimmed, VIA45 gone           trimmed, VIA45 kept
+net1392      routed whole, VIA45 gone      gap given up, VIA45 gone
+net1594      routed whole, VIA45 gone      gap routed, VIA45 kept
+net2351      routed whole, VIA45 gone      gap routed, VIA45 kept
+V4, M5       4 changes                     1 change
+M1           48 changes                    47 changes
+setup, hold  +12.1 ps, +5.2 ps             +12.6 ps, +5.2 ps
+===========  ============================  ==========================
+
+Not done: the cut still leaves a via whose lower enclosure stands alone, as on ``net1392``.
+Removing such a via along with the path below it should keep that VIA45 too, but it was
+not tried. Only frozen and goals were run, so sign-off's drc, lvs, antenna, equiv and
+timing checks were not run on this result. The summary report still lists ``net1392``
+among the trimmed nets with its gap, although it was routed whole in the second run.
