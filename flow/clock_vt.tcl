@@ -41,44 +41,103 @@ proc vt_swap {inst master} {
 }
 
 # PORT REGISTER LEAVES
-# Each leaf with a port register more than the bound from the mean at SS or FF takes the
-# next slower flavour if early, or the next faster one if late, and keeps it only if the
-# worst port register comes nearer the mean. On the extracted wires these arrivals equal
-# sign-off's to 0.1 ps, so 40 ps against its 44.4 ps leaves a small margin.
+# The worst port register's leaf takes the next slower flavour if early, or the next faster
+# one if late, and failing that a buffer above a late leaf takes the faster one. A swap stays
+# only if the port registers' total excess over the bound falls and setup and hold keep
+# their floors. Several leaves can share the worst deviation, so the worst alone cannot
+# judge one leaf's swap. On the extracted wires these arrivals equal sign-off's to 0.1 ps,
+# so 40 ps against its 44.4 ps leaves a small margin.
+proc timing_floors {} {
+  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+# The leaf buffer of a register clock pin and the buffers above it, up to its gate.
+proc buffers_above {pin_name} {
+  set buffers {}
+  set buffer [leaf_buffer $pin_name]
+  while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+    lappend buffers $buffer
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    set buffer [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+  }
+  return $buffers
+}
+
+proc port_excess {deviations bound} {
+  set excess 0.0
+  dict for {pin corners} $deviations {
+    dict for {corner value} $corners {
+      set excess [expr {$excess + max(0.0, abs($value) - $bound)}]
+    }
+  }
+  return $excess
+}
+
+proc worst_port_pin {deviations} {
+  set worst_pin ""
+  set worst_value 0.0
+  dict for {pin corners} $deviations {
+    dict for {corner value} $corners {
+      if {abs($value) > abs($worst_value)} {
+        set worst_pin $pin
+        set worst_value $value
+      }
+    }
+  }
+  list $worst_pin $worst_value
+}
+
+set setup_floor 10.0
+set hold_floor 3.0
 set port_bound 40
 set port_pins [port_register_clock_pins {scan_en test_mode rst_n apb_presetn}]
 set deviations [port_deviations clk $port_pins]
 report_port_deviations $report "before" $deviations
 set worst [worst_port_deviation $deviations]
-set leaves [dict create]
-dict for {pin corners} $deviations {
-  set buffer [leaf_buffer $pin]
-  if {$buffer eq ""} {
-    continue
-  }
-  dict for {corner value} $corners {
-    if {abs($value) > $port_bound && (![dict exists $leaves $buffer] || abs($value) > abs([dict get $leaves $buffer]))} {
-      dict set leaves $buffer $value
-    }
-  }
-}
-dict for {buffer value} $leaves {
-  set from [[$buffer getMaster] getName]
-  set to [vt_step $buffer [expr {$value < 0 ? -1 : 1}]]
-  if {$to eq ""} {
-    puts $report [format "  %s: %+.1f ps, no other flavour of %s" [$buffer getName] $value $from]
-    continue
-  }
-  vt_swap $buffer $to
-  set trial [port_deviations clk $port_pins]
-  set trial_worst [worst_port_deviation $trial]
-  set line [format "  %s: %+.1f ps, %s to %s; worst %.1f ps, was %.1f" [$buffer getName] $value $from $to $trial_worst $worst]
-  if {$trial_worst < $worst} {
-    puts $report "$line, kept"
-    set worst $trial_worst
+set excess [port_excess $deviations $port_bound]
+lassign [timing_floors] setup hold
+set tried {}
+for {set round 1} {$round <= 24 && $worst > $port_bound} {incr round} {
+  lassign [worst_port_pin $deviations] pin value
+  if {$value > 0} {
+    set candidates [lmap buffer [buffers_above $pin] {list $buffer 1}]
   } else {
+    set candidates [list [list [leaf_buffer $pin] -1]]
+  }
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate buffer step
+    if {$buffer eq ""} {
+      continue
+    }
+    set from [[$buffer getMaster] getName]
+    set to [vt_step $buffer $step]
+    if {$to eq "" || [list [$buffer getName] $to] in $tried} {
+      continue
+    }
+    lappend tried [list [$buffer getName] $to]
+    vt_swap $buffer $to
+    set trial [port_deviations clk $port_pins]
+    set trial_excess [port_excess $trial $port_bound]
+    set trial_worst [worst_port_deviation $trial]
+    lassign [timing_floors] trial_setup trial_hold
+    set line [format "  %s: %+.1f ps, %s to %s; worst %.1f ps, was %.1f; excess %.1f ps, was %.1f; setup %.1f, hold %.1f ps" \
+      [$buffer getName] $value $from $to $trial_worst $worst $trial_excess $excess $trial_setup $trial_hold]
+    if {$trial_excess < $excess && $trial_setup >= min($setup, $setup_floor) && $trial_hold >= min($hold, $hold_floor)} {
+      puts $report "$line, kept"
+      set deviations $trial
+      set worst $trial_worst
+      set excess $trial_excess
+      set setup $trial_setup
+      set hold $trial_hold
+      set kept 1
+      break
+    }
     puts $report "$line, undone"
     vt_swap $buffer $from
+  }
+  if {!$kept} {
+    break
   }
 }
 
@@ -120,27 +179,8 @@ proc register_skews {clock} {
   return $skews
 }
 
-proc timing_floors {} {
-  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
-}
-
-# The leaf buffer of a register clock pin and the buffers above it, up to its gate.
-proc buffers_above {pin_name} {
-  set buffers {}
-  set buffer [leaf_buffer $pin_name]
-  while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
-    lappend buffers $buffer
-    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-    set buffer [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
-  }
-  return $buffers
-}
-
 set skew_limits {SS 80.0 FF 60.0}
-set setup_floor 10.0
-set hold_floor 3.0
 set skews [register_skews clk]
-lassign [timing_floors] setup hold
 dict for {corner entry} $skews {
   puts $report [format "skew before: %s %.1f ps, %s to %s" $corner {*}$entry]
 }
