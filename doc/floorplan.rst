@@ -159,31 +159,44 @@ worth about one buffer at SS:
 - A gate whose registers' median arrival is more than 15 ps after the median of all
   registers takes its clock from one level higher. This moved the window's gate.
 - A leaf whose registers arrive on average more than 25 ps after the mean of all registers
-  is fed from one level up its branch, unless that level is a gate's output. 16 ramp and
-  window leaves moved.
+  is fed from one level up its branch, unless that level is a gate's output or a leaf net.
+  The leaves move one at a time, latest first, and a move stays only if the leaf lands
+  nearer the mean on the estimates. One level with its wire can be worth 70 ps, and each
+  leaf raised onto a net slows the others already on it.
 
-With both, the registers on ``clk`` arrive at 352 to 414 ps at SS (62 ps of skew) and
-180 to 220 ps at FF (40 ps) by the latest arrival, and ``make clock-targets`` reads 53.1
-ps and 46.7 ps with 383 ps of insertion at SS, on the placement estimates.
-
-The ramp's branch does not hold this on the global routes. Its upper buffers stand beside
+The ramp's branch does not hold this balance once routed. Its upper buffers stand beside
 the sine table, at x 131 to 138 um, while most of its registers lie at x 187 to 242 um,
-so its leaves hang on stems of 80 to 110 um. On the global routes that branch alone
-spreads over 123 ps at SS, the tree's skew reads 136 ps at SS and 105 ps at FF, and the
-output stream registers come 46 to 51 ps late. The port leaf stage is therefore kept. On
-the global routes it moves each leaf that holds a port register more than 28 ps late onto
-the tree net of its own branch that lands it nearest the mean, with the new wire counted.
-Its first form moved a whole leaf one level up, which overshot to 48.1 ps early at
-sign-off. The branch itself is open (review C1).
+so its leaves hang on stems of 80 to 110 um, and the placement estimates read them 20 to
+50 ps early. The port leaf stage works on the global routes. It moves each leaf that holds
+a port register more than 28 ps late onto the tree net of its own branch that lands it
+nearest the mean, with the new wire counted. A leaf net, one that clocks at least as many
+registers as it feeds buffers, is never a tap, since a leaf hung on it would delay its
+registers by a buffer against that leaf. The tree stage and the port leaf stage stop if
+any leaf buffer is fed from a leaf net.
 
 The port leaf stage judges its moves on incremental global routes, which put some leaves
 15 to 25 ps from where the full global route of the next stage puts them, so its result is
 only a first cut. The last stage of the flow (``flow/clock_vt.tcl``) works on the routed
-and extracted database, where its arrivals and slews equal sign-off's. A leaf that holds
-a port register more than 40 ps from the mean at SS or FF takes the next slower (RVT) or
-faster (SLVT) flavour of its buffer, and keeps it only if the worst port register comes
-nearer the mean. The driver of any clock pin over 59 ps at TT, against the 60 ps limit,
-takes the next faster flavour. The three flavours share one layout, so no wire changes.
+and extracted database, where its arrivals and slews equal sign-off's, and changes only the
+flavour of clock buffers. The three flavours share one layout, so no wire changes.
+
+- Port registers. While a port register stands more than 40 ps from the mean at SS or FF,
+  its leaf takes the next slower (RVT) flavour if early, or the next faster (SLVT) one if
+  late, and failing that a buffer above a late leaf takes the faster one. A swap stays only
+  if the port registers' total excess over 40 ps falls. Several leaves often share the
+  worst deviation, so the worst alone cannot judge one swap.
+- Skew. While the skew over all registers is above 80 ps at SS or 60 ps at FF, the latest
+  register's leaf buffer, or a buffer above it, takes the next faster flavour, or the
+  earliest register's leaf the next slower one. A swap stays only if the skew falls at one
+  corner and grows at neither and the port registers stay within their bound.
+- Clock pin slew. The driver of any clock pin over 59 ps at TT, against the 60 ps limit,
+  takes the next faster flavour.
+
+Every swap of the first two steps must also keep setup at SS above +10 ps and hold at FF
+above +3 ps, or where they were if lower. On the release 1.5 layout eleven port swaps took the worst
+port register from +51.0 to +41.6 ps at FF, and two skew swaps took the skew from 81.7 to
+74.1 ps at SS and from 68.2 to 65.1 ps at FF (run record *Release 1.5 run*). Skew at FF stays over its 60 ps target, with the ramp's east
+registers the latest and the window's input registers the earliest (review C1).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -198,47 +211,50 @@ Each gate that clocks macros therefore has a twin, ``<gate>_sram``, beside its m
 The twin has the gate's enable and test enable, so both open and close in the same cycle,
 and clocks only the macros. Its clock is taken from the tree a chosen number of levels
 above the original gate's clock pin, through a BUFx12f beside the tap so that the long
-wire to the twin does not load that branch. Each macro clock pin (25 fF) has a BUFx4 of
-its own beside it. The levels grow one at a time until the macro's lead at FF over its
-launch registers, other than port registers, is at least 55 ps on the placement
-estimates, 10 ps above the 45 ps that the plan asks. The lead is a difference of mean
+wire to the twin does not load that branch. Each macro clock pin (25 fF) has a BUFx6f of
+its own beside it. The tap buffer, the twin (an ICGx8DC) and the lead buffers are SLVT, the
+fastest flavour, since every ps on this path is lead. Where all the group's clock pins lie
+on one top or bottom edge, the twin is placed one row beyond the macros' halo, midway
+between the outer pins, if a row stands there. The levels grow one at a time until the
+macro's lead at FF over its launch registers, other than port registers, is at least 55 ps
+on the placement estimates, 10 ps above the 45 ps that the plan asks. The lead is a difference of mean
 arrivals, while the hold check at a macro input takes the early launch against the late
-capture with 5% derate each way, and gets back only the clock path the two share. Bank
-b0's 59.5 ps of lead at FF is 34.2 ps in its hold check. The floor that counts is
+capture with 5% derate each way, and gets back only the clock path the two share. The
+floor that counts is
 therefore hold at FF at every macro input, which ``make clock-targets`` checks beside the
 lead, and the twin's tap never climbs past the root buffer, so that each twin shares the
 root with its registers.
 
-==========  ==============  ======  ============  =============  ==================  ==================
-twin        macros          levels  lead at FF    lead at SS     macro input setup   enable slack at SS
-                                                                 at SS               (twin, gate)
-==========  ==============  ======  ============  =============  ==================  ==================
-buffer A    a0 to a3        7       58 to 65 ps   106 to 126 ps  +123 to +197 ps     +35, +116 ps
-buffer B    b0 to b3        root    48 to 49 ps   n/a            n/a                 +32, +11 ps
-engine      twiddle 1 to 3  2       59 ps         108 ps         +373 to +406 ps     +43, +47 ps
-window      head, rc        4       58 ps (rc)    120 ps (rc)    +377, +473 ps       +67, +97 ps
-ramp        sine            0       60 ps         101 ps         +95 ps              +40, +4 ps
-==========  ==============  ======  ============  =============  ==================  ==================
+==========  ==============  ======  ============  =============  ===============  ================  =============
+twin        macros          levels  lead at FF    lead at SS     hold at FF       macro input       enable slack
+                                                                 (macro inputs)   setup at SS       (twin, gate)
+==========  ==============  ======  ============  =============  ===============  ================  =============
+buffer A    a0 to a3        5       69.7 to 81.2  133.3 to 149.0 +56.6 or more    +81.6 or more     +21.1, +88.6
+buffer B    b0 to b3        root    48.4 to 53.2  119.4 to 123.9 +36.4 or more    +95.7 or more     +10.9, +100.4
+engine      twiddle 1 to 3  1       70.8 to 71.1  126.3 to 126.9 +47.8 or more    +379.6 or more    +137.9, +140.5
+window      head, rc        2       62.8 (rc)     117.4 (rc)     +41.8 or more    +409.6 or more    +12.1, +63.5
+ramp        sine            1       68.0          128.6          +60.0            +281.2            +14.8, +13.2
+==========  ==============  ======  ============  =============  ===============  ================  =============
 
-The figures are the tree stage's on the placement estimates, after its repair
-(``4_cts_sram_clock.rpt`` and ``4_cts_gate_enables.rpt`` of the tree stage run recorded in
-``runs/clock_power.rst``). Hold at FF is met at every macro input, +28 ps or more.
+Leads, hold and setup are in ps on the release 1.5 layout with its extracted wires
+(``make clock-targets``, run record *Release 1.5 run*), and levels are those the tree stage
+chose. The enable slacks are the global route stage's (``5_grt_gate_enables.rpt``), the
+worst register-launched path into each gate's enable.
 
-Buffer A's gate sits behind the five delay buffers that balance its shallow branch, so its
-twin climbs them. Buffer B's gate sits two levels below the root, and its twin stops at
-the root buffer's output (review C2 and C4), where it gets 48 to 49 ps at FF on the
-placement estimates, short of the 55 ps aim but above the plan's 45 ps. Its row is from
-the tree stage of commit 9c87c4e; the other rows are from the trial before the tap was
-stopped at the root buffer, when buffer B's twin hung on the clock port's net with 62 to
-63 ps and +8 ps on its enable. On the routed trial's wires the banks' leads rose by 5 to
-10 ps. The head RAM is launched by port registers only, which stay at the mean
-arrival for port skew, so it has no lead of its own and its hold is met by hold cells.
+Buffer A's gate sits behind the delay buffers that balance its shallow branch, so its twin
+climbs them. Buffer B's gate sits four levels below the root, and its twin stops at the
+root buffer's output (review C2 and C4), 136 um from the twin, which stands in the channel
+between b2 and b3 because the notch lies over the banks. Its write-data registers sit beside
+the level-1 buffer of its branch and are clocked early, so this twin has the least lead of
+all. It reached 51.5 to 52.6 ps at FF on the tree stage's estimates, short of the 55 ps aim,
+and 48.4 ps or more once routed. The head RAM is launched by port registers only, which stay
+at the mean arrival for port skew, so it has no lead of its own and its hold is met by hold
+cells.
 
 A lead at SS is about 1.8 times the lead at FF, since buffers slow down by about that
 ratio. It is the cost on the macro input setup paths at SS, and a gain on the read paths.
-The tightest input is the sine table's read enable, which comes from ``u_ramp.stall``
-through the ramp's run logic, with 95 ps left. The plan's
-600 ps of input slack holds for the tables of the engine and the window only.
+The banks' inputs are the tightest, +81.6 ps at a0 at SS. The plan's 600 ps of input slack
+holds for the tables of the engine and the window only.
 
 Gate enables
 ~~~~~~~~~~~~
@@ -251,8 +267,9 @@ core reset synchronizer (``u_core_reset.second``), whose output reaches every ga
 enable as the plan requires, and at ``u_apb.table_select`` and ``u_buffer.state_b``
 into the gates of the engine and the ramp. The
 flow reports the worst register-launched enable path of every gate, with its skew and
-slack, after the tree and after its repair (``4_cts_gate_enables.rpt``). All met after the
-repair, the ramp's gate with the least margin (+4 ps at the tree stage).
+slack, after the tree and after its repair (``4_cts_gate_enables.rpt``). All are met after
+the repair, the ramp's gate with the least margin (+2.9 ps at the tree stage, +13.2 ps on
+the global routes).
 
 Scan
 ~~~~

@@ -204,7 +204,7 @@ The clock mutant keeps the trace and the chain list in agreement, so only the sh
 
 The scan runs above were first made on the final netlist and chain list of the ``make signoff`` build at commit 6f2093d (16 chains, 8,245 flops), where each mutant failed with its verdict (``make scan-shift`` about 3 minutes, ``make -j 2 scan-shift-mutant`` about 5). In the release build (``runs/release.rst``) the final netlist of revision A passed with 16 chains and 8,249 flops, and that of revision B (``make scan-shift-eco``) with 8,250, chain 10 one flop longer. The four-state checks ran in the same ``make signoff``.
 
-``make clock-targets`` judges the clock tree of the finished layout: skew and insertion of ``clk``, registers delayed by buffers below another leaf or a level of the tree, and each SRAM's lead, hold at FF and setup at SS. ``make clock-targets-mutant`` runs it on a copy with some launch registers of one SRAM behind a chain of buffers and a bank's clock pin behind another, and each of those items must fail there, naming a moved register or the SRAM.
+``make clock-targets`` judges the clock tree of the finished layout: skew and insertion of ``clk``, registers delayed by buffers below another leaf or a level of the tree, and each SRAM's lead, hold at FF and setup at SS. ``make clock-targets-mutant`` runs it on a copy with some launch registers of one SRAM behind a chain of buffers and a bank's clock pin behind another, and each of those items must fail there, naming a moved register or the SRAM. The tree stage and the port leaf stage make their own check that no leaf buffer is fed from a leaf net, with the same count of a leaf as ``make clock-targets``, and stop if one is. Run on release 1.4's port stage database it failed on the three ramp leaves hung on ``clknet_leaf_23_u_ramp.ramp_clk``, and it passed on that build's tree stage database.
 
 The ECO's scan insertion (``continue_chains`` in ``eco/continue.tcl``) stops when the chain that takes the new flop would hold more than one flop over the shortest core chain. Run in ``tclsh`` on a three-chain list with the target in the longest chain, it stopped with ``continue: chain 0 would hold 4 flops against 2 in the shortest core chain``, and with the target in the short chain it wrote the new list.
 

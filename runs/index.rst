@@ -77,10 +77,20 @@ variant  release_1_4   port leaves         n/a        n/a           n/a        n
 38ca369  release_1_4   clock flavours      +12.6 ps   0             +5.2 ps    0         0    n/a        3 buffers swapped, port 39.8 ps
 38ca369  release_1_4   sign-off A          +12.6 ps   0             +5.2 ps    0         0    9,355 um2  SIGNOFF PASS (--release), 28 passed
 38ca369  release_1_4   sign-off B          +12.1 ps   0             +5.2 ps    0         0    9,355 um2  SIGNOFF OPEN: frozen M1/V4/M5
+variant  release_1_5   clock tree          n/a        n/a           n/a        n/a       n/a  n/a        SLVT ICGx8DC twin: b0-b3 51.9-52.9 ps
+variant  release_1_5   global route        +10.9 ps   0             n/a        0         n/a  n/a        enables +10.9 ps or more
+variant  release_1_5   clock flavours      +18.4 ps   0             +5.3 ps    0         0    n/a        skew trim on 1.4: 106.9 to 81.1 ps SS
+873c5f6  release_1_5   clock tree          +2.9 ps    0             n/a        n/a       n/a  n/a        9 leaves raised, 1 undone, 391 hold
+873c5f6  release_1_5   detailed route      -21.2 ps   -21.2 ps      n/a        0         0    n/a        extracted, before the repair
+873c5f6  release_1_5   clock flavours      +19.6 ps   0             +3.9 ps    0         0    n/a        port +47.1 ps at FF, build stopped
+7bd11e2  release_1_5   clock flavours      +20.1 ps   0             +3.9 ps    0         0    n/a        13 swaps, port 41.6, skew 74.1/65.1
+7bd11e2  release_1_5   sign-off A          +22.2 ps   0             +3.9 ps    0         0    9,359 um2  SIGNOFF PASS (--record), 27 passed
+7bd11e2  release_1_5   sign-off B          +6.9 ps    0             +3.9 ps    0         0    9,359 um2  SIGNOFF FAIL: stale V4/M5 rows
+cd813a9  release_1_5   sign-off B          +6.9 ps    0             +3.9 ps    0         0    9,359 um2  SIGNOFF OPEN: frozen M1, 28 passed
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
-Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst``, ``spare_cells.rst``, ``eco_metal.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. The release_1_4 variant row is a port leaf stage version described in that record, run on a copy of the first build's database. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
+Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst``, ``release_1_5.rst``, ``spare_cells.rst``, ``eco_metal.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. The release_1_4 variant row is a port leaf stage version described in that record, run on a copy of the first build's database. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.

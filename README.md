@@ -2,54 +2,55 @@
 
 `rxfft` is the upstream OFDMA receive FFT of a cable headend receiver. It takes two complex samples a cycle from the channelizer, drops each symbol's prefix, folds the windowed roll-off head onto the symbol tail, transforms 2048 points in place with block floating point, and rotates the granted subcarriers by a per-grant phase ramp before they leave one a cycle toward the equalizer. Settings and tables are written over APB3 on their own clock. The block is built in ASAP7 for 1.125 GHz at SS with 14 SRAM macros on a notched outline.
 
-![Routed layout of revision A from the release 1.4 build (make image-final), signal wires and macros without the supply grid](doc/layout.png)
+![Routed layout of revision A from the release 1.5 build (make image-final), signal wires and macros without the supply grid](doc/layout.png)
 
-![Clock nets of revision A from the release 1.4 build (make image-clock), from the clock ports to the register and SRAM clock pins, over the macros](doc/clock_tree.png)
+![Clock nets of revision A from the release 1.5 build (make image-clock), from the clock ports to the register and SRAM clock pins, over the macros](doc/clock_tree.png)
 
-![Spare groups of revision A from the release 1.4 build (make image-spares), red over the placed cells and the macros](doc/spare_cells.png)
+![Spare groups of revision A from the release 1.5 build (make image-spares), red over the placed cells and the macros](doc/spare_cells.png)
 
-Release 1.4 adds one change to the RTL: a symbol start on a channel of prefix 0 that meets no free buffer is taken and held in the window's pin registers, so `s_axis_tready` no longer stays low between symbols while such a channel is enabled (review E14). Its build at commit 38ca369 (`runs/release_1_4.rst`) made both revisions again by `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record`, its stages up to detailed routing taken from a first build at commit 4a09ab4 with the same inputs. Revision A is signed off: `signoff run signoff/rxfft.toml --release` in the same clone gave SIGNOFF PASS (28 checks passed; lock, frozen, antenna, rebuilt, levels and faults not applicable). Its record run inside `make signoff` read SIGNOFF FAIL only because the pending list still held the two clock rows that it no longer fails, which were then removed. Revision B, the continue-bit ECO in metal alone on revision A's spare cells, is at SIGNOFF OPEN: 27 checks passed, and `[frozen]` fails on M1, V4 and M5, which are in `signoff/pending` with their causes.
+Release 1.5 has the RTL of release 1.4 and a new layout of both revisions. The clock tree no longer takes a leaf net as a tap, raises late leaves one at a time, gives the SRAM twins a faster clock path, and trims skew and port skew by clock buffer flavour on the routed database. Revision B's ECO keeps wire above M4 on nets that lose or gain pins and routes only the gap (`runs/release_1_5.rst`, review E15 to E18). The build is `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` at commit 7bd11e2 in a fresh clone. Its stages up to the post-route repair came from a first build at commit 873c5f6, run from an empty folder with the same inputs to those stages, which was stopped once its clock flavour stage left a port register 47.1 ps from the mean at FF. Revision A is signed off: SIGNOFF PASS from the record run inside `make signoff` (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable). Revision B, the continue-bit ECO in metal alone on revision A's spare cells, is at SIGNOFF OPEN: its record run inside `make signoff` read SIGNOFF FAIL only on the two pending rows for V4 and M5, which it no longer fails, and with those rows removed (commit cd813a9) `signoff run signoff/rxfft_eco.toml` on the same build folder gave SIGNOFF OPEN, 28 checks passed, with `[frozen]` open on M1 alone (`signoff/pending`).
 
-Releases 1.2 (commit f4834e7, `runs/release_1_2.rst`, both revisions signed off, without spare cells), 1.3 (`runs/release_1_3.rst`, not signed off), 1.1 (`runs/release_1_1.rst`) and 1.0 (`runs/release.rst`) are the earlier records.
+Releases 1.4 (`runs/release_1_4.rst`), 1.2 (commit f4834e7, `runs/release_1_2.rst`, both revisions signed off, without spare cells), 1.3 (`runs/release_1_3.rst`), 1.1 (`runs/release_1_1.rst`) and 1.0 (`runs/release.rst`) are the earlier records.
 
 ## Targets and results
 
-Figures are from the release 1.4 build at commit 38ca369 (`runs/release_1_4.rst`): sign-off's runs of both revisions inside its `make signoff`, revision A's `--release` run after it, and the project's checks that it ran. The commits after 38ca369 change only documents, records and the pending list. Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
+Figures are from the release 1.5 build at commit 7bd11e2 (`runs/release_1_5.rst`): sign-off's record runs of both revisions inside its `make signoff`, and the project's checks that it ran. The commits after 7bd11e2 change only documents, records and the pending list. Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`--release`, 28 passed) | SIGNOFF OPEN (`--record`, 27 passed): `[frozen]` open on M1, V4 and M5 (`signoff/pending`) |
-| core clock at SS | 888.8 ps, 27 ps setup uncertainty | WNS +12.6 ps (func, SS); release target +25 ps missed | WNS +12.1 ps (func, SS) |
-| hold at FF | 10 ps uncertainty | +5.2 ps (func and shift, FF) | +5.2 ps |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`--record`, 27 passed) | SIGNOFF OPEN (28 passed, run at commit cd813a9 on the same build): `[frozen]` open on M1 alone (`signoff/pending`); the record run read SIGNOFF FAIL on two stale pending rows |
+| core clock at SS | 888.8 ps, 27 ps setup uncertainty | WNS +22.2 ps (func, SS); release target +25 ps missed | WNS +6.9 ps (func, SS), at the continue flop `spare_g039_sdfh_1` |
+| hold at FF | 10 ps uncertainty | +3.9 ps (func and shift, FF) | +3.9 ps |
 | scan shift | 100 MHz | 16 chains, 8,412 flops with the 162 spare flops, shift clean | chains unchanged, shift clean |
-| slew | 320 ps data, 60 ps at clock pins (TT) | clock pins 59.0 ps at TT at most | same clock tree |
-| port skew | 44.4 ps from the mean at the port registers | 38.9 ps at SS, 39.8 ps at FF; 0 of 294 over | same clock tree |
-| routing | M1 to M7, no overflow, no violation | M2 to M7, no overflow, 0 router violations, 0 DRC violations | 0 DRC violations; 43 nets routed again and 7 trimmed by the ECO |
+| slew | 320 ps data, 60 ps at clock pins (TT) | clock pins 58.2 ps at TT at most | same clock tree |
+| port skew | 44.4 ps from the mean at the port registers | 28.2 ps at SS, 33.2 ps at TT, 41.6 ps at FF; 0 of 294 over | same clock tree |
+| routing | M1 to M7, no overflow, no violation | M2 to M7, no overflow, 0 router violations, 0 DRC violations | 0 DRC violations; 42 nets routed again and 10 trimmed by the ECO, 2 of them with a gap routed to their kept wire |
 | static IR drop | 2.5% per rail | 0.93% (6.5 mV) VDD, 0.88% VSS | 0.93% VDD, 0.88% VSS |
 | die area | at most 42,000 um2 | 41,780 um2 | the same outline |
-| power, sign-off's workload | clock at most 6.0 mW, block at most 74.0 mW | 71.32 mW, within both limits | 71.32 mW |
-| SRAM clock lead (plan) | at least 45 ps at FF | 9 of the 13 macros with launch registers, 48.2 to 76.1 ps (the head RAM has none); banks b0 to b3 14.7 to 20.6 ps, missed, with hold at their inputs +11.2 ps or more at FF | same clock tree |
-| clock insertion and skew (project targets) | insertion at most 400 ps at SS; skew at most 80 ps at SS and 60 ps at FF | clk 275.7 to 382.6 ps at SS; skew 106.9 ps at SS and 79.6 ps at FF, missed (the ramp's branch, `signoff/pending`); 72 registers one buffer below another leaf, missed | same clock tree |
-| hold cells after the post-route repair | at most 1,500 | 535 | 535 (the ECO adds none) |
+| power, sign-off's workload | clock at most 6.0 mW, block at most 74.0 mW | 71.41 mW, clock 3.70 mW | 71.41 mW, clock 3.70 mW |
+| SRAM clock lead (plan) | at least 45 ps at FF | all 13 macros with launch registers, 48.4 to 81.2 ps (the head RAM has none); hold at every macro input +36.4 ps or more at FF | same clock tree |
+| clock insertion and skew (project targets) | insertion at most 400 ps at SS; skew at most 80 ps at SS and 60 ps at FF; no register below another leaf | clk 295.7 to 369.8 ps at SS; skew 74.1 ps at SS, and 65.1 ps at FF, missed (`signoff/pending`); 0 registers below another leaf | same clock tree |
+| hold cells after the post-route repair | at most 1,500 | 568 | 568 (the ECO adds none) |
 | symbol throughput, worst interval | 4,700 cycles with `NUM_CMUL` = 2, 3,300 with 3 | 4,424 and 3,144 cycles (`make throughput`, prefixes 1022, 1022, 0, 0) | the same RTL path |
 | ECO size | at most 60 cells added, 200 moved | n/a | 0 added, 0 moved, 0 removed, 0 resized; 24 spares used |
 | spare cells (plan) | spare groups within 21 um of every register | 81 groups, 1,701 cells, 201.9 um2 (2.16% of cell area), farthest register 18.8 um; `make spare-check` passed | 24 used in groups g039, g009, g038, g051 and g011 (`doc/spare_cells.csv`) |
 | cells | about 50,000 | 66,062 after synthesis | 66,096 after synthesis |
-| ramp loop slack | recorded at sign-off | +94.4 ps (SS, extracted) | +109.3 ps (SS, extracted) |
+| ramp loop slack | recorded at sign-off | +86.9 ps (SS, extracted) | +97.3 ps (SS, extracted) |
 
 ## Status
 
-Closed: specification, interface and review tables (`doc/`), the reference model for both revisions, the RTL with the window's held start (commit 5c6121d) and its tests (the window unit test and `make throughput`), the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates and their SRAM twins, the reset bypass delay, port register leaves, a repair stage on the routed wires and a clock buffer flavour stage after it (`doc/floorplan.rst`, section Branch and leaf balance), the spare-cell plan and its check (`doc/floorplan.rst`, section Spare cells; `make spare-check`), revision B as a metal-only change on the spares with its patch, trim, routing step and tests (`runs/eco_metal.rst`), the hand-off views of both revisions with their load check (`doc/integration.rst`), the project's own checks, and the sign-off of revision A in release 1.4.
+Closed: specification, interface and review tables (`doc/`), the reference model for both revisions, the RTL with the window's held start (commit 5c6121d) and its tests (the window unit test and `make throughput`), the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates and their SRAM twins, the reset bypass delay, port register leaves, a repair stage on the routed wires and a clock buffer flavour stage after it (`doc/floorplan.rst`, sections Branch and leaf balance and SRAM clocks), the spare-cell plan and its check (`doc/floorplan.rst`, section Spare cells; `make spare-check`), revision B as a metal-only change on the spares with its patch, trim, gap routing and tests (`runs/eco_metal.rst`), the hand-off views of both revisions with their load check (`doc/integration.rst`), the project's own checks, the sign-off of revision A, and the SRAM clock lead and delayed-register targets, which the release 1.4 layout had missed.
 
 RTL: revision A is the RTL of commit d049c5c with two changes, four registered copies of the engine's radix-2 select (commit d00394a, `runs/closure.rst`) and the window's held start (commit 5c6121d). Revision B is `eco/continue.patch` on top of it. Revision B's ECO is made by the same scripts on every new revision A, so no script or patch of an earlier layout is left over.
 
 Open:
 
-- Revision B cannot hold M1: every new connection to a cell pin lands a V1 via, and all of ASAP7's signal pins are on M1 (`signoff/pending`). On the release 1.4 build it also lost four VIA45 (V4 and M5) on nets that only lose pins but whose trim was refused, because a kept part of the wire stood within 72 nm of a lost pin; they were routed again on M2 to M4. On the spare trial it held V4 to V7 and M5 to M7 (`runs/eco_metal.rst`). Keeping pin access to the spares at the base is not done (review E11).
-- Setup at SS is +12.6 ps against the release target of +25 ps. In the flow's timing the worst path runs from `u_ramp.m_axis_tvalid` into the CHANNEL registers (`u_apb.channel_5[22]`), and the post-route repair did not raise it.
-- Project targets that sign-off does not check, missed on the release 1.4 tree (`signoff/pending`): clock skew 106.9 ps at SS and 79.6 ps at FF against 80 and 60 ps (the ramp's branch); 72 registers one buffer below another leaf, because the port leaf stage fed three ramp leaves from a leaf net; and the lead of banks b0 to b3, 14.7 to 20.6 ps at FF against 45 ps, with hold at their inputs still +11.2 ps or more.
-- The port leaf stage judges its moves on incremental global routes, which put leaves up to 25 ps from where the full route puts them (`runs/release_1_4.rst`, section Port leaf trials). The port registers are now set on the extracted wires by the clock flavour stage.
-- Revision B's `--release` run was not made, since `[frozen]` is open. The release 1.4 build was not one uninterrupted `make signoff` from an empty folder: its stages up to detailed routing came from the first build.
+- Revision B cannot hold M1: every new connection to a cell pin lands a V1 via, and all of ASAP7's signal pins are on M1 (43 VIA12 new or gone on the release 1.5 build, `signoff/pending`). It held V4 to V7 and M5 to M7 this time, so its record run inside `make signoff` read SIGNOFF FAIL only on the two pending rows for V4 and M5 that no longer had anything under them, which were then removed (commit cd813a9). Its `--release` run was not made, since M1 is open. Keeping pin access to the spares at the base is not done (review E11).
+- Revision B's setup is +6.9 ps at SS, at the continue flop (`spare_g039_sdfh_1`) from `u_ramp.stall`, against +22.2 ps in revision A.
+- Setup at SS is +22.2 ps against the release target of +25 ps. The worst path runs from the input `m_axis_tready` into `u_ramp.m_axis_tuser[18]`.
+- Clock skew at FF is 65.1 ps against the project's 60 ps target, with the ramp's east registers the latest and the window's input registers the earliest (review C1, `signoff/pending`). At SS it is 74.1 ps, within 80 ps.
+- The release 1.5 build was not one uninterrupted `make signoff` from an empty folder. The first build, from an empty folder at commit 873c5f6, was stopped during its sign-off runs when its clock flavour stage had left a port register at +47.1 ps at FF, over sign-off's 44.4 ps. The build at commit 7bd11e2 took the first build's stages up to the post-route repair, whose inputs are the same at both commits, and ran the fixed stage and everything after it.
+- The port leaf stage judges its moves on incremental global routes, which put leaves up to 25 ps from where the full route puts them (`runs/release_1_4.rst`, section Port leaf trials). Routed, the ramp's port registers came 51.0 ps late at FF before the clock flavour stage brought them to 41.6 ps.
 - Release 1.1's clock wire length was not measured before its build folder was lost, so the before-and-after table in `runs/clock_power.rst` gives it for release 1.2 and the routed trial only.
 - The weaknesses that the tests and their authors found are listed in `doc/verification.rst`.
 
@@ -63,7 +64,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 
 |---|---|
 | `make place THREADS=8` | synthesis, floorplan, power grid, scan, placement into `build/flow` |
 | `make cts`, `make reset_bypass`, `make global_route` | clock tree with the SRAM clock gates, branch and leaf balance and the chains stitched by leaf, reset bypass delay, global route |
-| `make route`, `make gds` | detailed route, repair on the routed wires with incremental routing, fill, clock buffer flavours for port skew and clock slew, GDS |
+| `make route`, `make gds` | detailed route, repair on the routed wires with incremental routing, fill, clock buffer flavours for port skew, clock skew and clock slew, GDS |
 | `make eco` | revision B: the patched sources, their synthesis, and the metal-only ECO on revision A's spares into `build/eco` |
 | `make views-all`, `make views-check-mutant` | hand-off views of both revisions into `build/views/A` and `B` with their load check; two broken views must fail |
 | `make signoff THREADS=8` | the whole rebuild of both revisions, `signoff run` on each and the checks below, with a summary |
