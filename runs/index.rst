@@ -87,6 +87,7 @@ variant  release_1_5   clock flavours      +18.4 ps   0             +5.3 ps    0
 7bd11e2  release_1_5   sign-off A          +22.2 ps   0             +3.9 ps    0         0    9,359 um2  SIGNOFF PASS (--record), 27 passed
 7bd11e2  release_1_5   sign-off B          +6.9 ps    0             +3.9 ps    0         0    9,359 um2  SIGNOFF FAIL: stale V4/M5 rows
 cd813a9  release_1_5   sign-off B          +6.9 ps    0             +3.9 ps    0         0    9,359 um2  SIGNOFF OPEN: frozen M1, 28 passed
+bb27b79  release_1_5   sign-off A          +22.2 ps   0             +3.9 ps    0         0    9,359 um2  SIGNOFF PASS (--release), 28 passed
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.

@@ -170,6 +170,9 @@ The clock flavour stage (``build/flow/reports/6_clock_vt.rpt``):
 
 ``signoff run signoff/rxfft.toml --record`` inside ``make signoff``: **SIGNOFF PASS**, 27
 passed; not applicable lock, frozen, antenna, rebuilt, levels, faults, record.
+Afterwards, ``signoff run signoff/rxfft.toml --release`` in a clone of commit bb27b79 on the
+same build folder gave **SIGNOFF PASS**, 28 passed, with the record check comparing the
+figures that the record run had written.
 
 ==============================  ==============================  ==============================
 figure                          release 1.4 build               release 1.5 build

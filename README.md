@@ -8,17 +8,17 @@
 
 ![Spare groups of revision A from the release 1.5 build (make image-spares), red over the placed cells and the macros](doc/spare_cells.png)
 
-Release 1.5 has the RTL of release 1.4 and a new layout of both revisions. The clock tree no longer takes a leaf net as a tap, raises late leaves one at a time, gives the SRAM twins a faster clock path, and trims skew and port skew by clock buffer flavour on the routed database. Revision B's ECO keeps wire above M4 on nets that lose or gain pins and routes only the gap (`runs/release_1_5.rst`, review E15 to E18). The build is `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` at commit 7bd11e2 in a fresh clone. Its stages up to the post-route repair came from a first build at commit 873c5f6, run from an empty folder with the same inputs to those stages, which was stopped once its clock flavour stage left a port register 47.1 ps from the mean at FF. Revision A is signed off: SIGNOFF PASS from the record run inside `make signoff` (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable). Revision B, the continue-bit ECO in metal alone on revision A's spare cells, is at SIGNOFF OPEN: its record run inside `make signoff` read SIGNOFF FAIL only on the two pending rows for V4 and M5, which it no longer fails, and with those rows removed (commit cd813a9) `signoff run signoff/rxfft_eco.toml` on the same build folder gave SIGNOFF OPEN, 28 checks passed, with `[frozen]` open on M1 alone (`signoff/pending`).
+Release 1.5 has the RTL of release 1.4 and a new layout of both revisions. The clock tree no longer takes a leaf net as a tap, raises late leaves one at a time, gives the SRAM twins a faster clock path, and trims skew and port skew by clock buffer flavour on the routed database. Revision B's ECO keeps wire above M4 on nets that lose or gain pins and routes only the gap (`runs/release_1_5.rst`, review E15 to E18). The build is `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` at commit 7bd11e2 in a fresh clone. Its stages up to the post-route repair came from a first build at commit 873c5f6, run from an empty folder with the same inputs to those stages, which was stopped once its clock flavour stage left a port register 47.1 ps from the mean at FF. Revision A is signed off: SIGNOFF PASS from the record run inside `make signoff` (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and SIGNOFF PASS from `signoff run signoff/rxfft.toml --release` afterwards on the same build folder at commit bb27b79 (28 passed, the record within 2%). Revision B, the continue-bit ECO in metal alone on revision A's spare cells, is at SIGNOFF OPEN: its record run inside `make signoff` read SIGNOFF FAIL only on the two pending rows for V4 and M5, which it no longer fails, and with those rows removed (commit cd813a9) `signoff run signoff/rxfft_eco.toml` on the same build folder gave SIGNOFF OPEN, 28 checks passed, with `[frozen]` open on M1 alone (`signoff/pending`).
 
 Releases 1.4 (`runs/release_1_4.rst`), 1.2 (commit f4834e7, `runs/release_1_2.rst`, both revisions signed off, without spare cells), 1.3 (`runs/release_1_3.rst`), 1.1 (`runs/release_1_1.rst`) and 1.0 (`runs/release.rst`) are the earlier records.
 
 ## Targets and results
 
-Figures are from the release 1.5 build at commit 7bd11e2 (`runs/release_1_5.rst`): sign-off's record runs of both revisions inside its `make signoff`, and the project's checks that it ran. The commits after 7bd11e2 change only documents, records and the pending list. Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
+Figures are from the release 1.5 build at commit 7bd11e2 (`runs/release_1_5.rst`): sign-off's record runs of both revisions inside its `make signoff`, and the project's checks that it ran. The commits after 7bd11e2 change only documents, records and the pending list, and the `--release` run of revision A and the second run of revision B were made on the same build folder at cd813a9 and bb27b79. Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`--record`, 27 passed) | SIGNOFF OPEN (28 passed, run at commit cd813a9 on the same build): `[frozen]` open on M1 alone (`signoff/pending`); the record run read SIGNOFF FAIL on two stale pending rows |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`--record`, 27 passed; `--release`, 28 passed) | SIGNOFF OPEN (28 passed, run at commit cd813a9 on the same build): `[frozen]` open on M1 alone (`signoff/pending`); the record run read SIGNOFF FAIL on two stale pending rows |
 | core clock at SS | 888.8 ps, 27 ps setup uncertainty | WNS +22.2 ps (func, SS); release target +25 ps missed | WNS +6.9 ps (func, SS), at the continue flop `spare_g039_sdfh_1` |
 | hold at FF | 10 ps uncertainty | +3.9 ps (func and shift, FF) | +3.9 ps |
 | scan shift | 100 MHz | 16 chains, 8,412 flops with the 162 spare flops, shift clean | chains unchanged, shift clean |
