@@ -14,7 +14,7 @@ set_flow_options
 # flavours share one layout, so the routed wires and their extraction stay valid.
 eco_extract $build/6_repair.odb $build/6_repair.spef
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+read_stage_constraints
 set_propagated_clock [all_clocks]
 set report [open $build/reports/6_clock_vt.rpt w]
 

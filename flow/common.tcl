@@ -51,6 +51,43 @@ proc read_constraints {files} {
   }
 }
 
+# ROOM FOR THE CONTINUE CHANGE
+# The continue change of revision B (rxfft floorplan, Spare cells) puts three spare levels
+# between the next-state nets of these ramp registers and the spare flop that becomes
+# load_phi. Those spares are tied off in revision A, so no stage would time that path. The
+# timing stages therefore time the registers' D pins with the release's setup floor and three
+# spare levels at the plan's 35 ps each (Distance) on top of the clock's setup uncertainty,
+# which keeps that room ahead of the nets the change reads. Sign-off and the project's checks
+# read the SDC alone.
+set continue_registers {reload next_reserved walking}
+set continue_room [expr {25.0 + 3 * 35.0}]
+
+proc setup_uncertainty {files} {
+  foreach file $files {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[regexp -line {^set_clock_uncertainty -setup (\S+) \[all_clocks\]$} $text -> value]} {
+      return $value
+    }
+  }
+  error "no setup uncertainty for all clocks in $files"
+}
+
+proc read_stage_constraints {} {
+  global continue_registers continue_room
+  read_constraints $::env(FUNC_SDC)
+  set pins {}
+  foreach name $continue_registers {
+    set cells [get_cells -quiet "u_ramp.${name}\$*"]
+    if {[llength $cells] != 1} {
+      error "continue room: [llength $cells] registers named u_ramp.$name, one expected"
+    }
+    lappend pins [get_pins [get_full_name $cells]/CLK]
+  }
+  set_clock_uncertainty -setup [expr {[setup_uncertainty $::env(FUNC_SDC)] + $continue_room}] $pins
+}
+
 proc set_flow_options {} {
   global platform
   source $platform/setRC.tcl
@@ -66,7 +103,7 @@ proc set_flow_options {} {
 proc load_stage {odb} {
   read_timing_libraries
   read_db $odb
-  read_constraints $::env(FUNC_SDC)
+  read_stage_constraints
   set_flow_options
 }
 

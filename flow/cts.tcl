@@ -9,7 +9,7 @@ set ::flow_scan_en_free 1
 
 read_corner_libraries
 read_db $build/3_place.odb
-read_constraints $::env(FUNC_SDC)
+read_stage_constraints
 set_flow_options
 
 # CLOCK WIRES
@@ -61,7 +61,7 @@ report_gate_enables $build/reports/4_cts_gate_enables_tree.rpt
 # when it is read. Sign-off reads it on its parasitics, so it is read here on the finished tree
 # with its wire estimates, not before them.
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+read_stage_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_tree

@@ -18,7 +18,7 @@ set_routing_adjustments
 global_route -congestion_report_file $build/reports/5_grt_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+read_stage_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage 5_grt_first

@@ -16,7 +16,7 @@ set_routing_adjustments
 global_route -allow_congestion
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+read_stage_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 

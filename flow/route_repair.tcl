@@ -14,7 +14,7 @@ set_flow_options
 # budgets' reference register is chosen when they are read.
 eco_extract $build/5_route.odb $build/5_route.spef
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+read_stage_constraints
 set_propagated_clock [all_clocks]
 report_stage 6_routed
 utl::redirectFileBegin $build/reports/6_routed_hold.rpt
