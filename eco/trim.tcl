@@ -412,6 +412,58 @@ proc trim_wire {net lost {gained {}}} {
     }
   }
 
+  # BARE VIA ENCLOSURES
+  # A kept via whose M2 or M3 enclosure meets no kept segment or pin there falls below the
+  # layer's minimum area (a VIA23 on a VIA12 covers 504 nm2 of M2, against 666). The removed
+  # segment that joined it is put back unless it comes near a lost pin, and a via that only
+  # joined removed wire on that layer is a dead end and goes too.
+  set kept_nodes {}
+  foreach node $nodes {
+    if {![dict exists $out $node]} {
+      lappend kept_nodes $node
+    }
+  }
+  foreach index $kept_nodes {
+    if {$index in $pins || [lindex $paths $index 2 end 0] ne "via"} {
+      continue
+    }
+    foreach rect [dict get $rects $index] {
+      lassign $rect layer x1 y1 x2 y2
+      if {$layer ni {M2 M3}} {
+        continue
+      }
+      set vias [list $index]
+      set joined 0
+      foreach other $kept_nodes {
+        if {$other eq $index || ![trim_overlap [list $rect] [dict get $rects $other]]} {
+          continue
+        }
+        if {$other in $pins || [lindex $paths $other 2 end 0] ne "via"} {
+          set joined 1
+        } else {
+          lappend vias $other
+        }
+      }
+      if {$joined || ($x2 - $x1) * ($y2 - $y1) >= [expr {round([[[$block getTech] findLayer $layer] getArea] * 1e6)}]} {
+        continue
+      }
+      set restored 0
+      foreach other [dict keys $out] {
+        if {[dict exists $cut $other] || ![dict exists $rects $other] || [lindex $paths $other 2 end 0] eq "via" ||
+            [trim_overlap [dict get $rects $other] $near]} {
+          continue
+        }
+        if {[trim_overlap [list $rect] [dict get $rects $other]]} {
+          dict unset out $other
+          set restored 1
+        }
+      }
+      if {!$restored && [llength $vias] == 1} {
+        dict set out $index 1
+      }
+    }
+  }
+
   # WRITE
   set new_wire [odb::dbWire_create $block]
   set encoder [odb::dbWireEncoder]
