@@ -28,6 +28,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$first_vt -buf_list "BUFx4_ASAP
   -balance_levels -dont_use_dummy_load
 detailed_placement
 
+# STRAY REGISTERS
+hang_stray_registers $build/reports/4_cts_stray_registers.rpt
+
 # SCAN CHAINS BY LEAF
 restitch_by_leaf $::env(SCAN_CHAINS_CORE) $::env(SCAN_CHAINS_APB) $::env(SCAN_BAND) $build/scan_chains_cts.txt
 

@@ -278,6 +278,56 @@ proc register_arrivals {clock} {
   return $arrivals
 }
 
+# STRAY REGISTERS
+# The tree builder leaves a register now and then on a branch net, beside the buffers of the
+# level below, where it is clocked one or more levels early: on one placement a register
+# of the ungated branch sat on a level-1 net, 65 ps before the next earliest at SS. Each one
+# moves to the leaf net of its branch whose buffer stands nearest it.
+proc hang_stray_registers {report} {
+  set out [open $report w]
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set clock_pin [$inst findITerm CLK]
+    if {[string match ICG* $master] || [[$inst getMaster] isBlock] || $clock_pin eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [is_leaf_net $net]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf [tree_nets_of_branch [branch_root $net]] {
+      if {![is_leaf_net $leaf]} {
+        continue
+      }
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $leaf $distance]
+      }
+    }
+    if {$best eq ""} {
+      puts $out "  [$inst getName] on [$net getName]: no leaf net in its branch, left"
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 0]
+    puts $out [format "  %s: from %s to %s, %.1f um from its buffer" [$inst getName] [$net getName] \
+                 [[lindex $best 0] getName] [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]]
+    incr moved
+  }
+  puts $out "$moved registers moved"
+  puts "Stray registers: $moved moved"
+  close $out
+}
+
 # LATE LEAVES
 # The tree builder leaves some branches uneven: the ramp's registers spread over 358 to
 # 443 ps at SS in the first tree of this structure, against 377 to 409 ps behind the
