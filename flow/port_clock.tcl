@@ -40,8 +40,8 @@ proc net_above {buffer} {
 }
 
 # A leaf net clocks at least as many registers and macros directly as it feeds buffers, as
-# the clock targets count it. The tree builder leaves a stray register on some of its levels,
-# which stay taps. A buffer hung on a leaf net would delay its registers by a buffer against
+# the clock targets count it. A net with a stray register that the tree stage has not yet
+# moved stays a tap. A buffer hung on a leaf net would delay its registers by a buffer against
 # that leaf, so no stage takes one as a tap.
 proc is_leaf_net {net} {
   set sinks 0
