@@ -193,10 +193,13 @@ flavour of clock buffers. The three flavours share one layout, so no wire change
   takes the next faster flavour.
 
 Every swap of the first two steps must also keep setup at SS above +10 ps and hold at FF
-above +3 ps, or where they were if lower. On the release 1.5 layout eleven port swaps took the worst
-port register from +51.0 to +41.6 ps at FF, and two skew swaps took the skew from 81.7 to
-74.1 ps at SS and from 68.2 to 65.1 ps at FF (run record *Release 1.5 run*). Skew at FF stays over its 60 ps target, with the ramp's east
-registers the latest and the window's input registers the earliest (review C1).
+above +3 ps, or where they were if lower. The setup floor covers the continue room at the
+three ramp registers (section Spare cells, Distance). On the release 1.6 layout four port
+swaps took the worst port register from +63.0 to +43.0 ps at SS and from +51.7 to +44.3 ps
+at FF, and one skew swap took the skew from 128.7 to 119.9 ps at SS and from 94.0 to
+91.0 ps at FF (run record *Release 1.6 run*). Skew stays over its targets at both corners,
+with the ramp's east registers the latest and a register of the ungated branch on a level-1
+net the earliest (review C1).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -225,20 +228,22 @@ therefore hold at FF at every macro input, which ``make clock-targets`` checks b
 lead, and the twin's tap never climbs past the root buffer, so that each twin shares the
 root with its registers.
 
-==========  ==============  ======  ============  =============  ===============  ================  =============
-twin        macros          levels  lead at FF    lead at SS     hold at FF       macro input       enable slack
-                                                                 (macro inputs)   setup at SS       (twin, gate)
-==========  ==============  ======  ============  =============  ===============  ================  =============
-buffer A    a0 to a3        5       69.7 to 81.2  133.3 to 149.0 +56.6 or more    +81.6 or more     +21.1, +88.6
-buffer B    b0 to b3        root    48.4 to 53.2  119.4 to 123.9 +36.4 or more    +95.7 or more     +10.9, +100.4
-engine      twiddle 1 to 3  1       70.8 to 71.1  126.3 to 126.9 +47.8 or more    +379.6 or more    +137.9, +140.5
-window      head, rc        2       62.8 (rc)     117.4 (rc)     +41.8 or more    +409.6 or more    +12.1, +63.5
-ramp        sine            1       68.0          128.6          +60.0            +281.2            +14.8, +13.2
-==========  ==============  ======  ============  =============  ===============  ================  =============
+========  ==============  ======  ============  ==============  ==============  ==============  =============
+twin      macros          levels  lead at FF    lead at SS      hold at FF      macro input     enable slack
+                                                                (macro inputs)  setup at SS     (twin, gate)
+========  ==============  ======  ============  ==============  ==============  ==============  =============
+buffer A  a0 to a3        5       74.4 to 87.4  137.6 to 153.5  +60.8 or more   +55.4 or more   +11.5, +84.5
+buffer B  b0 to b3        root    17.3 to 21.9  90.4 to 94.7    +6.7 or more    +109.5 or more  +17.8, +122.6
+engine    twiddle 1 to 3  1       70.6 to 71.2  123.9 to 124.5  +48.8 or more   +366.6 or more  +16.0, +19.1
+window    head, rc        2       61.7 (rc)     116.7 (rc)      +40.2 or more   +413.6 or more  +19.7, +73.1
+ramp      sine            0       66.5          120.9           +63.7           +232.7          +41.0, +20.3
+========  ==============  ======  ============  ==============  ==============  ==============  =============
 
-Leads, hold and setup are in ps on the release 1.5 layout with its extracted wires
-(``make clock-targets``, run record *Release 1.5 run*), and levels are those the tree stage
-chose. The enable slacks are the global route stage's (``5_grt_gate_enables.rpt``), the
+Leads, hold and setup are in ps on the release 1.6 layout with its extracted wires
+(``make clock-targets``, run record *Release 1.6 run*), and levels are those the tree stage
+chose. Banks b0 to b3 miss the 45 ps lead on that layout: the routed net from the twin's tap
+buffer to its gate runs 194.9 um for 136 um between its ends, and the gate's clock comes
+36 ps later at FF than on release 1.5, whose net ran 152.6 um. The enable slacks are the global route stage's (``5_grt_gate_enables.rpt``), the
 worst register-launched path into each gate's enable.
 
 Buffer A's gate sits behind the delay buffers that balance its shallow branch, so its twin
@@ -400,7 +405,12 @@ Manhattan distance ``d``, so with ``L = 1.5 d`` the two legs take
 Every register must lie within 21 um (Manhattan) of every cell of some complete group. A
 change that puts more than one spare level in the loop spends slack that the budget does not
 hold, and its timing must be checked on its own (the continue change puts three levels ahead
-of ``load_phi``, outside the loop, where release 1.2 had +111.2 ps).
+of ``load_phi``, outside the loop, where release 1.2 had +111.2 ps). Since those spares are
+tied off in revision A, the flow keeps room for that change itself: every timing stage times
+the D pins of ``reload``, ``next_reserved`` and ``walking``, whose next-state nets the
+change reads, with 130 ps added to the clock's setup uncertainty, the 25 ps floor and three
+levels at 35 ps. On the release 1.6 build revision B's path into ``load_phi`` has +246.0 ps at SS
+(run record *Release 1.6 run*).
 
 Groups are placed on a checkerboard lattice of pitch ``d`` less 5 um for the group's own
 extent and for legalization, since the diamonds of that radius about its points tile the

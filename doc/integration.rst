@@ -50,7 +50,7 @@ Power
 
 VDD and VSS are the block's M7 straps, 0.544 um wide at a pitch of 21.6 um for each rail and running north-south over the block. Under the notch they end at y = 82.0 um. The top connects them from M8. The block's own drop was measured with every one of the 12 pin shapes of each rail fed, so each strap must be joined along its length.
 
-The IR limit of 2.5% per rail is shared between the levels, since their drops add. The block's own drop is 0.93% (6.5 mV) on VDD and 0.88% (6.2 mV) on VSS in revision A, from the release 1.5 build's sign-off run (run record *Release 1.5 run*). The top may therefore drop at most 1.57% from the bumps to the block's M7 pins. Revision B's figure is in the same record.
+The IR limit of 2.5% per rail is shared between the levels, since their drops add. The block's own drop is 0.93% (6.5 mV) on VDD and 0.88% (6.2 mV) on VSS in revision A, from the release 1.6 build's sign-off run (run record *Release 1.6 run*). The top may therefore drop at most 1.57% from the bumps to the block's M7 pins. Revision B's figure is in the same record.
 
 The same run gives the block's power as 71.4 mW, of it 51.8 mW in the SRAMs at the specification's figures per macro and 3.7 mW in the clock network. Power and drop are estimates, since the SRAMs have a typical view only.
 
@@ -62,30 +62,30 @@ The block has two clocks, ``clk`` (888.8 ps) and ``apb_pclk`` (10 ns), which are
 ==========  ==========  =============  =============
 clock       corner      model minimum  model maximum
 ==========  ==========  =============  =============
-clk         SS          135.0 ps       343.7 ps
-clk         FF          96.5 ps        234.9 ps
-apb_pclk    SS          44.9 ps        57.2 ps
-apb_pclk    FF          28.2 ps        36.9 ps
+clk         SS          143.7 ps       353.2 ps
+clk         FF          96.5 ps        235.2 ps
+apb_pclk    SS          45.4 ps        57.7 ps
+apb_pclk    FF          28.6 ps        37.1 ps
 ==========  ==========  =============  =============
 
-These are revision A's views from the release 1.5 build (run record *Release 1.5 run*). The minimum is set by the SRAM clock pins, whose twins tap the tree near its root so that the macros see the clock ahead of their launch registers. The port budgets were closed against the mean clock arrival at the block's registers, which the models do not carry. The same build's sign-off run gives it with extracted parasitics as 325.0 ps at SS, 241.0 ps at TT and 195.1 ps at FF for ``clk``, and 65.6 ps, 48.2 ps and 38.7 ps for ``apb_pclk``. The spread of the registers' arrivals, from the same build's clock targets check:
+These are revision A's views from the release 1.6 build (run record *Release 1.6 run*). The minimum is set by the SRAM clock pins, whose twins tap the tree near its root so that the macros see the clock ahead of their launch registers. The port budgets were closed against the mean clock arrival at the block's registers, which the models do not carry. The same build's sign-off run gives it with extracted parasitics as 323.3 ps at SS, 239.4 ps at TT and 193.5 ps at FF for ``clk``, and 66.4 ps, 48.7 ps and 39.2 ps for ``apb_pclk``. The spread of the registers' arrivals, from the same build's clock targets check:
 
 ==========  ======  ========  ========  ========
 clock       corner  minimum   mean      maximum
 ==========  ======  ========  ========  ========
-clk         SS      295.7 ps  325.0 ps  369.8 ps
-clk         FF      177.2 ps  195.1 ps  242.3 ps
-apb_pclk    SS      61.8 ps   65.6 ps   69.3 ps
-apb_pclk    FF      35.3 ps   38.7 ps   41.8 ps
+clk         SS      258.7 ps  323.3 ps  378.6 ps
+clk         FF      151.8 ps  193.5 ps  242.8 ps
+apb_pclk    SS      62.5 ps   66.4 ps   70.1 ps
+apb_pclk    FF      35.8 ps   39.2 ps   42.0 ps
 ==========  ======  ========  ========  ========
 
 These register figures include the BUFx4 driver that the constraints put on the clock ports, and the models do not, since they were written without drivers.
 
-Each arc of a model counts from the block's clock pin and includes the clock arrival of the register behind that port, so the port skew is inside the arcs and must not be added again. Sign-off measured it in the functional mode as at most 28.2 ps at SS, 33.2 ps at TT and 41.6 ps at FF from the mean register arrival, against the specification's 44.4 ps, with none of the 294 port registers of ``clk`` over (run record *Release 1.5 run*). The port registers are left out of the SRAM leads, and the flow's port leaf and clock flavour stages hold them near the mean. ``apb_pclk``'s 80 port registers lie within 3.9 ps of their mean.
+Each arc of a model counts from the block's clock pin and includes the clock arrival of the register behind that port, so the port skew is inside the arcs and must not be added again. Sign-off measured it in the functional mode as at most 43.0 ps at SS, 43.8 ps at TT and 44.3 ps at FF from the mean register arrival, against the specification's 44.4 ps, with none of the 294 port registers of ``clk`` over (run record *Release 1.6 run*). The port registers are left out of the SRAM leads, and the flow's port leaf and clock flavour stages hold them near the mean. ``apb_pclk``'s 80 port registers lie within 3.9 ps of their mean.
 
 OpenSTA reads the models in two ways:
 
-- With ideal clocks, as before the top's tree is built, it takes the block's registers as clocked at the ideal edge and removes the insertion delay from every arc. It takes whichever end of the model's range favours the check, so timing through the block is optimistic by up to the spread of that range (230 ps for ``clk`` at SS).
+- With ideal clocks, as before the top's tree is built, it takes the block's registers as clocked at the ideal edge and removes the insertion delay from every arc. It takes whichever end of the model's range favours the check, so timing through the block is optimistic by up to the spread of that range (210 ps for ``clk`` at SS).
 - With propagated clocks the arcs count from the clock's arrival at the block's pin. The top's registers that meet the block must then arrive later than the block's pin by about the mean register insertion above, or the budgets no longer hold.
 
 The final check of the top should therefore be flat timing, with ``rxfft.v`` inside the top's netlist and the block's SPEF read under its instance (``read_spef -path``).
@@ -176,15 +176,15 @@ Scan and test
 
 Every flop is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, except the asynchronous-reset flops of the reset synchronizers. The chains are cut by position after global placement and stitched again by clock leaf once the tree is built, so their order is written by the flow beside each database and is not yet part of the views. Revision A's final order is ``scan_chains_cts.txt`` (``scan_chains.txt`` holds the first stitching, which no longer matches the netlist), and revision B's is the ECO folder's ``scan_chains.txt``. Revision B's chain list is a copy of revision A's.
 
-=======  ==============  ==============================  =====================
-chains   clock           length                          output against input
-=======  ==============  ==============================  =====================
-0        ``clk``         556 flops                       same polarity
-1 to 14  ``clk``         555 flops                       inverted
-15       ``apb_pclk``    86 flops                        same polarity
-=======  ==============  ==============================  =====================
+========  ============  =========  ====================
+chains    clock         length     output against input
+========  ============  =========  ====================
+0 to 9    ``clk``       555 flops  inverted
+10 to 14  ``clk``       554 flops  same polarity
+15        ``apb_pclk``  86 flops   same polarity
+========  ============  =========  ====================
 
-The lengths are those of the release 1.5 build (run record *Release 1.5 run*): 8,412 flops in all, the 8,250 registers and the 162 spare flops, which the chains hold at the base. Revision B's ``u_ramp.load_phi`` is one of those spare flops, so both revisions have the same chains, lengths and order. ASAP7's scan flop SDFH has only an inverted output, so each flop inverts, and a chain of odd length returns its input inverted.
+The lengths are those of the release 1.6 build (run record *Release 1.6 run*): 8,406 flops in all, the 8,250 registers and the 156 spare flops, which the chains hold at the base. Revision B's ``u_ramp.load_phi`` is one of those spare flops, so both revisions have the same chains, lengths and order. ASAP7's scan flop SDFH has only an inverted output, so each flop inverts, and a chain of odd length returns its input inverted.
 
 Shift is entered with ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks at up to 100 MHz and both resets held high. ``scan_en`` switches every flop to its scan input and opens every clock gate. ``test_mode`` makes each reset synchronizer pass its pin straight through, so the tester owns the resets. No chain mixes the two clocks, so the chains have no lockup latches, and both clocks can be pulsed on every shift cycle. Functional mode holds both pins at 0. Capture with ``scan_en`` = 0 and ``test_mode`` = 1 is not a sign-off mode and is not timed, and no test patterns are delivered. The shift is checked by ``make scan-shift`` on the final netlist (*rxfft verification*, section *Netlist and four-state simulations*).
 
@@ -243,7 +243,7 @@ Load check
 
 The last rule has no list of accepted messages, so a warning that the check does not know fails it. Each corner's log is kept in ``VIEWS_DIR/logs``. ``make views-check-mutant`` breaks two copies of the views and requires both to fail with a verdict: the SS Liberty without the pin ``desc_valid``, and the LEF with ``m_axis_tready`` renamed. Each gives the link warnings ORD-2001 and ORD-2002 and fails the pin comparison.
 
-On revision A's views from the release 1.5 build, the check passed at both corners. The worst slack through the block with ideal clocks was +199.9 ps for setup and +36.2 ps for hold at SS, and +330.3 ps and +13.9 ps at FF. They are optimistic by up to the spread of the insertion delay, as described under Clocks.
+On revision A's views from the release 1.6 build, the check passed at both corners. The worst slack through the block with ideal clocks was +205.6 ps for setup and +36.7 ps for hold at SS, and +332.3 ps and +14.0 ps at FF. They are optimistic by up to the spread of the insertion delay, as described under Clocks.
 
 Open points
 -----------
@@ -251,4 +251,4 @@ Open points
 - The models are written in functional mode only, and shift timing at the top needs the flat netlist.
 - The Liberty lists VDD and VSS as plain input pins without a supply attribute, as ``write_timing_model`` writes them. A top netlist leaves them open, and the connection is made through the LEF's supply pins.
 - The scan chain order is not a view yet.
-- Neither revision has an open sign-off item in the release 1.1 build (run record *Release 1.1 run*).
+- Revision B fails sign-off on the release 1.6 build, on one M2 minimum-area marker and two lost VIA45, besides M1 (run record *Release 1.6 run*).

@@ -2,55 +2,55 @@
 
 `rxfft` is the upstream OFDMA receive FFT of a cable headend receiver. It takes two complex samples a cycle from the channelizer, drops each symbol's prefix, folds the windowed roll-off head onto the symbol tail, transforms 2048 points in place with block floating point, and rotates the granted subcarriers by a per-grant phase ramp before they leave one a cycle toward the equalizer. Settings and tables are written over APB3 on their own clock. The block is built in ASAP7 for 1.125 GHz at SS with 14 SRAM macros on a notched outline.
 
-![Routed layout of revision A from the release 1.5 build (make image-final), signal wires and macros without the supply grid](doc/layout.png)
+![Routed layout of revision A from the release 1.6 build (make image-final), signal wires and macros without the supply grid](doc/layout.png)
 
-![Clock nets of revision A from the release 1.5 build (make image-clock), from the clock ports to the register and SRAM clock pins, over the macros](doc/clock_tree.png)
+![Clock nets of revision A from the release 1.6 build (make image-clock), from the clock ports to the register and SRAM clock pins, over the macros](doc/clock_tree.png)
 
-![Spare groups of revision A from the release 1.5 build (make image-spares), red over the placed cells and the macros](doc/spare_cells.png)
+![Spare groups of revision A from the release 1.6 build (make image-spares), red over the placed cells and the macros](doc/spare_cells.png)
 
-Release 1.5 has the RTL of release 1.4 and a new layout of both revisions. The clock tree no longer takes a leaf net as a tap, raises late leaves one at a time, gives the SRAM twins a faster clock path, and trims skew and port skew by clock buffer flavour on the routed database. Revision B's ECO keeps wire above M4 on nets that lose or gain pins and routes only the gap (`runs/release_1_5.rst`, review E15 to E18). The build is `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` at commit 7bd11e2 in a fresh clone. Its stages up to the post-route repair came from a first build at commit 873c5f6, run from an empty folder with the same inputs to those stages, which was stopped once its clock flavour stage left a port register 47.1 ps from the mean at FF. Revision A is signed off: SIGNOFF PASS from the record run inside `make signoff` (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and SIGNOFF PASS from `signoff run signoff/rxfft.toml --release` afterwards on the same build folder at commit bb27b79 (28 passed, the record within 2%). Revision B, the continue-bit ECO in metal alone on revision A's spare cells, is at SIGNOFF OPEN: its record run inside `make signoff` read SIGNOFF FAIL only on the two pending rows for V4 and M5, which it no longer fails, and with those rows removed (commit cd813a9) `signoff run signoff/rxfft_eco.toml` on the same build folder gave SIGNOFF OPEN, 28 checks passed, with `[frozen]` open on M1 alone (`signoff/pending`).
+Release 1.6 has the RTL of release 1.4 and a new layout of both revisions. Every timing stage of revision A now keeps room ahead of the nets that revision B's continue change reads, since those spares are tied off in revision A and no stage timed that path (`runs/release_1_6.rst`, review E19). The build is one uninterrupted `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` at commit 2fa2f23 in a fresh clone with an empty build folder. Revision A is signed off: SIGNOFF PASS from the record run inside it (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable). Revision B, the continue-bit ECO in metal alone on revision A's spare cells, is at SIGNOFF FAIL in the build: its routing has one M2 minimum-area violation on a trimmed net, and its `[frozen]` check lost two VIA45 besides the open M1. With the ECO's trim mended afterwards, the ECO and sign-off run again on the build's revision A gave SIGNOFF OPEN, 28 checks passed, with M1 alone open. Its setup at SS rose from +6.9 to +24.9 ps, and its continue path now has +246.0 ps. The new layout's clock skew is 119.9 ps at SS and 91.0 ps at FF, worse than on release 1.5 (74.1 and 65.1 ps).
 
-Releases 1.4 (`runs/release_1_4.rst`), 1.2 (commit f4834e7, `runs/release_1_2.rst`, both revisions signed off, without spare cells), 1.3 (`runs/release_1_3.rst`), 1.1 (`runs/release_1_1.rst`) and 1.0 (`runs/release.rst`) are the earlier records.
+Releases 1.5 (`runs/release_1_5.rst`), 1.4 (`runs/release_1_4.rst`), 1.2 (commit f4834e7, `runs/release_1_2.rst`, both revisions signed off, without spare cells), 1.3 (`runs/release_1_3.rst`), 1.1 (`runs/release_1_1.rst`) and 1.0 (`runs/release.rst`) are the earlier records.
 
 ## Targets and results
 
-Figures are from the release 1.5 build at commit 7bd11e2 (`runs/release_1_5.rst`): sign-off's record runs of both revisions inside its `make signoff`, and the project's checks that it ran. The commits after 7bd11e2 change only documents, records and the pending list, and the `--release` run of revision A and the second run of revision B were made on the same build folder at cd813a9 and bb27b79. Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
+Figures are from the release 1.6 build at commit 2fa2f23 (`runs/release_1_6.rst`): sign-off's record runs of both revisions inside its `make signoff`, and the project's checks that it ran. Revision B's second ECO and sign-off runs, with the trim mended (commits 284c0c8 and 85b13ab, on the build's revision A), are outside that build. The commits after 2fa2f23 change the ECO's trim, the tree stage (stray registers, commit 2b9e129), the sign-off record and documents, so the flow at the current commit has not run in full. Timing uses the SRAMs' typical-only views with a 10% derate, so paths through a macro are estimates, and so are power and IR drop.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`--record`, 27 passed; `--release`, 28 passed) | SIGNOFF OPEN (28 passed, run at commit cd813a9 on the same build): `[frozen]` open on M1 alone (`signoff/pending`); the record run read SIGNOFF FAIL on two stale pending rows |
-| core clock at SS | 888.8 ps, 27 ps setup uncertainty | WNS +22.2 ps (func, SS); release target +25 ps missed | WNS +6.9 ps (func, SS), at the continue flop `spare_g039_sdfh_1` |
-| hold at FF | 10 ps uncertainty | +3.9 ps (func and shift, FF) | +3.9 ps |
-| scan shift | 100 MHz | 16 chains, 8,412 flops with the 162 spare flops, shift clean | chains unchanged, shift clean |
-| slew | 320 ps data, 60 ps at clock pins (TT) | clock pins 58.2 ps at TT at most | same clock tree |
-| port skew | 44.4 ps from the mean at the port registers | 28.2 ps at SS, 33.2 ps at TT, 41.6 ps at FF; 0 of 294 over | same clock tree |
-| routing | M1 to M7, no overflow, no violation | M2 to M7, no overflow, 0 router violations, 0 DRC violations | 0 DRC violations; 42 nets routed again and 10 trimmed by the ECO, 2 of them with a gap routed to their kept wire |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`--record`, 27 passed) | SIGNOFF FAIL in the build (26 passed): routing, one M2 Min Area marker on `net1443`; `[frozen]`, two VIA45 lost and M1 open. With the trim mended (commit 284c0c8), SIGNOFF OPEN (28 passed): `[frozen]` open on M1 alone (`signoff/pending`) |
+| core clock at SS | 888.8 ps, 27 ps setup uncertainty | WNS +24.7 ps (func, SS); release target +25 ps missed by 0.3 ps | WNS +24.9 ps (func, SS); continue path into `spare_g039_sdfh_1` +246.0 ps |
+| hold at FF | 10 ps uncertainty | +4.7 ps (func and shift, FF) | +4.7 ps |
+| scan shift | 100 MHz | 16 chains, 8,406 flops with the 156 spare flops, shift clean | chains unchanged, shift clean |
+| slew | 320 ps data, 60 ps at clock pins (TT) | clock pins 59.65 ps at TT at most | same clock tree |
+| port skew | 44.4 ps from the mean at the port registers | 43.0 ps at SS, 43.8 ps at TT, 44.3 ps at FF; 0 of 294 over | same clock tree |
+| routing | M1 to M7, no overflow, no violation | M2 to M7, no overflow, 0 router violations, 0 DRC violations | one M2 Min Area marker in the build, none after the trim was mended; 41 nets routed again and 11 trimmed by the ECO, 4 of them with a gap routed to their kept wire |
 | static IR drop | 2.5% per rail | 0.93% (6.5 mV) VDD, 0.88% VSS | 0.93% VDD, 0.88% VSS |
 | die area | at most 42,000 um2 | 41,780 um2 | the same outline |
-| power, sign-off's workload | clock at most 6.0 mW, block at most 74.0 mW | 71.41 mW, clock 3.70 mW | 71.41 mW, clock 3.70 mW |
-| SRAM clock lead (plan) | at least 45 ps at FF | all 13 macros with launch registers, 48.4 to 81.2 ps (the head RAM has none); hold at every macro input +36.4 ps or more at FF | same clock tree |
-| clock insertion and skew (project targets) | insertion at most 400 ps at SS; skew at most 80 ps at SS and 60 ps at FF; no register below another leaf | clk 295.7 to 369.8 ps at SS; skew 74.1 ps at SS, and 65.1 ps at FF, missed (`signoff/pending`); 0 registers below another leaf | same clock tree |
-| hold cells after the post-route repair | at most 1,500 | 568 | 568 (the ECO adds none) |
+| power, sign-off's workload | clock at most 6.0 mW, block at most 74.0 mW | 71.38 mW, clock 3.68 mW | 71.38 mW, clock 3.68 mW |
+| SRAM clock lead (plan) | at least 45 ps at FF | missed: banks b0 to b3 17.3 to 21.9 ps, the other 9 macros with launch registers 61.7 to 87.4 ps (the head RAM has none); hold at every macro input +6.7 ps or more at FF (`signoff/pending`) | same clock tree |
+| clock insertion and skew (project targets) | insertion at most 400 ps at SS; skew at most 80 ps at SS and 60 ps at FF; no register below another leaf | clk 258.7 to 378.6 ps at SS; skew 119.9 ps at SS and 91.0 ps at FF, missed (`signoff/pending`); 0 registers below another leaf | same clock tree |
+| hold cells after the post-route repair | at most 1,500 | 461 | 461 (the ECO adds none) |
 | symbol throughput, worst interval | 4,700 cycles with `NUM_CMUL` = 2, 3,300 with 3 | 4,424 and 3,144 cycles (`make throughput`, prefixes 1022, 1022, 0, 0) | the same RTL path |
-| ECO size | at most 60 cells added, 200 moved | n/a | 0 added, 0 moved, 0 removed, 0 resized; 24 spares used |
-| spare cells (plan) | spare groups within 21 um of every register | 81 groups, 1,701 cells, 201.9 um2 (2.16% of cell area), farthest register 18.8 um; `make spare-check` passed | 24 used in groups g039, g009, g038, g051 and g011 (`doc/spare_cells.csv`) |
+| ECO size | at most 60 cells added, 200 moved | n/a | 0 added, 0 moved, 0 removed, 0 resized; 23 spares used |
+| spare cells (plan) | spare groups within 21 um of every register | 78 groups, 1,638 cells, 194.5 um2 (2.08% of cell area), farthest register 18.85 um; `make spare-check` passed | 23 used in groups g039, g038, g007 and g009 (`doc/spare_cells.csv`) |
 | cells | about 50,000 | 66,062 after synthesis | 66,096 after synthesis |
-| ramp loop slack | recorded at sign-off | +86.9 ps (SS, extracted) | +97.3 ps (SS, extracted) |
+| ramp loop slack | recorded at sign-off | +160.3 ps (SS, extracted) | +169.2 ps (SS, extracted) |
 
 ## Status
 
-Closed: specification, interface and review tables (`doc/`), the reference model for both revisions, the RTL with the window's held start (commit 5c6121d) and its tests (the window unit test and `make throughput`), the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates and their SRAM twins, the reset bypass delay, port register leaves, a repair stage on the routed wires and a clock buffer flavour stage after it (`doc/floorplan.rst`, sections Branch and leaf balance and SRAM clocks), the spare-cell plan and its check (`doc/floorplan.rst`, section Spare cells; `make spare-check`), revision B as a metal-only change on the spares with its patch, trim, gap routing and tests (`runs/eco_metal.rst`), the hand-off views of both revisions with their load check (`doc/integration.rst`), the project's own checks, the sign-off of revision A, and the SRAM clock lead and delayed-register targets, which the release 1.4 layout had missed.
+Closed: specification, interface and review tables (`doc/`), the reference model for both revisions, the RTL with the window's held start (commit 5c6121d) and its tests (the window unit test and `make throughput`), the top-level testbench and unit tests, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gates and their SRAM twins, the reset bypass delay, port register leaves, a repair stage on the routed wires and a clock buffer flavour stage after it (`doc/floorplan.rst`, sections Branch and leaf balance and SRAM clocks), room for the continue change in every timing stage (`doc/floorplan.rst`, section Spare cells), the spare-cell plan and its check (`make spare-check`), revision B as a metal-only change on the spares with its patch, trim, gap routing and tests (`runs/eco_metal.rst`), the hand-off views of both revisions with their load check (`doc/integration.rst`), the project's own checks, and the sign-off of revision A.
 
 RTL: revision A is the RTL of commit d049c5c with two changes, four registered copies of the engine's radix-2 select (commit d00394a, `runs/closure.rst`) and the window's held start (commit 5c6121d). Revision B is `eco/continue.patch` on top of it. Revision B's ECO is made by the same scripts on every new revision A, so no script or patch of an earlier layout is left over.
 
 Open:
 
-- Revision B cannot hold M1: every new connection to a cell pin lands a V1 via, and all of ASAP7's signal pins are on M1 (43 VIA12 new or gone on the release 1.5 build, `signoff/pending`). It held V4 to V7 and M5 to M7 this time, so its record run inside `make signoff` read SIGNOFF FAIL only on the two pending rows for V4 and M5 that no longer had anything under them, which were then removed (commit cd813a9). Its `--release` run was not made, since M1 is open. Keeping pin access to the spares at the base is not done (review E11).
-- Revision B's setup is +6.9 ps at SS, at the continue flop (`spare_g039_sdfh_1`) from `u_ramp.stall`, against +22.2 ps in revision A.
-- Setup at SS is +22.2 ps against the release target of +25 ps. The worst path runs from the input `m_axis_tready` into `u_ramp.m_axis_tuser[18]`.
-- Clock skew at FF is 65.1 ps against the project's 60 ps target, with the ramp's east registers the latest and the window's input registers the earliest (review C1, `signoff/pending`). At SS it is 74.1 ps, within 80 ps.
-- The release 1.5 build was not one uninterrupted `make signoff` from an empty folder. The first build, from an empty folder at commit 873c5f6, was stopped during its sign-off runs when its clock flavour stage had left a port register at +47.1 ps at FF, over sign-off's 44.4 ps. The build at commit 7bd11e2 took the first build's stages up to the post-route repair, whose inputs are the same at both commits, and ran the fixed stage and everything after it.
-- The port leaf stage judges its moves on incremental global routes, which put leaves up to 25 ps from where the full route puts them (`runs/release_1_4.rst`, section Port leaf trials). Routed, the ramp's port registers came 51.0 ps late at FF before the clock flavour stage brought them to 41.6 ps.
+- Revision B is not signed off. In the build its routing had one M2 minimum-area marker on a trimmed net (`net1443`) and `[frozen]` lost the VIA45 of `_42082_` and `net3101`, all from bare via enclosures that the trim left. With the trim mended (commit 284c0c8), the ECO run again on the build's revision A gave SIGNOFF OPEN, 28 passed, with M1 open alone; that run is outside the build.
+- Revision B cannot hold M1: every new connection to a cell pin lands a V1 via, and all of ASAP7's signal pins are on M1 (`signoff/pending`). Its `--release` run was not made. Keeping pin access to the spares at the base is not done (review E11).
+- The release 1.6 layout misses the SRAM clock lead of banks b0 to b3 (17.3 to 21.9 ps at FF against 45 ps) and clock skew at both corners (119.9 ps at SS and 91.0 ps at FF against 80 and 60 ps), all worse than on release 1.5 (`signoff/pending`, `runs/release_1_6.rst`). The routed net from bank B's twin tap to its gate runs 194.9 um for 136 um between its ends (152.6 um on release 1.5), which costs the lead 36 ps at FF, and the tree stage left a register of the ungated branch on a level-1 net, the earliest of all. The tree stage now moves such stray registers to a leaf net of their branch (commit 2b9e129), which a trial on this build's placement has run to global route only. The twin's routed detour is not mended.
+- Setup at SS is +24.7 ps in revision A and +24.9 ps in revision B, against the release target of +25 ps, both on the gate check of `u_buffer.u_clock_gate_a.u_icg_sram`.
+- Revision A's port skew (44.3 ps at FF) and clock-pin slew (59.65 ps at TT) pass sign-off with almost no room.
+- The port leaf stage judges its moves on incremental global routes, which put leaves up to 25 ps from where the full route puts them (`runs/release_1_4.rst`, section Port leaf trials). On the release 1.6 build it ended at 42.6 ps at SS, and the routed port registers came 63.0 ps from the mean before the clock flavour stage brought them to 43.0 ps.
 - Release 1.1's clock wire length was not measured before its build folder was lost, so the before-and-after table in `runs/clock_power.rst` gives it for release 1.2 and the routed trial only.
 - The weaknesses that the tests and their authors found are listed in `doc/verification.rst`.
 
