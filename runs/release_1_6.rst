@@ -283,7 +283,9 @@ buffer stand where they stood on release 1.5, at (226.9, 79.7) um and (105.1, 93
 the routed net between them is 194.9 um long against 152.6 um on release 1.5, for 136 um
 between its ends. From the tap buffer's output to the twin's gated clock it takes 89.0 ps at
 FF against 52.7 ps, so b0's clock pin sees the clock at 178.4 ps against 143.7 ps (paths to
-b0's inputs at FF on ``6_final.odb`` with its SPEF, in a scratch session).
+b0's inputs at FF on ``6_final.odb`` with its SPEF, in a scratch session). The detour is already in the
+global route: the net's 65 guides reach down to y 49.6 um, where release 1.5's 45 guides
+stayed between y 71.3 and 94.1 um, and the detailed route follows them.
 
 =================================  ========================  ========================  ========================
 project target                     release 1.4 layout        release 1.5 layout        release 1.6 layout
