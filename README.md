@@ -8,7 +8,7 @@
 
 ![Spare groups of revision A from the release 1.6 build (make image-spares), red over the placed cells and the macros](doc/spare_cells.png)
 
-Release 1.6 has the RTL of release 1.4 and a new layout of both revisions. Every timing stage of revision A now keeps room ahead of the nets that revision B's continue change reads, since those spares are tied off in revision A and no stage timed that path (`runs/release_1_6.rst`, review E19). The build is one uninterrupted `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` at commit 2fa2f23 in a fresh clone with an empty build folder. Revision A is signed off: SIGNOFF PASS from the record run inside it (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable). Revision B, the continue-bit ECO in metal alone on revision A's spare cells, is at SIGNOFF FAIL in the build: its routing has one M2 minimum-area violation on a trimmed net, and its `[frozen]` check lost two VIA45 besides the open M1. With the ECO's trim mended afterwards, the ECO and sign-off run again on the build's revision A gave SIGNOFF OPEN, 28 checks passed, with M1 alone open. Its setup at SS rose from +6.9 to +24.9 ps, and its continue path now has +246.0 ps. The new layout's clock skew is 119.9 ps at SS and 91.0 ps at FF, worse than on release 1.5 (74.1 and 65.1 ps).
+Release 1.6 has the RTL of release 1.4 and a new layout of both revisions. Every timing stage of revision A now keeps room ahead of the nets that revision B's continue change reads, since those spares are tied off in revision A and no stage timed that path (`runs/release_1_6.rst`, review E19). The build is one uninterrupted `make signoff THREADS=8 SIGNOFF_RUN_ARGS=--record` at commit 2fa2f23 in a fresh clone with an empty build folder. Revision A is signed off: SIGNOFF PASS from the record run inside it (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable). Revision B, the continue-bit ECO in metal alone on revision A's spare cells, is at SIGNOFF FAIL in the build: its routing has one M2 minimum-area violation on a trimmed net, and its `[frozen]` check lost two VIA45 besides the open M1. With the ECO's trim mended afterwards, the ECO and sign-off run again on the build's revision A gave SIGNOFF OPEN, 28 checks passed, with M1 alone open. Its setup at SS rose from +6.9 to +24.9 ps, and its continue path now has +246.0 ps. The new layout misses two clock targets that release 1.5 met or came nearer: clock skew is 119.9 ps at SS and 91.0 ps at FF (74.1 and 65.1 ps on release 1.5), and banks b0 to b3 lead their launch registers by 17.3 to 21.9 ps at FF against 45 ps.
 
 Releases 1.5 (`runs/release_1_5.rst`), 1.4 (`runs/release_1_4.rst`), 1.2 (commit f4834e7, `runs/release_1_2.rst`, both revisions signed off, without spare cells), 1.3 (`runs/release_1_3.rst`), 1.1 (`runs/release_1_1.rst`) and 1.0 (`runs/release.rst`) are the earlier records.
 
