@@ -315,6 +315,17 @@ the build's ``3_place.odb`` to global route (4 threads) moved ``u_buffer.channel
 leaf stage moved (342.9 ps), and the latest are the ramp's east registers (456.4 ps). The
 trial's tree stage ended at +2.1 ps with 340 hold cells, and its global route at +10.1 ps.
 
+Release 1.5's placement with the room. The trial of section Mend ran on in its scratch
+clone through detailed route, the post-route repair and the clock flavour stage (8 threads),
+at commit 2fa2f23's stage scripts without the stray register step. Its flavour stage ended
+with the port registers at 26.9 ps at SS and 29.0 ps at FF, clock skew at 79.6 ps at SS and
+54.8 ps at FF (within both targets, with ``u_window.load_write`` and
+``u_ramp.table_wdata_q[23]``, both strays on level-3 nets, the earliest), clock-pin slew at
+55.9 ps at TT and the flow's setup at +34.2 ps. Its twin tap net for bank B was routed
+187.9 um long, and on the path into b0's inputs at FF the earliest launch clock arrived at
+178.2 ps against 156.6 ps at b0's clock pin (177.7 and 143.7 ps on release 1.5, 179.4 and
+178.4 ps on release 1.6). No sign-off or ``make clock-targets`` run was made on it.
+
 ECO trim (``eco/trim.tcl``, commit 284c0c8). A kept via whose M2 or M3 enclosure meets no
 kept segment or pin there, and is below the layer's minimum area, gets back the removed
 segment that joined it, unless that segment is cut or lies near a lost pin; failing that, a
