@@ -89,6 +89,7 @@ variant  release_1_5   clock flavours      +18.4 ps   0             +5.3 ps    0
 cd813a9  release_1_5   sign-off B          +6.9 ps    0             +3.9 ps    0         0    9,359 um2  SIGNOFF OPEN: frozen M1, 28 passed
 bb27b79  release_1_5   sign-off A          +22.2 ps   0             +3.9 ps    0         0    9,359 um2  SIGNOFF PASS (--release), 28 passed
 variant  release_1_6   global route        +11.5 ps   0             n/a        0         n/a  n/a        trial on 1.5's placement: next_reserved +172.3
+variant  release_1_6   clock flavours      +34.2 ps   0             n/a        0         0    n/a        same trial: skew 79.6/54.8, port 29.0 ps
 2fa2f23  release_1_6   clock tree          +1.2 ps    0             n/a        n/a       n/a  n/a        8 leaves raised, 344 hold cells
 2fa2f23  release_1_6   global route        +10.1 ps   0             n/a        0         n/a  n/a        408 hold cells, port 42.6/38.6 ps
 2fa2f23  release_1_6   post-route repair   n/a        n/a           n/a        0         0    n/a        461 hold cells, 178 nets again
@@ -99,6 +100,6 @@ variant  release_1_6   global route        +11.5 ps   0             n/a        0
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
-Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst``, ``release_1_5.rst``, ``release_1_6.rst``, ``spare_cells.rst``, ``eco_metal.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. The release_1_4 variant row is a port leaf stage version described in that record, run on a copy of the first build's database, and the release_1_6 variant row is the trial of that record, whose stage scripts differ from commit 2fa2f23 by one comment. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
+Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst``, ``release_1_5.rst``, ``release_1_6.rst``, ``spare_cells.rst``, ``eco_metal.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. The release_1_4 variant row is a port leaf stage version described in that record, run on a copy of the first build's database, and the release_1_6 variant rows are the trial of that record, whose stage scripts differ from commit 2fa2f23 by one comment. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.
