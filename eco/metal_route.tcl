@@ -165,8 +165,7 @@ proc give_up_gaps {names} {
 # that it loses its old wire and guides.
 #
 # Where a held wire blocks every access to a pin of a changed net, the router ends with
-# violations between the two (on the first database of release 1.3, a short between
-# eco_load_phi_kept_Y and net1809 on M2 and end-of-line keep-outs with _42329_). The held
+# violations between the two, such as a short or an end-of-line keep-out. The held
 # nets named in the router's violations are then routed with the changed ones, at most twice.
 proc route_attempt {work bottom top} {
   global held changed block gaps
@@ -516,8 +515,8 @@ for {set pass 1} {1} {incr pass} {
   }
   # A marker that no patch repairs, or one left after the last check, releases the held nets
   # it names: they are written to release.txt and the step stops, to be run again from the
-  # patched database with them routed too. On the first release 1.3 database a corner patch
-  # of net3113 left a Min Width marker and an end-of-line keep-out with the held _41354_.
+  # patched database with them routed too. A corner patch can itself leave a Min Width
+  # marker or an end-of-line keep-out with the held net.
   set release {}
   set given_up {}
   foreach marker $markers {
@@ -562,97 +561,6 @@ for {set pass 1} {1} {incr pass} {
   foreach name [dict keys $patched] {
     copy_wire $name
   }
-}
-
-# OPEN PINS
-# A net's wire segments, vias and pin shapes are joined where they touch on one layer. Returns
-# the pins that are not joined to the first one.
-proc open_pins {net} {
-  set groups {}
-  foreach shape [wire_shapes $net] {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape - name x y
-      set boxes {}
-      foreach box [[find_via [$net getBlock] $name] getBoxes] {
-        lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                         [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
-      }
-      lappend groups $boxes
-    } else {
-      lappend groups [list $shape]
-    }
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set boxes {}
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry layer rect
-      lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    lappend groups $boxes
-  }
-  foreach bterm [$net getBTerms] {
-    set boxes {}
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend pins [$bterm getName]
-    lappend groups $boxes
-  }
-
-  set count [llength $groups]
-  for {set i 0} {$i < $count} {incr i} {
-    set root($i) $i
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-      set touch 0
-      foreach a [lindex $groups $i] {
-        foreach b [lindex $groups $j] {
-          lassign $a layer_a ax1 ay1 ax2 ay2
-          lassign $b layer_b bx1 by1 bx2 by2
-          if {$layer_a eq $layer_b && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} {
-            set touch 1
-            break
-          }
-        }
-        if {$touch} {
-          break
-        }
-      }
-      if {$touch} {
-        set a $i
-        while {$root($a) != $a} {
-          set a $root($a)
-        }
-        set b $j
-        while {$root($b) != $b} {
-          set b $root($b)
-        }
-        set root($a) $b
-      }
-    }
-  }
-
-  set open {}
-  set first ""
-  set index [expr {$count - [llength $pins]}]
-  foreach pin $pins {
-    set a $index
-    while {$root($a) != $a} {
-      set a $root($a)
-    }
-    if {$first eq ""} {
-      set first $a
-    } elseif {$a != $first} {
-      lappend open $pin
-    }
-    incr index
-  }
-  return $open
 }
 
 # CHECKS

@@ -1,15 +1,17 @@
 # TRIMMED NETS
 # A net that only loses pins keeps its wire, less the parts that served only the pins it
-# lost. Its other wiring, on any layer, stays as revision A had it. Routing it again from
-# scratch on M2 to M4 instead dropped a VIA45 and its M5 landing on the trunk of net1466 in
-# the trial, where only two loads on a northern branch had left the net.
+# lost. Its other wiring, on any layer, stays as revision A had it, where routing it again on
+# M2 to M4 would have to rebuild its VIA45 and M5 landings.
 #
 # The router writes each segment and each via as a path of its own, joined to the others
 # only where their shapes meet. The paths are read as the nodes of a graph, joined where
-# their shapes overlap on a layer, with the pins still on the net as fixed nodes. Each path
+# their shapes overlap on a layer, with the pins still on the net as fixed nodes; a patch is
+# a node that joins nothing, as in the extracted network. Each path
 # in turn is left out if the pins stay joined without it; of those, the groups of paths
 # that reach a pin the net lost are removed, and the rest put back. The paths left are
-# written back as they were. Every shape written must be one of the old wire's shapes.
+# written back as they were. Every shape written must be one of the old wire's shapes, and
+# the new wire must join every pin outside the gap through its segments and vias, or the
+# trim is refused.
 #
 # Paths on V4 and above are kept as fixed nodes too, with their M4 landings, so that the
 # upper layers never change. None on M1 to M3 may come within 72 nm of a pin that the net
@@ -90,13 +92,17 @@ proc trim_landing {node rects adjacent upper} {
   return 0
 }
 
-# Whether every pin node is reached from the first through nodes not left out.
-proc trim_joined {adjacent pins out} {
+# Whether every pin node is reached from the first through nodes not left out. A patch is
+# reached but leads nowhere, since it joins nothing in the extracted network.
+proc trim_joined {adjacent pins out patches} {
   set seen [dict create [lindex $pins 0] 1]
   set stack [list [lindex $pins 0]]
   while {[llength $stack]} {
     set node [lindex $stack end]
     set stack [lrange $stack 0 end-1]
+    if {[dict exists $patches $node]} {
+      continue
+    }
     foreach next [dict get $adjacent $node] {
       if {![dict exists $seen $next] && ![dict exists $out $next]} {
         dict set seen $next 1
@@ -210,8 +216,20 @@ proc trim_wire {net lost {gained {}}} {
   }
 
   # GRAPH
-  # Nodes: path indices, and pin nodes p0, p1, ... for the pins still on the net.
+  # Nodes: path indices, and pin nodes p0, p1, ... for the pins still on the net. A patch (a
+  # path of one point and its rectangles) fills metal for the layer's rules but joins nothing:
+  # extraction builds the net's resistor network from segments and vias alone.
   set count [llength $paths]
+  set patches [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    set kinds {}
+    foreach item [lindex $paths $index 2] {
+      lappend kinds [lindex $item 0]
+    }
+    if {"rect" in $kinds && "via" ni $kinds && [llength [lsearch -all -exact $kinds point]] == 1} {
+      dict set patches $index 1
+    }
+  }
   set adjacent [dict create]
   set pins {}
   set pin_names {}
@@ -258,7 +276,7 @@ proc trim_wire {net lost {gained {}}} {
       }
     }
   }
-  if {![trim_joined $adjacent $pins {}]} {
+  if {![trim_joined $adjacent $pins {} $patches]} {
     set refusal "the pins left are not joined by the old wire"
     return 0
   }
@@ -286,7 +304,7 @@ proc trim_wire {net lost {gained {}}} {
       continue
     }
     dict set out $index 1
-    if {![trim_joined $adjacent $anchors $out]} {
+    if {![trim_joined $adjacent $anchors $out $patches]} {
       dict unset out $index
     }
   }
@@ -327,7 +345,7 @@ proc trim_wire {net lost {gained {}}} {
 
   # CLEARANCE AT THE LOST PINS
   # A kept shape on M1 to M3 over or beside a lost pin blocks the via that the pin's new net
-  # needs: in a first trial that kept them, the router was left with shorts there. On a net
+  # needs, and the router is left with shorts there. On a net
   # with wire above M4 such paths are cut out, and the pins they served are routed again to
   # the wire that is left (the gap). Any other net is refused and routed again whole.
   set margin 72
@@ -357,18 +375,19 @@ proc trim_wire {net lost {gained {}}} {
       dict set out $index 1
     }
 
-    # Parts of what is left, and the main part: the one with the most paths above M4.
+    # Parts of what is left, joined through segments and vias, and the main part: the one with
+    # the most paths above M4. A patch belongs to no part; it stays where it meets the main part.
     set part_of [dict create]
     set parts {}
     foreach node $nodes {
-      if {[dict exists $out $node] || [dict exists $part_of $node]} {
+      if {[dict exists $out $node] || [dict exists $part_of $node] || [dict exists $patches $node]} {
         continue
       }
       set members [list $node]
       dict set part_of $node [llength $parts]
       for {set k 0} {$k < [llength $members]} {incr k} {
         foreach next [dict get $adjacent [lindex $members $k]] {
-          if {![dict exists $out $next] && ![dict exists $part_of $next]} {
+          if {![dict exists $out $next] && ![dict exists $part_of $next] && ![dict exists $patches $next]} {
             dict set part_of $next [llength $parts]
             lappend members $next
           }
@@ -397,7 +416,8 @@ proc trim_wire {net lost {gained {}}} {
 
     # Every other part goes, and its pins join the gap. The main part keeps its stubs toward
     # the cut: a stub ends outside the margin, and removing it would change the metal around
-    # the vias it joins (an isolated VIA23 enclosure 8 nm from the next M3 in a trial).
+    # the vias it joins (an isolated via enclosure can stand closer to the next wire than the
+    # layer's spacing).
     foreach members $parts {
       set in_main [expr {[dict get $part_of [lindex $members 0]] == $main}]
       foreach node $members {
@@ -408,6 +428,17 @@ proc trim_wire {net lost {gained {}}} {
         } elseif {!$in_main} {
           dict set out $node 1
         }
+      }
+    }
+    foreach node [dict keys $patches] {
+      set meets 0
+      foreach next [dict get $adjacent $node] {
+        if {[dict exists $part_of $next] && [dict get $part_of $next] == $main} {
+          set meets 1
+        }
+      }
+      if {!$meets} {
+        dict set out $node 1
       }
     }
   }
@@ -463,6 +494,18 @@ proc trim_wire {net lost {gained {}}} {
       }
     }
   }
+  # A patch left without a kept segment or via beside it goes.
+  foreach node [dict keys $patches] {
+    set meets 0
+    foreach next [dict get $adjacent $node] {
+      if {![dict exists $out $next] && ![dict exists $patches $next] && $next ni $pins} {
+        set meets 1
+      }
+    }
+    if {!$meets} {
+      dict set out $node 1
+    }
+  }
 
   # WRITE
   set new_wire [odb::dbWire_create $block]
@@ -516,9 +559,22 @@ proc trim_wire {net lost {gained {}}} {
       return 0
     }
   }
+  # The old wire is kept on a second scratch net until the new one is seen to join every pin
+  # that is not in the gap, as extraction joins them (open_pins in eco/wires.tcl).
+  set backup [odb::dbNet_create $block "trim_backup_[$net getId]"]
+  [odb::dbWire_create $backup] append $wire
   odb::dbWire_destroy $wire
   $new_wire attach $net
   odb::dbNet_destroy $scratch
+  set open [open_pins $net $gap]
+  if {[llength $open]} {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append [$backup getWire]
+    odb::dbNet_destroy $backup
+    set refusal "the trimmed wire leaves [join $open {, }] open"
+    return 0
+  }
+  odb::dbNet_destroy $backup
 
   return [list [llength $old_shapes] [llength $new_shapes] $gap]
 }

@@ -80,3 +80,107 @@ proc wire_shapes {net} {
   }
   return $shapes
 }
+
+# OPEN PINS
+# A net's wire segments, vias and pin shapes are joined where they touch on one layer. A patch
+# joins nothing: extraction builds a net's resistor network from its segments and vias alone,
+# so a patch that fills the gap between two via enclosures leaves them apart in the network.
+# Returns the pins that are not joined to the first one, of the pins not named in skip.
+proc open_pins {net {skip {}}} {
+  set groups {}
+  set shapes [wire_shapes $net]
+  if {[$net getWire] ne "NULL"} {
+    set shapes [lrange $shapes 0 end-[llength [wire_patch_offsets [$net getWire]]]]
+  }
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - name x y
+      set boxes {}
+      foreach box [[find_via [$net getBlock] $name] getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                         [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+      }
+      lappend groups $boxes
+    } else {
+      lappend groups [list $shape]
+    }
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {$pin in $skip} {
+      continue
+    }
+    set boxes {}
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    lappend pins $pin
+    lappend groups $boxes
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in $skip} {
+      continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [$bterm getName]
+    lappend groups $boxes
+  }
+
+  set count [llength $groups]
+  for {set i 0} {$i < $count} {incr i} {
+    set root($i) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set touch 0
+      foreach a [lindex $groups $i] {
+        foreach b [lindex $groups $j] {
+          lassign $a layer_a ax1 ay1 ax2 ay2
+          lassign $b layer_b bx1 by1 bx2 by2
+          if {$layer_a eq $layer_b && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} {
+            set touch 1
+            break
+          }
+        }
+        if {$touch} {
+          break
+        }
+      }
+      if {$touch} {
+        set a $i
+        while {$root($a) != $a} {
+          set a $root($a)
+        }
+        set b $j
+        while {$root($b) != $b} {
+          set b $root($b)
+        }
+        set root($a) $b
+      }
+    }
+  }
+
+  set open {}
+  set first ""
+  set index [expr {$count - [llength $pins]}]
+  foreach pin $pins {
+    set a $index
+    while {$root($a) != $a} {
+      set a $root($a)
+    }
+    if {$first eq ""} {
+      set first $a
+    } elseif {$a != $first} {
+      lappend open $pin
+    }
+    incr index
+  }
+  return $open
+}
