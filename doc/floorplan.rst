@@ -194,12 +194,11 @@ flavour of clock buffers. The three flavours share one layout, so no wire change
 
 Every swap of the first two steps must also keep setup at SS above +10 ps and hold at FF
 above +3 ps, or where they were if lower. The setup floor covers the continue room at the
-three ramp registers (section Spare cells, Distance). On the release 1.6 layout four port
-swaps took the worst port register from +63.0 to +43.0 ps at SS and from +51.7 to +44.3 ps
-at FF, and one skew swap took the skew from 128.7 to 119.9 ps at SS and from 94.0 to
-91.0 ps at FF (run record *Release 1.6 run*). Skew stays over its targets at both corners,
-with the ramp's east registers the latest and a register of the ungated branch on a level-1
-net the earliest (review C1).
+three ramp registers (section Spare cells, Distance). On the release 1.7 layout four port
+swaps took the worst port register from 59.5 to 42.2 ps from the mean at SS and from 49.4
+to 39.7 ps at FF, and four skew swaps took the skew from 94.3 to 87.7 ps at SS and from 74.1 to
+71.0 ps at FF (run record *Release 1.7 run*). Skew stays over its targets at both corners,
+with a port register of the ramp the earliest and a bank B register the latest (review C1).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -232,18 +231,17 @@ root with its registers.
 twin      macros          levels  lead at FF    lead at SS      hold at FF      macro input     enable slack
                                                                 (macro inputs)  setup at SS     (twin, gate)
 ========  ==============  ======  ============  ==============  ==============  ==============  =============
-buffer A  a0 to a3        5       74.4 to 87.4  137.6 to 153.5  +60.8 or more   +55.4 or more   +11.5, +84.5
-buffer B  b0 to b3        root    17.3 to 21.9  90.4 to 94.7    +6.7 or more    +109.5 or more  +17.8, +122.6
-engine    twiddle 1 to 3  1       70.6 to 71.2  123.9 to 124.5  +48.8 or more   +366.6 or more  +16.0, +19.1
-window    head, rc        2       61.7 (rc)     116.7 (rc)      +40.2 or more   +413.6 or more  +19.7, +73.1
-ramp      sine            0       66.5          120.9           +63.7           +232.7          +41.0, +20.3
+buffer A  a0 to a3        5       68.6 to 81.7  132.9 to 148.8  +55.8 or more   +59.1 or more   +23.8, +93.2
+buffer B  b0 to b3        root    45.5 to 50.0  119.7 to 124.0  +35.6 or more   +80.8 or more   +12.0, +125.8
+engine    twiddle 1 to 3  1       70.9 to 71.5  125.0 to 125.6  +49.5 or more   +375.5 or more  +16.0, +18.7
+window    head, rc        2       62.1 (rc)     117.2 (rc)      +38.6 or more   +410.7 or more  +56.4, +103.5
+ramp      sine            0       62.7          112.8           +60.4           +280.1          +30.3, +12.4
 ========  ==============  ======  ============  ==============  ==============  ==============  =============
 
-Leads, hold and setup are in ps on the release 1.6 layout with its extracted wires
-(``make clock-targets``, run record *Release 1.6 run*), and levels are those the tree stage
-chose. Banks b0 to b3 miss the 45 ps lead on that layout: the routed net from the twin's tap
-buffer to its gate runs 194.9 um for 136 um between its ends, and the gate's clock comes
-36 ps later at FF than on release 1.5, whose net ran 152.6 um. The enable slacks are the global route stage's (``5_grt_gate_enables.rpt``), the
+Leads, hold and setup are in ps on the release 1.7 layout with its extracted wires
+(``make clock-targets``, run record *Release 1.7 run*), and levels are those the tree stage
+chose. Bank B's twin has the least lead, which rests on the routed net from the tap
+buffer to the twin, 136 um between its ends, whose length the global route decides. The enable slacks are the global route stage's (``5_grt_gate_enables.rpt``), the
 worst register-launched path into each gate's enable.
 
 Buffer A's gate sits behind the delay buffers that balance its shallow branch, so its twin
@@ -251,14 +249,14 @@ climbs them. Buffer B's gate sits four levels below the root, and its twin stops
 root buffer's output (review C2 and C4), 136 um from the twin, which stands in the channel
 between b2 and b3 because the notch lies over the banks. Its write-data registers sit beside
 the level-1 buffer of its branch and are clocked early, so this twin has the least lead of
-all. It reached 51.5 to 52.6 ps at FF on the tree stage's estimates, short of the 55 ps aim,
-and 48.4 ps or more once routed. The head RAM is launched by port registers only, which stay
+all. It reached 51.1 to 52.1 ps at FF on the tree stage's estimates, short of the 55 ps aim,
+and 45.5 ps or more once routed. The head RAM is launched by port registers only, which stay
 at the mean arrival for port skew, so it has no lead of its own and its hold is met by hold
 cells.
 
 A lead at SS is about 1.8 times the lead at FF, since buffers slow down by about that
 ratio. It is the cost on the macro input setup paths at SS, and a gain on the read paths.
-The banks' inputs are the tightest, +81.6 ps at a0 at SS. The plan's 600 ps of input slack
+The banks' inputs are the tightest, +59.1 ps at a0 at SS. The plan's 600 ps of input slack
 holds for the tables of the engine and the window only.
 
 Gate enables
@@ -409,8 +407,8 @@ of ``load_phi``, outside the loop, where release 1.2 had +111.2 ps). Since those
 tied off in revision A, the flow keeps room for that change itself: every timing stage times
 the D pins of ``reload``, ``next_reserved`` and ``walking``, whose next-state nets the
 change reads, with 130 ps added to the clock's setup uncertainty, the 25 ps floor and three
-levels at 35 ps. On the release 1.6 build revision B's path into ``load_phi`` has +246.0 ps at SS
-(run record *Release 1.6 run*).
+levels at 35 ps. On the release 1.7 build revision B's worst path into ``load_phi`` has +237.2 ps
+at SS on the ECO's own extraction (run record *Release 1.7 run*).
 
 Groups are placed on a checkerboard lattice of pitch ``d`` less 5 um for the group's own
 extent and for legalization, since the diamonds of that radius about its points tile the
