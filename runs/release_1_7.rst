@@ -26,7 +26,7 @@ empty folder, without a stop: revision A **SIGNOFF PASS**, 28 passed; revision B
 Cause
 -----
 
-``net1593`` (the buffer ``place1593`` and 32 loads in the ramp) lost four pins to the
+``net1593`` (the buffer ``place1593`` and 35 loads in the ramp) lost four loads to the
 continue change and was trimmed: 241 of its 264 shapes kept (``build/eco/7_trimmed.txt``).
 Its network in revision B's SPEF falls into two parts, 27 pins with the driver and the 5
 inputs ``u_ramp.g851_/B``, ``g855_/B``, ``g859_/B``, ``g861_/B`` and ``g863_/B`` (a script
@@ -61,7 +61,7 @@ five-pin part), as its SPEF shows, and finds the seven other trimmed nets joined
 procedure without the patch rule, as the routing step had it, finds ``net1593`` joined.
 
 With the mend, ``make eco`` at commit 9a0a21b ran in a second clone on a copy of the 8593cdb
-build's revision A (8 threads, 1,398 s). The trim refused ``net1593``, since without the
+build's revision A (8 threads; the ECO stage took 1,398 s). The trim refused ``net1593``, since without the
 patch the segment toward ``u_ramp.g806_`` must stay and it lies within 72 nm of that lost
 pin, and the net has no wire above M4; it was routed again whole. The other seven trims are
 as before. After ``make revb-design`` and revision B's views check,
