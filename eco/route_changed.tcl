@@ -90,9 +90,8 @@ set scratch $::env(ECO_ROUTE_SCRATCH)
 set_routing_layers -signal $bottom-$top -clock $bottom-$top
 global_route -congestion_report_file ${scratch}_congestion.rpt
 
-# The clean routes of the trials ended in five iterations; a route that a held wire blocks
-# does not end clean however long it runs (64 iterations on the first release 1.3 database),
-# so it stops at 20 and the routing step releases the blocking nets.
+# A route that a held wire blocks does not end clean however long it runs, so it stops at 20
+# iterations and the routing step releases the blocking nets.
 detailed_route -output_drc ${scratch}_drc.rpt -verbose 1 -droute_end_iter 20
 set violations [drt::detailed_route_num_drvs]
 puts "route_changed: $violations violations"

@@ -10,8 +10,8 @@ read_db $build/6_repair.odb
 set_flow_options
 
 # ROUTED PARASITICS
-# A clock buffer takes another threshold voltage here and nothing else changes: the three
-# flavours share one layout, so the routed wires and their extraction stay valid.
+# A cell takes another threshold voltage here and nothing else changes: the three flavours
+# share one layout, so the routed wires and their extraction stay valid.
 eco_extract $build/6_repair.odb $build/6_repair.spef
 set ::clock_tree_built 1
 read_stage_constraints
@@ -40,6 +40,96 @@ proc vt_swap {inst master} {
   replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$master] 0]
 }
 
+proc timing_floors {} {
+  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+proc report_floors {label} {
+  global report
+  lassign [timing_floors] setup hold
+  puts $report [format "%s: setup at SS %.1f ps, hold at FF %.1f ps" $label $setup $hold]
+}
+
+# SETUP ON THE DATA PATHS
+# While setup at SS is under a margin, one cell of the worst path takes the next faster
+# flavour of the same cell: of the path's logic cells, the one whose swap leaves the best
+# setup with hold at FF above its floor. Registers and clock cells are left to the clock
+# swaps, and nothing is added, moved or resized.
+proc data_path_cells {} {
+  set names {}
+  foreach path_end [lrange [find_timing_paths -path_delay max -corner SS -sort_by_slack] 0 0] {
+    foreach pin [[$path_end path] pins] {
+      set name [string map {\\ ""} [get_full_name $pin]]
+      set slash [string last / $name]
+      if {$slash > 0} {
+        lappend names [string range $name 0 [expr {$slash - 1}]]
+      }
+    }
+  }
+  set cells {}
+  foreach name [lsort -unique $names] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {!$clock} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc data_vt_step {label margin hold_floor} {
+  global report
+  lassign [timing_floors] setup hold
+  set floor [expr {min($hold, $hold_floor)}]
+  set swaps 0
+  for {set round 1} {$round <= 100 && $setup < $margin} {incr round} {
+    set best ""
+    set best_setup $setup
+    foreach inst [data_path_cells] {
+      set from [[$inst getMaster] getName]
+      set to [vt_step $inst 1]
+      if {$to eq ""} {
+        continue
+      }
+      vt_swap $inst $to
+      lassign [timing_floors] trial_setup trial_hold
+      vt_swap $inst $from
+      if {$trial_hold >= $floor && $trial_setup > $best_setup + 0.05} {
+        set best [list $inst $from $to $trial_hold]
+        set best_setup $trial_setup
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best inst from to trial_hold
+    vt_swap $inst $to
+    puts $report [format "  %s: %s %s to %s; setup %.1f ps, hold %.1f ps" \
+      $label [$inst getName] $from $to $best_setup $trial_hold]
+    set setup $best_setup
+    incr swaps
+  }
+  lassign [timing_floors] setup hold
+  puts $report [format "%s: %d cells to a faster flavour for a setup margin of %.1f ps; setup at SS %.1f ps, hold at FF %.1f ps" \
+    $label $swaps $margin $setup $hold]
+}
+
+# The clock swaps below keep setup at SS above the release floor. The data paths first take
+# the floor and the room those swaps may spend: 15 ps, about what two swaps on the branch of
+# the critical path's capture register cost.
+set hold_floor 3.0
+report_floors "routed"
+data_vt_step "data paths" [expr {$release_setup_floor + 15.0}] $hold_floor
+
 # PORT REGISTER LEAVES
 # The worst port register's leaf takes the next slower flavour if early, or the next faster
 # one if late, and failing that a buffer above a late leaf takes the faster one. A swap stays
@@ -47,9 +137,6 @@ proc vt_swap {inst master} {
 # their floors. Several leaves can share the worst deviation, so the worst alone cannot
 # judge one leaf's swap. On the extracted wires these arrivals equal sign-off's to 0.1 ps,
 # so 40 ps against its 44.4 ps leaves a small margin.
-proc timing_floors {} {
-  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
-}
 
 # The leaf buffer of a register clock pin and the buffers above it, up to its gate.
 proc buffers_above {pin_name} {
@@ -87,8 +174,7 @@ proc worst_port_pin {deviations} {
   list $worst_pin $worst_value
 }
 
-set setup_floor 10.0
-set hold_floor 3.0
+set setup_floor $release_setup_floor
 set port_bound 40
 set port_pins [port_register_clock_pins {scan_en test_mode rst_n apb_presetn}]
 set deviations [port_deviations clk $port_pins]
@@ -142,8 +228,9 @@ for {set round 1} {$round <= 24 && $worst > $port_bound} {incr round} {
 }
 
 # CLOCK SKEW
-# The latest leaf takes a faster flavour, or failing that the buffer above it, and the
-# earliest leaf a slower one. A swap stays only if skew falls at one corner without growing
+# The latest leaf takes a faster flavour, or failing that a buffer above it, and the
+# earliest leaf, or failing that a buffer above it, a slower one, first at the corner further
+# over its limit and then at the other. A swap stays only if skew falls at one corner without growing
 # at the other, the port registers stay within their bound, and neither setup at SS nor hold
 # at FF falls below its floor. Skew is taken over the registers' arrivals as measured for
 # the port registers, macros aside.
@@ -179,6 +266,16 @@ proc register_skews {clock} {
   return $skews
 }
 
+report_floors "port register leaves"
+# Skews and the worst port register are compared in tenths of a picosecond, as they are
+# reported.
+proc tenths {value} {
+  expr {round($value * 10.0)}
+}
+
+# A skew swap may take the worst port register to 1 ps over the port step's bound, which
+# still keeps 3.4 ps from sign-off's 44.4 ps.
+set skew_port_bound [expr {$port_bound + 1.0}]
 set skew_limits {SS 80.0 FF 60.0}
 set skews [register_skews clk]
 dict for {corner entry} $skews {
@@ -190,14 +287,19 @@ for {set round 1} {$round <= 24} {incr round} {
       && [lindex [dict get $skews FF] 0] <= [dict get $skew_limits FF]} {
     break
   }
-  lassign [dict get $skews SS] - early late
-  set candidates {}
-  foreach buffer [buffers_above $late] {
-    lappend candidates [list $buffer 1]
+  set order {}
+  dict for {corner limit} $skew_limits {
+    lappend order [list [expr {[lindex [dict get $skews $corner] 0] - $limit}] $corner]
   }
-  set leaf [leaf_buffer $early]
-  if {$leaf ne ""} {
-    lappend candidates [list $leaf -1]
+  set candidates {}
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    lassign [dict get $skews [lindex $entry 1]] - early late
+    foreach buffer [buffers_above $late] {
+      lappend candidates [list $buffer 1]
+    }
+    foreach buffer [buffers_above $early] {
+      lappend candidates [list $buffer -1]
+    }
   }
   set kept 0
   foreach candidate $candidates {
@@ -215,12 +317,12 @@ for {set round 1} {$round <= 24} {incr round} {
     set line [format "  %s: %s to %s; skew SS %.1f, FF %.1f ps; port %.1f ps; setup %.1f, hold %.1f ps" \
       [$buffer getName] $from $to [lindex [dict get $trial SS] 0] [lindex [dict get $trial FF] 0] \
       $trial_ports $trial_setup $trial_hold]
-    set ss [lindex [dict get $trial SS] 0]
-    set ff [lindex [dict get $trial FF] 0]
-    set old_ss [lindex [dict get $skews SS] 0]
-    set old_ff [lindex [dict get $skews FF] 0]
-    if {$ss <= $old_ss && $ff <= $old_ff && ($ss < $old_ss - 0.1 || $ff < $old_ff - 0.1)
-        && $trial_ports <= max($port_bound, $worst)
+    set ss [tenths [lindex [dict get $trial SS] 0]]
+    set ff [tenths [lindex [dict get $trial FF] 0]]
+    set old_ss [tenths [lindex [dict get $skews SS] 0]]
+    set old_ff [tenths [lindex [dict get $skews FF] 0]]
+    if {$ss <= $old_ss && $ff <= $old_ff && ($ss < $old_ss || $ff < $old_ff)
+        && [tenths $trial_ports] <= [tenths [expr {max($skew_port_bound, $worst)}]]
         && $trial_setup >= min($setup, $setup_floor) && $trial_hold >= min($hold, $hold_floor)} {
       puts $report "$line, kept"
       set skews $trial
@@ -240,6 +342,7 @@ for {set round 1} {$round <= 24} {incr round} {
 dict for {corner entry} $skews {
   puts $report [format "skew after: %s %.1f ps, %s to %s" $corner {*}$entry]
 }
+report_floors "clock skew"
 
 # CLOCK PIN SLEW AT TT
 # The drivers of clock pins over 59 ps at TT, against sign-off's 60 ps, take the next faster
@@ -287,7 +390,11 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
 }
+report_floors "clock pin slew"
 report_port_deviations $report "after" [port_deviations clk $port_pins]
+
+# The slew swaps keep no setup floor, so the data paths take the release floor again.
+data_vt_step "data paths again" $release_setup_floor $hold_floor
 close $report
 
 write_db $build/6_final.odb

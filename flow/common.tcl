@@ -58,9 +58,10 @@ proc read_constraints {files} {
 # timing stages therefore time the registers' D pins with the release's setup floor and three
 # spare levels at the plan's 35 ps each (Distance) on top of the clock's setup uncertainty,
 # which keeps that room ahead of the nets the change reads. Sign-off and the project's checks
-# read the SDC alone.
+# read the SDC alone. The floor is also the margin of the setup repairs on the routed wires.
+set release_setup_floor 25.0
 set continue_registers {reload next_reserved walking}
-set continue_room [expr {25.0 + 3 * 35.0}]
+set continue_room [expr {$release_setup_floor + 3 * 35.0}]
 
 proc setup_uncertainty {files} {
   foreach file $files {

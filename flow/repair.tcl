@@ -20,12 +20,12 @@ proc count_hold_cells {} {
 # freed for hold repair alone. A delay cell replaces two or three buffers on a hold path.
 # With HB3 and HB4 free as well, repair put 130 ps of delay on the m_axis_tready input
 # where setup at SS had 113 ps, and left it 16 ps short.
-proc repair_hold {stage margin buffer_percent} {
+proc repair_hold {stage margin buffer_percent {setup_margin 20}} {
   global build
   set before [count_hold_cells]
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin -setup_margin 20 -max_buffer_percent $buffer_percent
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent
   set_dont_use $delay_cells
   set after [count_hold_cells]
   set delay_count 0

@@ -23,17 +23,23 @@ report_check_types -max_slew -max_capacitance -violators
 utl::redirectFileEnd
 
 # REPAIR
+# repair_design has no routed parasitics to work from on this database: it reads the routed
+# nets as wire loads, so a buffer it adds answers no slew or load of the extracted wires and
+# can land on a critical net. The routed slew and capacitance violators are listed above
+# (6_routed_hold.rpt); slew is repaired on the extracted wires by resizing. Setup and hold
+# are repaired with the release's setup floor as the setup margin.
 eco_begin
-repair_electrical
 eco_use_routed_parasitics $build/5_route.spef
 eco_resize_slew_drivers 320 10 $build/reports/6_slew_resize.rpt
-repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-repair_hold 6_repair 5 2
+repair_timing -setup -setup_margin $release_setup_floor -repair_tns 100 -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning
+repair_hold 6_repair 5 2 $release_setup_floor
 eco_legalize
+set estimate [sta::time_sta_ui [sta::worst_slack_cmd max]]
 lassign [eco_touched] added moved removed nets
 eco_destroy_wires $nets
-set summary [format "6_repair: %d cells added, %d moved or resized, %d removed, %d nets routed again" \
-               [llength $added] [llength $moved] [llength $removed] [llength $nets]]
+set summary [format "6_repair: %d cells added, %d moved or resized, %d removed, %d nets routed again; setup %.1f ps before routing them" \
+               [llength $added] [llength $moved] [llength $removed] [llength $nets] $estimate]
 puts $summary
 global_route -end_incremental -congestion_report_file $build/reports/6_repair_congestion.rpt
 eco_route 6_repair
