@@ -273,9 +273,11 @@ proc tenths {value} {
   expr {round($value * 10.0)}
 }
 
-# A skew swap may take the worst port register to 1 ps over the port step's bound, which
-# still keeps 3.4 ps from sign-off's 44.4 ps.
-set skew_port_bound [expr {$port_bound + 1.0}]
+# A skew swap may take the worst port register to 2 ps under sign-off's 44.4 ps, twenty
+# times the 0.1 ps to which these arrivals equal sign-off's. A swap that speeds a leaf moves
+# the port registers' mean as well, so a bound at the port step's 40 ps, which that step
+# already leaves exceeded by a few tenths, refuses nearly every skew swap by 0.1 ps.
+set skew_port_bound 42.4
 set skew_limits {SS 80.0 FF 60.0}
 set skews [register_skews clk]
 dict for {corner entry} $skews {
