@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each fault below was shown by a concrete case. A second review of the plan added S1 to S4. The clock structure of release 1.2 (plan, section Clocking) was reviewed in the same way before its first full run, which added C1 to C6. The spare-cell plan of release 1.3 (plan, section Spare cells) was reviewed in the same way before its first full run, which added E1 to E10; E11 to E13 are faults that the release 1.3 runs showed afterwards, E14 one that a directed case showed in the RTL after release 1.3, E15 to E18 faults that the release 1.4 layout showed, E19 one that the release 1.5 layout showed, and E20 one that the first build of release 1.7's flow showed. The table keeps the case, its severity, the fix now in the specification, and the test or run that covers it. Status says whether that test or run has passed on the current design.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each fault below was shown by a concrete case. A second review of the plan added S1 to S4. The clock structure of release 1.2 (plan, section Clocking) was reviewed in the same way before its first full run, which added C1 to C6. The spare-cell plan of release 1.3 (plan, section Spare cells) was reviewed in the same way before its first full run, which added E1 to E10; E11 to E13 are faults that the release 1.3 runs showed afterwards, E14 one that a directed case showed in the RTL after release 1.3, E15 to E18 faults that the release 1.4 layout showed, E19 one that the release 1.5 layout showed, E20 one that the first build of release 1.7's flow showed, and E21 one that the release 1.7 layout showed. The table keeps the case, its severity, the fix now in the specification, and the test or run that covers it. Status says whether that test or run has passed on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Size the lead at FF (at least 45 ps) and recheck macro input setup at SS.
      - clock tree run record, hold at FF on macro pins
-     - passed on the release 1.7 build: every macro with launch registers leads them by 45.5 ps or more at FF (banks b0 to b3 45.5 to 50.0 ps), and every macro meets hold at FF at its inputs (+35.6 ps or more) with setup at SS met (+59.1 ps or more, ``make clock-targets``, ``runs/release_1_7.rst``)
+     - passed on the release 1.8 build: every macro with launch registers leads them by 45.4 ps or more at FF (banks b0 to b3 45.4 to 49.9 ps), and every macro meets hold at FF at its inputs (+35.5 ps or more) with setup at SS met (+52.6 ps or more, ``make clock-targets``, ``runs/release_1_8.rst``)
    * - R7
      - Reading and writing a pair's four words over two cycles each makes 15 stages, and a second crossbar stage breaks 16.
      - medium
@@ -90,7 +90,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - Open. Four attempts failed (``runs/clock_power.rst``): every branch buffer moved to the middle of its loads, the same with the gates moved too, the tree wires buffered every 60 um, and the branch built again alone from a gate among its registers, which gave the same tree. The east group of the ramp's registers needs leaves fed from a buffer of its own inside the ramp region, with the balance decided on global-route parasitics. The port leaf stage now retaps a late leaf to land near the mean instead of moving it a whole level, which kept the ramp's port registers within the bound on global routes (-38.8 and +37.3 ps).
      - ``make clock-targets`` on the routed layout; sign-off clocks (port skew)
-     - port skew passed at sign-off in release 1.7 (42.2 ps at SS, 36.5 ps at TT, 39.7 ps at FF); the project's clock skew target is missed on the release 1.7 layout (87.7 ps at SS and 71.0 ps at FF, the ramp's branch 85.0 ps at SS), and stays open
+     - port skew passed at sign-off in release 1.8 (38.5 ps at SS, 40.3 ps at TT, 42.0 ps at FF); the project's clock skew target is met at SS and missed at FF on the release 1.8 layout (76.4 ps at SS and 67.5 ps at FF, both set by the ramp's branch), and stays open
    * - C2
      - The enable paths of the ramp's gate and of buffer B's gate and twin lose 230 to 300 ps to skew. Repaired to +1.4 ps on global routes, a fresh global route read -5.3 ps at the ramp's gate (``u_ramp.m_axis_tvalid`` at 475.6 ps into 171.3 ps) and at buffer B's twin, whose tap had climbed onto the clock port's own net.
      - high
@@ -198,7 +198,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - A stage on the routed database swaps clock buffers between threshold voltages, which needs no new wire: port register leaves more than 40 ps from the mean take a slower or faster flavour, and the drivers of clock pins over 59 ps at TT a faster one (``doc/floorplan.rst``, section Branch and leaf balance).
      - sign-off clocks and slack on revision A
-     - clocks passed on the release 1.7 build (port skew 42.2 ps at SS, clock-pin slew 56.6 ps at TT, ``runs/release_1_7.rst``); setup +14.5 ps at SS, below the +25 ps release target, is open
+     - clocks and slack passed on the release 1.8 build (port skew 42.0 ps at FF, clock-pin slew 56.6 ps at TT, setup +41.3 ps at SS, ``runs/release_1_8.rst``)
    * - E14
      - Found after release 1.3, not by the review: while any enabled channel had prefix 0 and no buffer was free, the window held ``s_axis_tready`` low between symbols, since a start for that channel would be a body beat. A start on a channel of prefix 1022 then waited for the unload's last read, and prefixes 1022, 1022, 0 and 0 ran at up to 3,600 cycles a symbol with ``NUM_CMUL`` = 3 against 3,300 (``make throughput`` on the RTL of commit 7b0765d).
      - high
@@ -210,34 +210,40 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - No stage takes a leaf net as a tap, a leaf net being one that clocks at least as many registers and macros as it feeds buffers. The tree stage and the port leaf stage stop if any leaf buffer is fed from a leaf net (``doc/floorplan.rst``, section Branch and leaf balance).
      - the stages' own check, which fails on release 1.4's ``5_port.odb``; ``make clock-targets`` (delayed registers)
-     - passed on the release 1.7 build: the stages' check passed at the tree and port leaf stages, and ``make clock-targets`` counts 0 delayed registers
+     - passed on the release 1.8 build: the stages' check passed at the tree and port leaf stages, and ``make clock-targets`` counts 0 delayed registers
    * - E16
      - Found on the release 1.4 layout: banks b0 to b3 led their launch registers by 14.7 to 20.6 ps at FF against 45 ps. Their write-data registers sat beside the buffer branch's level-1 buffer and were clocked 18 ps earlier than on the release 1.3 placement, while the twin's clock path, 136 um from its tap at the root buffer, was unchanged.
      - medium
      - The macro clock path takes SLVT cells, an ICGx8DC twin and BUFx6f lead buffers (``doc/floorplan.rst``, section SRAM clocks).
      - ``make clock-targets`` (SRAM lead and hold at FF)
-     - passed on the release 1.7 build: b0 to b3 lead by 45.5 to 50.0 ps at FF, with hold at their inputs +35.6 ps or more
+     - passed on the release 1.8 build: b0 to b3 lead by 45.4 to 49.9 ps at FF, with hold at their inputs +35.5 ps or more
    * - E17
      - Found on the release 1.4 layout: clock skew grew to 106.9 ps at SS and 79.6 ps at FF. The late leaf step raised an ungated leaf from +27 ps to 46 ps under the mean, the earliest of all registers once routed, and raised twelve to fourteen ramp leaves onto one net at once, so that they gained nothing.
      - medium
      - Late leaves are raised one at a time and kept only if they land nearer the mean. The clock flavour stage trims skew on the routed database (``doc/floorplan.rst``, section Branch and leaf balance).
      - ``make clock-targets`` (clock skew)
-     - failed on the release 1.7 build: 87.7 ps at SS and 71.0 ps at FF, with a port register of the ramp the earliest and a bank B register the latest (C1)
+     - met at SS and failed at FF on the release 1.8 build: 76.4 ps at SS and 67.5 ps at FF, with a port register of the ramp the earliest and registers of the ramp's rotator the latest (C1)
    * - E18
      - Found on the release 1.4 layout: revision B lost four VIA45. Two nets had their trim refused by the 72 nm rule, a trim removed a VIA45 jumper on the branch to the lost loads, and a net that gained a spare's input was routed again whole.
      - medium
      - The trim keeps wire above M4 on a net that loses or gains pins, cuts out a kept path near a lost pin instead of refusing, and routes only the gap to the kept wire (``runs/eco_metal.rst``, section Gap routing).
      - sign-off ``[frozen]`` on revision B
-     - passed on the release 1.7 build: V4 to V7 and M5 to M7 held every shape (no VIA45 lost), with 7 nets trimmed and none given a gap; M1 stays open, since every new connection lands a V1 via
+     - passed on the release 1.8 build: V4 to V7 and M5 to M7 held every shape (no VIA45 lost), with 7 nets trimmed and none given a gap; M1 stays open, since every new connection lands a V1 via
    * - E19
      - Found on the release 1.5 layout: revision B's setup at SS fell to +6.9 ps at the spare flop that becomes ``u_ramp.load_phi``, from ``u_ramp.stall`` through the next state of ``next_reserved`` and three spare levels. The stall flop's leaf, shared with the ramp's output registers, stayed on a long stem, and no stage of revision A timed the path, since its spares are tied off there.
      - medium
      - Every timing stage of revision A times the D pins of ``reload``, ``next_reserved`` and ``walking``, whose next-state nets the continue change reads, with the release floor and three spare levels (130 ps) added to the clock's setup uncertainty (``doc/floorplan.rst``, section Spare cells, Distance).
      - sign-off timing (setup at SS) on revision B
-     - passed on the release 1.7 build: revision B's worst path into ``load_phi`` has +237.2 ps at SS on the ECO's own extraction, and its worst setup is +14.5 ps on a path of revision A's own
+     - passed on the release 1.8 build: revision B's worst path into ``load_phi`` has +238.3 ps at SS on the ECO's own extraction, and its worst setup is +41.2 ps on a path of revision A's own
    * - E20
      - Found on the first build of release 1.7's flow (commit 8593cdb): revision B's ``net1593`` had partial parasitics at every corner. Its trim had dropped the M2 segment that joined two VIA23, since a 23 nm patch over the 8 nm gap between their enclosures joined them in the trim's graph, while extraction builds the network from segments and vias alone; five of its 32 pins were left apart from the driver. The routing step's open-pin check ran on changed nets only and counted patches as joins.
      - high
      - In the trim a patch joins nothing, and a trimmed wire that leaves any pin outside its gap apart from the rest through its segments and vias is refused, so the net is routed again whole (``eco/trim.tcl``, ``open_pins`` in ``eco/wires.tcl``).
      - sign-off parasitics on revision B; ``open_pins``, which reports ``net1593`` open on revision B's database of the 8593cdb build
-     - passed on the release 1.7 build: sign-off's parasitics check passed on revision B at all three corners, and the trim refused ``net1593``, which was routed again whole
+     - passed on the release 1.8 build: sign-off's parasitics check passed on revision B at all three corners, and the trim refused ``net1593``, which was routed again whole
+   * - E21
+     - Found on the release 1.7 layout: setup at SS fell to +14.5 ps in both revisions, from +24.7 and +24.9 ps in release 1.6, and clock skew at FF rose to 71.0 ps, over release 1.3's 70.5 ps. The post-route repair ran ``repair_design``, which reads the routed nets as wire loads there; one of its 30 buffers split bank 6's read select behind ``load_slew4010`` and took setup from +21.7 to +8.4 ps once routed. No stage aimed at the release floor, and the clock flavour stage kept swaps down to +10 ps, took skew candidates from the SS ends alone and refused swaps that moved the worst port register by 0.1 ps.
+     - medium
+     - The post-route repair runs no ``repair_design`` and repairs setup and hold with the release floor as setup margin. The clock flavour stage gives the data paths the floor and 15 ps of room by faster flavours before its clock swaps and the floor again after them, keeps the floor in its port and skew swaps, takes skew candidates at both corners and above the earliest leaf, compares in tenths of a picosecond, and lets a skew swap take the worst port register to 42.4 ps (``doc/floorplan.rst``, section Branch and leaf balance).
+     - sign-off timing (setup at SS) on both revisions; ``make clock-targets`` (clock skew)
+     - passed for setup on the release 1.8 build (+41.3 ps in revision A, +41.2 ps in revision B, ``runs/release_1_8.rst``); clock skew 76.4 ps at SS meets its target and 67.5 ps at FF misses its 60 ps, better than the 70.5 ps stated for it (C1)

@@ -178,8 +178,12 @@ The port leaf stage judges its moves on incremental global routes, which put som
 15 to 25 ps from where the full global route of the next stage puts them, so its result is
 only a first cut. The last stage of the flow (``flow/clock_vt.tcl``) works on the routed
 and extracted database, where its arrivals and slews equal sign-off's, and changes only the
-flavour of clock buffers. The three flavours share one layout, so no wire changes.
+flavour of cells. The three flavours share one layout, so no wire changes.
 
+- Data paths. While setup at SS is under the release floor (25 ps, section Spare cells,
+  Distance) plus 15 ps of room for the clock swaps, the logic cell of the worst path whose
+  next faster flavour leaves the best setup, with hold at FF above its floor, takes it.
+  Registers and clock cells are left alone.
 - Port registers. While a port register stands more than 40 ps from the mean at SS or FF,
   its leaf takes the next slower (RVT) flavour if early, or the next faster (SLVT) one if
   late, and failing that a buffer above a late leaf takes the faster one. A swap stays only
@@ -187,18 +191,29 @@ flavour of clock buffers. The three flavours share one layout, so no wire change
   worst deviation, so the worst alone cannot judge one swap.
 - Skew. While the skew over all registers is above 80 ps at SS or 60 ps at FF, the latest
   register's leaf buffer, or a buffer above it, takes the next faster flavour, or the
-  earliest register's leaf the next slower one. A swap stays only if the skew falls at one
-  corner and grows at neither and the port registers stay within their bound.
+  earliest register's leaf, or a buffer above it, the next slower one, first at the corner
+  further over its limit. A swap stays only if the skew falls at one corner and grows at
+  neither, in tenths of a picosecond as reported, and the worst port register stays within
+  41 ps, or where it was if further.
 - Clock pin slew. The driver of any clock pin over 59 ps at TT, against the 60 ps limit,
   takes the next faster flavour.
+- Data paths again, to the release floor, since the slew swaps keep no setup floor.
 
-Every swap of the first two steps must also keep setup at SS above +10 ps and hold at FF
-above +3 ps, or where they were if lower. The setup floor covers the continue room at the
-three ramp registers (section Spare cells, Distance). On the release 1.7 layout four port
-swaps took the worst port register from 59.5 to 42.2 ps from the mean at SS and from 49.4
-to 39.7 ps at FF, and four skew swaps took the skew from 94.3 to 87.7 ps at SS and from 74.1 to
-71.0 ps at FF (run record *Release 1.7 run*). Skew stays over its targets at both corners,
-with a port register of the ramp the earliest and a bank B register the latest (review C1).
+Every swap of the port and skew steps must also keep setup at SS above the release floor and
+hold at FF above +3 ps, or where they were if lower. The post-route repair before this stage
+does not run ``repair_design``, which has no routed parasitics there and reads the routed
+nets as wire loads: on the release 1.7 build it added 30 buffers for slews the extracted
+wires do not have, and one of them, on bank 6's read select, cost 13.3 ps of setup at SS
+(run record *Release 1.8 run*). Setup and hold repair there take the release floor as their
+setup margin.
+
+On the release 1.8 layout the post-route repair left setup at SS at +25.3 ps once routed,
+with the continue room. The stage's first data path step took it to +40.9 ps with eleven
+swaps, four port swaps took the worst port register from 60.3 to 41.4 ps from the mean, and
+fifteen skew swaps took the skew from 91.9 to 76.4 ps at SS and from 71.4 to 67.5 ps at FF,
+with the worst port register at 42.0 ps and setup and hold unchanged (run record *Release 1.8
+run*). Skew meets its target at SS and misses the one at FF, where a port register of the
+ramp is the earliest and a register of the ramp's rotator the latest (review C1).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -231,15 +246,15 @@ root with its registers.
 twin      macros          levels  lead at FF    lead at SS      hold at FF      macro input     enable slack
                                                                 (macro inputs)  setup at SS     (twin, gate)
 ========  ==============  ======  ============  ==============  ==============  ==============  =============
-buffer A  a0 to a3        5       68.6 to 81.7  132.9 to 148.8  +55.8 or more   +59.1 or more   +23.8, +93.2
-buffer B  b0 to b3        root    45.5 to 50.0  119.7 to 124.0  +35.6 or more   +80.8 or more   +12.0, +125.8
-engine    twiddle 1 to 3  1       70.9 to 71.5  125.0 to 125.6  +49.5 or more   +375.5 or more  +16.0, +18.7
+buffer A  a0 to a3        5       68.6 to 81.7  133.0 to 148.8  +55.8 or more   +52.6 or more   +23.8, +93.2
+buffer B  b0 to b3        root    45.4 to 49.9  119.5 to 123.8  +35.5 or more   +74.4 or more   +12.0, +125.8
+engine    twiddle 1 to 3  1       70.9 to 71.5  125.0 to 125.6  +49.4 or more   +375.5 or more  +16.0, +18.7
 window    head, rc        2       62.1 (rc)     117.2 (rc)      +38.6 or more   +410.7 or more  +56.4, +103.5
-ramp      sine            0       62.7          112.8           +60.4           +280.1          +30.3, +12.4
+ramp      sine            0       64.4          118.9           +61.9           +273.0          +30.3, +12.4
 ========  ==============  ======  ============  ==============  ==============  ==============  =============
 
-Leads, hold and setup are in ps on the release 1.7 layout with its extracted wires
-(``make clock-targets``, run record *Release 1.7 run*), and levels are those the tree stage
+Leads, hold and setup are in ps on the release 1.8 layout with its extracted wires
+(``make clock-targets``, run record *Release 1.8 run*), and levels are those the tree stage
 chose. Bank B's twin has the least lead, which rests on the routed net from the tap
 buffer to the twin, 136 um between its ends, whose length the global route decides. The enable slacks are the global route stage's (``5_grt_gate_enables.rpt``), the
 worst register-launched path into each gate's enable.
@@ -407,8 +422,8 @@ of ``load_phi``, outside the loop, where release 1.2 had +111.2 ps). Since those
 tied off in revision A, the flow keeps room for that change itself: every timing stage times
 the D pins of ``reload``, ``next_reserved`` and ``walking``, whose next-state nets the
 change reads, with 130 ps added to the clock's setup uncertainty, the 25 ps floor and three
-levels at 35 ps. On the release 1.7 build revision B's worst path into ``load_phi`` has +237.2 ps
-at SS on the ECO's own extraction (run record *Release 1.7 run*).
+levels at 35 ps. On the release 1.8 build revision B's worst path into ``load_phi`` has +238.3 ps
+at SS on the ECO's own extraction (run record *Release 1.8 run*).
 
 Groups are placed on a checkerboard lattice of pitch ``d`` less 5 um for the group's own
 extent and for legalization, since the diamonds of that radius about its points tile the

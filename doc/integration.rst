@@ -50,7 +50,7 @@ Power
 
 VDD and VSS are the block's M7 straps, 0.544 um wide at a pitch of 21.6 um for each rail and running north-south over the block. Under the notch they end at y = 82.0 um. The top connects them from M8. The block's own drop was measured with every one of the 12 pin shapes of each rail fed, so each strap must be joined along its length.
 
-The IR limit of 2.5% per rail is shared between the levels, since their drops add. The block's own drop is 0.93% (6.5 mV) on VDD and 0.88% (6.2 mV) on VSS in revision A, from the release 1.7 build's sign-off run (run record *Release 1.7 run*). The top may therefore drop at most 1.57% from the bumps to the block's M7 pins. Revision B's figure is in the same record.
+The IR limit of 2.5% per rail is shared between the levels, since their drops add. The block's own drop is 0.93% (6.5 mV) on VDD and 0.88% (6.2 mV) on VSS in revision A, from the release 1.8 build's sign-off run (run record *Release 1.8 run*). The top may therefore drop at most 1.57% from the bumps to the block's M7 pins. Revision B's figure is in the same record.
 
 The same run gives the block's power as 71.4 mW, of it 51.8 mW in the SRAMs at the specification's figures per macro and 3.7 mW in the clock network. Power and drop are estimates, since the SRAMs have a typical view only.
 
@@ -62,26 +62,26 @@ The block has two clocks, ``clk`` (888.8 ps) and ``apb_pclk`` (10 ns), which are
 ==========  ==========  =============  =============
 clock       corner      model minimum  model maximum
 ==========  ==========  =============  =============
-clk         SS          143.2 ps       340.4 ps
-clk         FF          96.2 ps        229.6 ps
+clk         SS          143.2 ps       335.6 ps
+clk         FF          96.2 ps        227.8 ps
 apb_pclk    SS          44.9 ps        57.2 ps
 apb_pclk    FF          28.2 ps        36.7 ps
 ==========  ==========  =============  =============
 
-These are revision A's views from the release 1.7 build (run record *Release 1.7 run*), as ``write_timing_model`` gives them for a rising clock. The minimum is set by the SRAM clock pins, whose twins tap the tree near its root so that the macros see the clock ahead of their launch registers. The port budgets were closed against the mean clock arrival at the block's registers, which the models do not carry. The same build's sign-off run gives it with extracted parasitics as 321.1 ps at SS, 237.9 ps at TT and 192.5 ps at FF for ``clk``, and 65.8 ps, 48.3 ps and 38.8 ps for ``apb_pclk``. The spread of the registers' arrivals, from the same build's clock targets check:
+These are revision A's views from the release 1.8 build (run record *Release 1.8 run*), as ``write_timing_model`` gives them for a rising clock. The minimum is set by the SRAM clock pins, whose twins tap the tree near its root so that the macros see the clock ahead of their launch registers. The port budgets were closed against the mean clock arrival at the block's registers, which the models do not carry. The same build's sign-off run gives it with extracted parasitics as 321.6 ps at SS, 238.1 ps at TT and 192.6 ps at FF for ``clk``, and 65.8 ps, 48.3 ps and 38.8 ps for ``apb_pclk``. The spread of the registers' arrivals, from the same build's clock targets check:
 
 ==========  ======  ========  ========  ========
 clock       corner  minimum   mean      maximum
 ==========  ======  ========  ========  ========
-clk         SS      278.9 ps  321.1 ps  366.6 ps
-clk         FF      166.2 ps  192.5 ps  237.2 ps
+clk         SS      285.1 ps  321.6 ps  361.5 ps
+clk         FF      167.9 ps  192.6 ps  235.5 ps
 apb_pclk    SS      61.8 ps   65.8 ps   69.5 ps
 apb_pclk    FF      35.3 ps   38.8 ps   41.7 ps
 ==========  ======  ========  ========  ========
 
 These register figures include the BUFx4 driver that the constraints put on the clock ports, and the models do not, since they were written without drivers.
 
-Each arc of a model counts from the block's clock pin and includes the clock arrival of the register behind that port, so the port skew is inside the arcs and must not be added again. Sign-off measured it in the functional mode as at most 42.2 ps at SS, 36.5 ps at TT and 39.7 ps at FF from the mean register arrival, against the specification's 44.4 ps, with none of the 294 port registers of ``clk`` over (run record *Release 1.7 run*). The port registers are left out of the SRAM leads, and the flow's port leaf and clock flavour stages hold them near the mean. ``apb_pclk``'s 80 port registers lie within 4.0 ps of their mean.
+Each arc of a model counts from the block's clock pin and includes the clock arrival of the register behind that port, so the port skew is inside the arcs and must not be added again. Sign-off measured it in the functional mode as at most 38.5 ps at SS, 40.3 ps at TT and 42.0 ps at FF from the mean register arrival, against the specification's 44.4 ps, with none of the 294 port registers of ``clk`` over (run record *Release 1.8 run*). The port registers are left out of the SRAM leads, and the flow's port leaf and clock flavour stages hold them near the mean. ``apb_pclk``'s 80 port registers lie within 4.0 ps of their mean.
 
 OpenSTA reads the models in two ways:
 
@@ -184,7 +184,7 @@ chains    clock         length     output against input
 15        ``apb_pclk``  86 flops   same polarity
 ========  ============  =========  ====================
 
-The lengths are those of the release 1.7 build (run record *Release 1.7 run*): 8,406 flops in all, the 8,250 registers and the 156 spare flops, which the chains hold at the base. Revision B's ``u_ramp.load_phi`` is one of those spare flops, so both revisions have the same chains, lengths and order. ASAP7's scan flop SDFH has only an inverted output, so each flop inverts, and a chain of odd length returns its input inverted.
+The lengths are those of the release 1.8 build (run record *Release 1.8 run*): 8,406 flops in all, the 8,250 registers and the 156 spare flops, which the chains hold at the base. Revision B's ``u_ramp.load_phi`` is one of those spare flops, so both revisions have the same chains, lengths and order. ASAP7's scan flop SDFH has only an inverted output, so each flop inverts, and a chain of odd length returns its input inverted.
 
 Shift is entered with ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks at up to 100 MHz and both resets held high. ``scan_en`` switches every flop to its scan input and opens every clock gate. ``test_mode`` makes each reset synchronizer pass its pin straight through, so the tester owns the resets. No chain mixes the two clocks, so the chains have no lockup latches, and both clocks can be pulsed on every shift cycle. Functional mode holds both pins at 0. Capture with ``scan_en`` = 0 and ``test_mode`` = 1 is not a sign-off mode and is not timed, and no test patterns are delivered. The shift is checked by ``make scan-shift`` on the final netlist (*rxfft verification*, section *Netlist and four-state simulations*).
 
@@ -245,7 +245,7 @@ Load check
 
 The last rule has no list of accepted messages, so a warning that the check does not know fails it. Each corner's log is kept in ``VIEWS_DIR/logs``. ``make views-check-mutant`` breaks two copies of the views and requires both to fail with a verdict: the SS Liberty without the pin ``desc_valid``, and the LEF with ``m_axis_tready`` renamed. Each gives the link warnings ORD-2001 and ORD-2002 and fails the pin comparison.
 
-On revision A's views from the release 1.7 build, the check passed at both corners. The worst slack through the block with ideal clocks was +185.2 ps for setup and +36.5 ps for hold at SS, and +306.9 ps and +14.0 ps at FF. They are optimistic by up to the spread of the insertion delay, as described under Clocks.
+On revision A's views from the release 1.8 build, the check passed at both corners. The worst slack through the block with ideal clocks was +180.6 ps for setup and +36.5 ps for hold at SS, and +311.2 ps and +14.0 ps at FF. They are optimistic by up to the spread of the insertion delay, as described under Clocks.
 
 Open points
 -----------
@@ -253,4 +253,4 @@ Open points
 - The models are written in functional mode only, and shift timing at the top needs the flat netlist.
 - The Liberty lists VDD and VSS as plain input pins without a supply attribute, as ``write_timing_model`` writes them. A top netlist leaves them open, and the connection is made through the LEF's supply pins.
 - The scan chain order is not a view yet.
-- Revision B is at SIGNOFF OPEN on the release 1.7 build, with M1 open alone, since a metal-only change on this kit lands new V1 vias (run record *Release 1.7 run*).
+- Revision B is at SIGNOFF OPEN on the release 1.8 build, with M1 open alone, since a metal-only change on this kit lands new V1 vias (run record *Release 1.8 run*).

@@ -103,10 +103,16 @@ variant  release_1_6   clock flavours      +34.2 ps   0             n/a        0
 9a0a21b  release_1_7   clock flavours      +14.5 ps   0             +5.0 ps    0         0    n/a        8 swaps, port 42.2, skew 87.7/71.0
 9a0a21b  release_1_7   sign-off A          +14.5 ps   0             +5.0 ps    0         0    9,349 um2  SIGNOFF PASS (--record), 27 passed
 9a0a21b  release_1_7   sign-off B          +14.5 ps   0             +5.1 ps    0         0    9,349 um2  SIGNOFF OPEN (--record), M1 only
+8e0a77b  release_1_8   post-route repair   +25.3 ps   0             +4.6 ps    0         0    n/a        trial on 1.7's route, 111 nets again
+8e0a77b  release_1_8   clock flavours      +40.9 ps   0             +5.0 ps    0         0    n/a        same trial: skew 87.8/71.4, port 41.4
+aba74b1  release_1_8   post-route repair   +25.3 ps   0             +4.6 ps    0         0    n/a        515 hold cells, 111 nets again
+aba74b1  release_1_8   clock flavours      +40.9 ps   0             +5.0 ps    0         0    n/a        30 swaps, port 42.0, skew 76.4/67.5
+aba74b1  release_1_8   sign-off A          +41.3 ps   0             +4.8 ps    0         0    9,341 um2  SIGNOFF PASS (--record), 27 passed
+aba74b1  release_1_8   sign-off B          +41.2 ps   0             +4.5 ps    0         0    9,341 um2  SIGNOFF OPEN (--record), M1 only
 =======  ============  ==================  =========  ============  =========  ========  ===  =========  ===================================
 
 RTL freeze is declared at commit d049c5c, the last change to the RTL, the SRAM models and the testbench. The first full pass (commit 6f2093d) built that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
-Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst``, ``release_1_5.rst``, ``release_1_6.rst``, ``release_1_7.rst``, ``spare_cells.rst``, ``eco_metal.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. The release_1_4 variant row is a port leaf stage version described in that record, run on a copy of the first build's database, and the release_1_6 variant rows are the trial of that record, whose stage scripts differ from commit 2fa2f23 by one comment. The release_1_7 trial row is revision B's ECO and sign-off at commit 9a0a21b on a copy of the 8593cdb build's revision A, whose record check compared against release 1.6's figures. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
+Records: ``clock_power.rst``, ``flow_signoff.rst``, ``sizing.rst``, ``clock_tree.rst``, ``signoff_pass.rst``, ``closure.rst``, ``release.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst``, ``release_1_5.rst``, ``release_1_6.rst``, ``release_1_7.rst``, ``release_1_8.rst``, ``spare_cells.rst``, ``eco_metal.rst``, ``eco_continue.rst``, ``placement.rst``, ``ramp_loop.rst``, ``ramp_lockstep.rst``, ``model_checks.rst`` and ``flow_checks.rst``. Cell area is with scan flops, before the clock tree, except on the sign-off rows, where it is sign-off's figure for the routed block. Rows marked variant ran stage scripts that were not committed as they stood: the clock_tree rows on the way to commit 3606462, whose kept variant differs from that commit only by the supply connections it added, the closure rows on the way to commits 27333ca and b9aeca7, and the clock_power rows in folders of their own from the placed database, with the scripts described in that record. The release_1_4 variant row is a port leaf stage version described in that record, run on a copy of the first build's database, and the release_1_6 variant rows are the trial of that record, whose stage scripts differ from commit 2fa2f23 by one comment. The release_1_7 trial row is revision B's ECO and sign-off at commit 9a0a21b on a copy of the 8593cdb build's revision A, whose record check compared against release 1.6's figures. The release_1_8 rows at commit 8e0a77b are a trial of that commit's two routed stages on release 1.7's ``5_route.odb``. From the clock tree on, the hold column is the worst hold or removal slack in any mode and corner that the run measured. A figure marked not kept was in the run's log, which was not copied into the record before its build folder was lost.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is written by ``signoff run signoff/rxfft.toml --record`` and is not edited by hand.
