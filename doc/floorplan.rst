@@ -194,7 +194,9 @@ flavour of cells. The three flavours share one layout, so no wire changes.
   earliest register's leaf, or a buffer above it, the next slower one, first at the corner
   further over its limit. A swap stays only if the skew falls at one corner and grows at
   neither, in tenths of a picosecond as reported, and the worst port register stays within
-  41 ps, or where it was if further.
+  42.4 ps, 2 ps under sign-off's 44.4 ps, or where it was if further. Speeding a leaf moves
+  the port registers' mean as well, so a bound at the port step's 40 ps would refuse nearly
+  every skew swap by 0.1 ps.
 - Clock pin slew. The driver of any clock pin over 59 ps at TT, against the 60 ps limit,
   takes the next faster flavour.
 - Data paths again, to the release floor, since the slew swaps keep no setup floor.
